@@ -1,0 +1,190 @@
+=============
+Design review
+=============
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. Rows R1 to R12 are the faults that review showed.
+Rows S1 to S6 are further faults found by working cases through the plan
+afterwards. Each fix is part of the specification. No covering run has been
+made yet, so each is marked planned. Table 1 lists the findings.
+
+.. list-table:: Table 1. Findings
+   :header-rows: 1
+   :widths: 5 34 9 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - One single-sector beat a cycle on one sector. A pass is always in C1,
+       C2 or C3 for the entry, so issue never picks it, and the fifth pass
+       overruns the op's four record slots. Lanes are lost or answered twice.
+       Two or three sectors in rotation fail the same way.
+     - serious
+     - The count and the close move into the C1 loop, so the fourth pass
+       closes the entry and the next pass opens a new one. Issue takes a
+       closed entry once its last pass has left C3.
+     - ``rau_pipeline``, ``+test=hot`` (planned)
+   * - R2
+     - All op ids in use and a beat touching sectors A and B. Pass A fills an
+       entry and pass B waits for an id. The response to A overtakes older
+       ones, and the walk waits for a context row that is still being
+       assembled, so no id is freed and ``req_ready`` stays low.
+     - serious
+     - Context is written per pass at the record's row, so no row is
+       assembled. The walk waits only on the write buffer, which drains by
+       itself.
+     - ``rau_messages``, ``+test=multisector``, ``+test=outoforder``
+       (planned)
+   * - R3
+     - Scattered traffic with the age limit above ``ENTRIES``, or with 16
+       entries. The table fills and each miss waits for an issue, a read and
+       a free, so the rate falls to one beat in two to four cycles.
+     - serious
+     - Issue keeps three entries free by sending the oldest open entry. C2
+       does not read on a miss. The age limit is 4 to 255.
+     - ``+test=rates`` at age limit 255 and the final ``ENTRIES`` (planned)
+   * - R4
+     - Banks chosen by beat bit 0 or by op id bit 0. Warps of 24 lanes put
+       four accesses in three cycles on one bank, which limits the rate to
+       750 beats per 1,000 cycles, and a combined op puts its four records in
+       one bank.
+     - serious
+     - Rows alternate banks at allocation (S4). A four-entry write buffer
+       shared by both banks drains in any order, and the walk may interleave
+       two ops.
+     - ``+test=workload``, ``+test=rates`` with 8-lane and 24-lane warps,
+       ``+test=hot`` (planned)
+   * - R5
+     - C2 reads the operand store on every pass and I2 once per op, so the
+       scattered workload needs two reads a cycle from one read port and
+       reaches about 500 beats per 1,000 cycles.
+     - serious
+     - C2 reads only on a hit that is not forwarded. I2 reads for each op
+       (S1), which stays within one read per pass because the pass that
+       opens an entry does not read.
+     - ``rau_pipeline``, ``+test=workload`` (planned)
+   * - R6
+     - The response slot was named both by op id and by write pointer.
+       Arrivals of ids 2, 4, 6 and 8 all hit bank 0, and the FIFO read waits
+       four cycles.
+     - moderate
+     - The slot is the write pointer. The op id names only the records and
+       context rows.
+     - ``+test=outoforder`` (planned)
+   * - R7
+     - Reset release with ``req_ready`` on an asynchronous clear. It rises
+       straight after the synchronizer, and a beat transfers while Q0 is
+       still in reset. The clear also drops ``req_ready`` within a cycle on a
+       port that the crossbar samples unregistered. ``reg_ack`` has the same
+       race.
+     - serious
+     - Handshake flops are reset synchronously from the tree stage one ahead
+       of the logic. They fall a cycle before the logic enters reset and rise
+       a cycle after it leaves.
+     - ``+test=resets``, with a transfer offered in each of the first cycles
+       after each reset (planned)
+   * - R8
+     - Credits sent while the other side is in reset are lost, so the egress
+       can stall for good. After a core reset alone the RAU grants 128
+       response credits on top of the old ones, and responses to ops sent
+       before the reset arrive with ids already reissued.
+     - serious
+     - The levels ``rop_active`` and ``rsp_active``. Credits are counted and
+       sent only while both are high, each side zeroes its count when the
+       other falls, and the layer drops responses of ops sent before
+       ``rop_active`` fell.
+     - ``+test=startup`` with the two sides released in both orders,
+       ``+test=resets`` (planned)
+   * - R9
+     - Configuration by a synchronized toggle. After a register-domain reset
+       alone the register reads its default, but the core keeps the old
+       value after an even number of writes and takes the default after an
+       odd number. A core reset alone has the mirror fault.
+     - moderate
+     - A four-phase handshake sends the configuration after each write and
+       after either domain leaves reset. The core uses the reset value until
+       the first transfer completes.
+     - ``+test=config`` after even and odd numbers of writes (planned)
+   * - R10
+     - Pin registers behind clock gates and a free-running ``req_ready`` on
+       a hand-built trunk are not balanced, so port-register skew can exceed
+       the 55 ps limit.
+     - serious
+     - The M6 and M7 trunk ends at tap buffers, and clock tree synthesis
+       balances everything below, gated branches included. The pin registers
+       of one port share one gate.
+     - Flow run through clock tree synthesis, port skew at the slow and fast
+       corners (planned)
+   * - R11
+     - About 15,000 flops at 32 entries do not fit the 7,500 um2 of cells
+       first estimated, and hold buffers, port buffers and the clock tree add
+       10,000 to 16,000 instances. Placed instances come near 55,000 to
+       60,000 even at 16 entries.
+     - moderate
+     - Cells re-estimated at 10,500 um2, outline about 191 by 248 um.
+       ``ENTRIES`` is set from the growth measured at placement, and the
+       size estimate is corrected if 16 entries still land above it.
+     - First synthesis and placement run (planned)
+   * - R12
+     - Open entries held op ids. With 32 open entries only 96 of 128 ids
+       were left for ops in flight, so at one op a cycle the round trip had
+       to stay under about 88 cycles.
+     - moderate
+     - Rows replace op ids (S3). The round-trip bound,
+       512 - 4 x ``ENTRIES`` - 16 cycles, is stated in the interface
+       specification, section 7.
+     - ``+test=workload`` at a round trip within the bound (planned)
+   * - S1
+     - A full entry that cannot issue at once. I2 would take its vector from
+       C3's last fold, which by then belongs to another entry, so the op
+       leaves with another entry's operands.
+     - serious
+     - I2 reads the operand store for every op.
+     - ``rau_pipeline``, ``+test=hot`` (planned)
+   * - S2
+     - A transaction-layer reset with ops outstanding. The layer never
+       answers them, so their ids stay in use. Each such reset leaks ids
+       until none are left and the unit hangs.
+     - serious
+     - Ops without a response are retired when ``rsp_active`` falls. Each
+       of their passes gives a result with ``res_error`` high, and their
+       rows are freed.
+     - ``rau_messages``, ``+test=resets`` (planned)
+   * - S3
+     - Ordinary coalesced warps, each beat on its own sector. Every op held a
+       block of four record slots under one of 128 ids, so only 32 such warps
+       could be outstanding, not 128.
+     - serious
+     - Rows are allocated singly and an op's records are linked. ``rop_id``
+       is the 9-bit row of the op's last record.
+     - ``+test=workload``, ``+test=multisector`` (planned)
+   * - S4
+     - Beats on sectors A, B, B, C, D, D, so ops of one and two records
+       alternate. With ids alternating and the bank set by id and slot, bank
+       0 takes four of every six accesses and the rate falls to about 750
+       beats per 1,000 cycles.
+     - serious
+     - Rows alternate banks at allocation, so each bank sees half of all
+       accesses. The pattern A, B, B, C, D, D joins the rate runs.
+     - ``+test=rates`` (planned)
+   * - S5
+     - A core reset alone. The requester has no sign that its outstanding
+       tags will not be answered, and it waits for them forever.
+     - serious
+     - ``res_active``, a flop that is high while the core is out of reset.
+       When it falls the requester retires each tag with lanes outstanding.
+     - ``+test=resets`` (planned)
+   * - S6
+     - Reset assertion. The synchronizer output changes at an arbitrary time
+       and the replicated tree samples it directly, so copies can enter
+       reset a cycle apart or go metastable.
+     - moderate
+     - Two plain flops in series follow the synchronizer, so a single flop
+       samples it.
+     - ``+test=resets``, clock-domain crossing check at sign-off (planned)

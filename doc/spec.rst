@@ -1,0 +1,607 @@
+==========================================
+Remote atomic combining unit specification
+==========================================
+
+1 Design
+========
+
+The remote atomic combining unit (RAU) sits in the scale-up endpoint of an AI
+training accelerator. The chip carries twelve copies, one per scale-up port.
+The RAU accepts warp atomics from the load-store crossbar, eight lanes per
+beat, and merges operations on the same 32-bit word before they leave the
+endpoint. Each 32-byte sector that a beat touches is folded into an open
+pending-combine entry. An entry leaves as one remote op when it fills or ages
+out. The remote side answers with the old sector, and the RAU gives each lane
+the old word combined with its exclusive prefix, so each lane sees the value it
+would have seen had the lanes run one at a time.
+
+The block is built on ASAP7 at 900 MHz (1,111 ps) and signed off flat as one
+level named ``rau``. It holds about 50,000 placed instances and 14 SRAM
+macros. The ports, their timing, the ordering rules and the registers are
+specified in the RAU interface specification and are not repeated here.
+
+2 Function
+==========
+
+2.1 Operations
+--------------
+
+Operations are 32 bits wide, and the lanes of a beat carry one opcode. The
+encoding crosses both edges and is defined once in the package ``rau_pkg``
+together with the identity and the operation itself. Table 1 gives it.
+
+.. table:: Table 1. Opcodes
+
+   ======  =========  ==============  ===============================
+   ``op``  Name       Identity        Result of ``apply(op, a, b)``
+   ======  =========  ==============  ===============================
+   0       add        0x0000_0000     a + b, modulo 2\ :sup:`32`
+   1       smin       0x7fff_ffff     signed minimum
+   2       smax       0x8000_0000     signed maximum
+   3       umin       0xffff_ffff     unsigned minimum
+   4       umax       0x0000_0000     unsigned maximum
+   5       and        0xffff_ffff     bitwise and
+   6       or         0x0000_0000     bitwise or
+   7       xor        0x0000_0000     bitwise exclusive or
+   ======  =========  ==============  ===============================
+
+2.2 Passes, entries and remote ops
+----------------------------------
+
+A lane's word address is ``addr[47:2]``, its sector is ``addr[47:5]`` and its
+word within the sector is ``addr[4:2]``. A beat is sorted by word address and
+split into passes, one for each sector it touches, in ascending sector order.
+A beat with no active lane is accepted and produces no pass.
+
+Each pass is folded into the open entry whose key (sector, opcode) matches it,
+or opens a new entry. The fold keeps one 256-bit operand vector per entry and,
+for each lane, the exclusive prefix of the earlier lanes of the same entry on
+the same word. Earlier means earlier passes first, then lower lane index within
+the pass. An entry closes when it has taken four passes or when its age reaches
+the age limit (``AGE_LIMIT``, 4 to 255 cycles, 16 after reset). It also closes
+when it is the oldest open entry while fewer than three entries are free. The
+next pass on that sector opens a new entry.
+
+A closed entry leaves as one remote op with the sector address, the opcode, a
+word mask and the operand vector. The remote side applies
+``apply(op, old[w], data[w])`` to each word ``w`` in the mask and returns all
+eight old words of the sector. The result of a lane is
+``apply(op, old[word], prefix)``. One result leaves for each pass and carries
+the lanes of that pass.
+
+3 Pipeline
+==========
+
+Requests flow from west to east and responses from east to west. Each boundary
+between unit groups is a valid and ready handshake with a two-entry skid
+register, so a ready signal never crosses more than one group in a cycle.
+Table 2 lists the units, one module per file, and their stages.
+
+.. table:: Table 2. Units and stages
+
+   =================  ==========  ===============================================
+   Module             Stages      Function
+   =================  ==========  ===============================================
+   ``rau_ingress``    Q0, Q1      Q0 registers the request at the west pins,
+                                  with a two-beat skid and ``req_ready`` from a
+                                  flop. Q1 is a plain copy placed at the sort, so
+                                  each pin register drives one load.
+   ``rau_sort``       S1, S2      S1 compares all 28 lane pairs on the 46-bit
+                                  word address and forms ranks. S2 permutes the
+                                  lanes into rank order, inactive lanes last.
+   ``rau_split``      P1 to P3    P1 finds sector and word boundaries and emits
+                                  one sector a cycle. P2 and P3 form each lane's
+                                  segmented exclusive prefix and each word's
+                                  total, and return the lanes to their original
+                                  positions.
+   ``rau_combine``    C1 to C3    C1 looks up the entry table, opens or closes
+                                  entries and takes a row. C2 reads the operand
+                                  store. C3 folds, writes the store and emits the
+                                  record and context of the pass.
+   ``rau_rows``                   Free-row allocator for the record and context
+                                  stores.
+   ``rau_issue``      I1 to I3    I1 picks an entry, I2 reads its vector and
+                                  frees it, I3 holds the op at the east pins
+                                  until a credit is free.
+   ``rau_return``     E0, W1      E0 registers the response at the east pins.
+                      to W3       W1 takes the next response, W2 walks the op's
+                                  records, W3 forms each lane's result into
+                                  registers at the west pins. The unit also holds
+                                  outstanding-op map, the record and context
+                                  stores with their write buffer, and the
+                                  response buffer.
+   ``rau_credit``                 Egress credit counter and response-slot credit
+                                  return.
+   ``rau_regs``                   Register file on ``reg_clk`` and the crossings
+                                  to and from ``clk``.
+   =================  ==========  ===============================================
+
+Synchronizers (``rau_sync``, ``rau_reset_sync``), the reset tree
+(``rau_reset_tree``), clock gates (``rau_clock_gate``) and the four SRAM types
+(``rau_ram_operand``, ``rau_ram_record``, ``rau_ram_context``,
+``rau_ram_response``) are instantiated only through their wrappers. The top
+module is ``rau``.
+
+3.1 Pass bus
+------------
+
+``rau_split`` hands one pass a cycle to ``rau_combine``. Lanes keep their
+original positions, so combine and return work per original lane. Table 3
+lists the fields of the pass bus besides ``pass_valid`` and ``pass_ready``.
+
+.. table:: Table 3. Pass bus
+
+   =====================  =========  ============================================
+   Field                  Width      Content
+   =====================  =========  ============================================
+   ``pass_op``            3          opcode
+   ``pass_tag``           7          tag of the beat
+   ``pass_beat``          2          beat number
+   ``pass_sector``        43         sector address
+   ``pass_lane_mask``     8          lanes of this pass
+   ``pass_lane_word``     8 x 3      word of each lane
+   ``pass_lane_prefix``   8 x 32     exclusive prefix of each lane among the
+                                     earlier lanes of this pass on its word,
+                                     identity for the first
+   ``pass_word_mask``     8          words touched
+   ``pass_word_total``    8 x 32     fold of the pass's lanes on each word,
+                                     identity where untouched
+   =====================  =========  ============================================
+
+3.2 Entries and rows
+--------------------
+
+An entry holds its sector address (43 bits), opcode, word mask, the row of its
+last record, a pass count of 0 to 4, an age and an open flag. The entry index
+is also its row in the operand store.
+
+Each pass takes one row of the record and context stores in C1. A hit on an
+open entry links the new record to the entry's last row and increments the
+count, and the fourth pass closes the entry. A miss needs a free entry and a
+free row, and marks its record as the first of the op. A pass that cannot get
+what it needs waits in C1 with ``pass_ready`` low.
+
+C3 folds from one of three bases. A pass whose entry equals that of the
+previous pass in C3 takes the forwarded vector. A pass that opens an entry
+takes the identity and writes all eight words, so a row of the store is always
+complete. Any other pass takes the data read in C2. The new word is
+``apply(op, base[w], total[w])`` and the lane prefix is
+``apply(op, base[word], pass_lane_prefix)``. C3 does not stall.
+
+3.3 Issue
+---------
+
+I1 picks a closed entry whose last pass has left C3. While fewer than three
+entries are free it may instead pick the oldest open entry, provided C1 does
+not hit that entry in the same cycle and no pass for it is in C2 or C3. It
+closes that entry in the same cycle. I2 reads the operand store for every op
+and frees the entry after the read. I3 presents the op at the east pins until
+an egress credit is free, with ``rop_valid`` driven from a flop.
+
+The op id (``rop_id``) is the 9-bit row of the op's last record. The row stays
+allocated until the return has read it, so the id is unique among outstanding
+ops.
+
+3.4 Return
+----------
+
+E0 registers the response at the east pins, drops a response whose id is not
+outstanding, clears the outstanding bit and writes the response buffer. The
+outstanding-op map keeps the opcode of each op in flight. W1 pops the oldest
+response and frees its slot. W2 walks the op's records from the row named by
+its id back along the links, one record a cycle sustained. It reads the record
+and the context row at the same address, frees each row after its read and may
+interleave the walks of two ops. W3 selects each lane's old word and applies
+its prefix into the result registers.
+
+When the transaction layer resets, a retire walk reads the records of each op
+that is still outstanding in the same way and gives each pass a result marked
+as an error, as described in the interface specification.
+
+4 Memories
+==========
+
+All fourteen macros are kit macros at the sizes that the requirements, section
+1, give. Their views are typical only, so any figure that rests on them is an
+estimate and carries a 10% derate. Table 4 gives their use.
+
+.. table:: Table 4. Macros
+
+   ==================  ======================  =====  ==============================
+   Store               Macro                   Count  Organisation
+   ==================  ======================  =====  ==============================
+   Operand store       ``fakeregfile_64x64``   4      Row = entry index. Macro k
+                                                      holds words 2k and 2k + 1 of
+                                                      the vector. Two ports with a
+                                                      bit write mask.
+   Record store        ``fakeram7_256x32``     2      512 records, one bank a
+                                                      macro. One port.
+   Context store       ``fakeram_256x128``     6      512 rows of 384 bits at the
+                                                      record's address, three
+                                                      macros a bank. One port.
+   Response buffer     ``fakeram7_64x256``     2      128 slots in arrival order,
+                                                      one bank a macro. One port.
+   ==================  ======================  =====  ==============================
+
+The operand store reads and writes on ``clk`` through separate ports. A read of
+the row written at the same edge returns the old data. The one-port macros
+present read data after the edge that samples a read and hold it until the
+next read, and a write leaves the read data unchanged.
+
+4.1 Bank rules
+--------------
+
+The record and context stores share one row address. The bank is ``row[0]``
+and the address within the bank is ``row[8:1]``. ``rau_rows`` hands out rows
+from the two banks alternately, and it takes the bank with fewer rows
+outstanding when one bank has none free. Each pass writes one record and one
+context row and is later read once, so each bank sees half of all accesses,
+whatever the mix of op sizes.
+
+A write buffer of four entries, shared by both banks and drained in any order,
+holds writes that meet a read on their bank. Reads win while the buffer has
+room. When the buffer is full, a buffered write wins its bank.
+
+The response buffer slot is the write pointer. The bank is ``pointer[0]`` and
+the address is ``pointer[6:1]``. The op ids travel in a flop FIFO beside the
+buffer.
+
+4.2 Record format
+-----------------
+
+Each pass leaves one 32-bit record. Table 5 gives its fields.
+
+.. table:: Table 5. Record
+
+   ===========  ===========  ================================================
+   Bits         Field        Content
+   ===========  ===========  ================================================
+   [6:0]        tag          ``req_tag`` of the beat
+   [8:7]        beat         ``req_beat`` of the beat
+   [16:9]       lane mask    lanes of the pass
+   [25:17]      prev         row of the op's previous record
+   [26]         first        1 for the op's first record, whose prev is unused
+   [31:27]      zero         written as zero
+   ===========  ===========  ================================================
+
+4.3 Context format
+------------------
+
+The context row of a pass holds eight 48-bit lane fields in 384 bits, lane i at
+bits ``[48i +: 48]``. Table 6 gives one field. Fields of lanes outside the
+record's lane mask are written as zero.
+
+.. table:: Table 6. Lane field of a context row
+
+   ===========  ===========  ================================================
+   Bits         Field        Content
+   ===========  ===========  ================================================
+   [31:0]       prefix       exclusive prefix of the lane within its op
+   [34:32]      word         word of the lane within the sector
+   [47:35]      zero         written as zero
+   ===========  ===========  ================================================
+
+5 Hazards, stalls and bypasses
+==============================
+
+These are all the stalls and bypasses of the design. The pipeline model
+``rau_pipeline`` checks exactly these, and the message model ``rau_messages``
+checks the combining protocol between the RAU and the remote side.
+
+1. Combine loop. A pass in C3 whose entry equals the previous C3 pass's takes
+   the forwarded vector, because its C2 read sampled the row at the edge that
+   wrote it. A pass two or more cycles behind reads the written row.
+2. Entry table loop. Lookup, entry allocation, row allocation, linking, the
+   count and the close all happen in C1 in one cycle, so the next pass sees
+   them. No pass joins an entry that already holds four.
+3. Issue against combine. I1 takes a closed entry only after its last pass has
+   left C3. It takes an open entry only under the rule of section 3.3 and
+   closes it in that cycle.
+4. Operand store read port. C2 reads on a hit that C3 will not forward, and it
+   wins the port. I2 reads for each op, including a full entry, and waits for
+   the port. The pass that opens an entry does not read, so there is at most
+   one read for each pass.
+5. Record and context writes. Each pass writes its record and context row in
+   C3. The bank rules of section 4.1 decide between a write and a read.
+6. Return reads against pending writes. W2 waits while its row is in the
+   write buffer, or takes the data from it. All passes of an op have left C3
+   before the op issues, so the wait ends by itself.
+7. Response buffer. The E0 write always wins. A W1 read waits one cycle on a
+   bank conflict, after which reads and writes alternate banks.
+8. Resources. A miss waits for a free entry and a free row, and a hit waits for
+   a free row. Rows are freed only by the return and the retire walk, which
+   wait only on the write buffer, and the write buffer drains by itself. No
+   resource cycle can deadlock.
+
+6 Budgets
+=========
+
+6.1 Ports
+---------
+
+Input and output delays are counted from the mean clock arrival at the port
+registers. The clock of each port register must arrive within 55 ps of that
+mean at each corner, which is the larger of 5% of the period and 30 ps. Table 7
+gives the window left inside the block for each port group.
+
+.. table:: Table 7. Port budgets in the functional mode
+
+   ==============  =====  =========  =========  ===========  ===========
+   Ports           Edge   Period     External   Uncertainty  Available
+   ==============  =====  =========  =========  ===========  ===========
+   ``req_`` in     west   1,111 ps   722 ps     33 ps        356 ps
+   ``req_ready``   west   1,111 ps   722 ps     33 ps        356 ps
+   ``res_``        west   1,111 ps   500 ps     33 ps        578 ps
+   ``rop_``        east   1,111 ps   445 ps     33 ps        633 ps
+   ``rsp_``        east   1,111 ps   445 ps     33 ps        633 ps
+   ``reg_``        south  10 ns      5 ns       33 ps        4,967 ps
+   ==============  =====  =========  =========  ===========  ===========
+
+The request port is the tight one. Of the 1,111 ps period the crossbar takes
+722 ps, because it drives and samples from its arbiter unregistered, which
+leaves 389 ps. After the 33 ps of uncertainty, 356 ps remain. A port register
+whose clock arrives 55 ps early gives up that much as well, and the 5% OCV
+derate takes about 14 ps more, so about 285 ps are left for one wire, one
+buffer and the setup of Q0. ``req_ready`` is a flop that drives an output
+buffer within the same figure. Results leave 611 ps and the east links 666 ps
+before uncertainty, all from flops at the pins. The ``scan_`` ports are
+constrained at half the 10 ns shift period.
+
+6.2 Internal paths
+------------------
+
+The one-cycle loops are the combine fold (the forward select and one 32-bit
+operation) and the entry table (a 43-bit compare over ``ENTRIES`` entries and
+the allocation). Each is under 500 ps at the slow corner by estimate, against
+1,078 ps after uncertainty. SRAM access is 218 ps, 240 ps derated.
+
+6.3 Throughput and latency
+--------------------------
+
+With one single-sector beat a cycle there is one pass a cycle, one remote op a
+cycle in the scattered case and one response a cycle. Table 8 gives the load
+on each store.
+
+.. table:: Table 8. Store load at one pass a cycle
+
+   =================  ==========================  ==================================
+   Store              Accesses a cycle            Capacity
+   =================  ==========================  ==================================
+   Operand store      one write, at most one      one write port, one read port
+                      read
+   Record, context    one write, one read         two one-port banks
+   Response buffer    one write, one read         two one-port banks
+   =================  ==========================  ==================================
+
+The record and context stores run at their whole capacity, so a lost cycle is
+not recovered. The bank alternation of section 4.1 and the write buffer are
+what hold the rate.
+
+Rows limit the round trip. The 512 rows must cover up to four rows in each of
+``ENTRIES`` open entries, about 16 rows in the stages between C1 and the east
+pins and between the east pins and W2, and one row for each cycle of the round
+trip from ``rop_valid`` to ``rsp_valid``. The round trip may therefore reach
+512 - 4 x ``ENTRIES`` - 16 cycles at full rate, which is 368 cycles at 32
+entries.
+
+The response to the first lane result takes four cycles (E0, W1, W2, W3)
+against a limit of seven. The margin leaves room for one more register stage
+on the 256-bit path from the east edge to the result logic.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks and modes
+--------------------
+
+The block has two clocks, named after their ports in the constraints. Table 9
+gives them.
+
+.. table:: Table 9. Clocks
+
+   ===========  ==============================  ===================================
+   Clock        Period                          Use
+   ===========  ==============================  ===================================
+   ``clk``      1.111 ns in ``func``,           core
+                10 ns in ``shift``
+   ``reg_clk``  10 ns in both modes             register port and its registers,
+                                                asynchronous to ``clk``
+   ===========  ==============================  ===================================
+
+There are two modes. In ``func`` the block runs at speed. In ``shift``,
+``scan_en`` is held at 1 by case analysis and both clocks run at 100 MHz.
+Uncertainty is 33 ps for setup and 8 ps for hold in both modes. Setup is met at
+the SS corner (0.63 V, 100 C) with OCV, and hold at both the SS and FF corners.
+
+Wide register banks with a common enable sit behind ``rau_clock_gate``, whose
+test enable is ``scan_en``, so the gates pass the clock while shifting.
+Control flops stay ungated. The pin registers of one port share one gate.
+
+7.2 Resets
+----------
+
+Each clock domain has an active-low reset input of its own, ``rst_n`` for
+``clk`` and ``reg_rst_n`` for ``reg_clk``. In each domain the reset passes
+through three parts in series:
+
+1. ``rau_reset_sync``, two flops with asynchronous assertion and synchronous
+   release,
+2. two plain flops, so that a single flop samples the synchronizer output,
+   which changes at an arbitrary time on assertion,
+3. ``rau_reset_tree``, a replicated, pipelined tree whose last stage gives the
+   logic reset ``rst``.
+
+Only the synchronizer flops have an asynchronous clear, because no ASAP7 scan
+flop has one. All other flops use the synchronous, active-high ``rst`` or no
+reset.
+
+The handshake flops (``req_ready``, ``res_valid``, ``res_active``,
+``rop_valid``, ``rop_active``, ``rsp_credit``, ``reg_ack``) use ``rst_hs``,
+the OR of the tree stage one ahead and the logic stage. They fall a cycle
+before the logic behind them enters reset and rise a cycle after it leaves,
+so no port accepts or offers a transfer while that logic is in reset. They are
+ordinary scan flops.
+
+7.3 Crossings
+-------------
+
+Single-bit levels cross through ``rau_sync``. Configuration crosses from
+``reg_clk`` to ``clk`` by a four-phase handshake with the data held stable,
+started after every write of the configuration and after either domain leaves
+reset. The core uses the reset value until the first transfer completes.
+Counters cross back on request by the same kind of handshake. The behaviour
+seen at the register port is given in the interface specification.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is derived from area. Table 10 gives the macro area.
+
+.. table:: Table 10. Macro area
+
+   =====================  =====  ===============  ==========  ==========
+   Macro                  Count  Size (um)        Each (um2)  Total (um2)
+   =====================  =====  ===============  ==========  ==========
+   ``fakeregfile_64x64``  4      8.36 x 28.0      234.1       936.3
+   ``fakeram7_256x32``    2      8.36 x 42.0      351.1       702.2
+   ``fakeram_256x128``    6      16.72 x 84.0     1,404.5     8,426.9
+   ``fakeram7_64x256``    2      33.25 x 46.8     1,556.1     3,112.2
+   Total                  14                                  13,177.6
+   =====================  =====  ===============  ==========  ==========
+
+Standard cells are estimated at about 10,500 um2, which covers about 15,000
+scan flops with their padding and 35,000 other cells. Utilization is the
+standard-cell area after scan replacement plus the macro area, over the core
+area, at the floorplan. At the starting utilization of 50% the core is
+(13,178 + 10,500) / 0.5, about 47,360 um2. With the height 1.3 times the
+width, the width is the square root of 47,360 / 1.3, about 191 um, and the
+height about 248 um.
+
+Scan hold buffers, hold buffers at the SRAM inputs, port buffers and the clock
+tree add 10,000 to 16,000 instances after synthesis, so the synthesized count
+is read against 50,000 with that growth. The outline is recomputed from the
+real netlist and fixed at RTL freeze.
+
+8.2 Regions
+-----------
+
+Macros and logic are placed along the data flow, from the request pins in the
+west to the link pins in the east. Table 11 gives the regions.
+
+.. table:: Table 11. Regions
+
+   ====================  ====================================================
+   Region                Content
+   ====================  ====================================================
+   West band             Q0 and the result registers at the pins, sort and
+                         split logic, W3
+   North and south of    Context store, bank 0 along the north edge and bank
+   the west-centre       1 along the south edge, pins facing the result logic
+   Centre                Entry table, combine, record store (one bank north,
+                         one south), the return walk
+   East-centre           Operand store in one column, issue logic, ``rop_``
+                         pins beside it
+   East corners          Response buffer, one macro in each corner, pins
+                         facing west, ``rsp_`` pins between them
+   South edge            Register port, clock and reset pins, ``rau_regs``
+   ====================  ====================================================
+
+The macro pins lie on M4 at the macro's west side in R0. Macros keep R0 or
+MY so that their pins stay on M4, sit on the placement grid with a halo, and
+leave channels wide enough for their pin columns. The two response buffer
+macros take 93.6 um of the 248 um east edge, which leaves about 154 um between
+them for the link pins.
+
+8.3 Pins
+--------
+
+Pins are grouped by interface and ordered by lane, lane 0 southmost. They lie
+on M4 and M6 on the west and east edges and on M5 on the north and south
+edges, and not on a macro's blocked layers. Table 12 gives the pin count of
+each edge.
+
+.. table:: Table 12. Pins by edge
+
+   =====  =================================  =====  ====================
+   Edge   Interfaces                         Pins   Layers
+   =====  =================================  =====  ====================
+   West   ``req_`` (662), ``res_`` (276)     938    M4, M6
+   East   ``rop_`` (322), ``rsp_`` (268)     590    M4, M6
+   South  ``reg_`` (77), clocks and resets   81     M5
+          (4)
+   North  ``scan_``                          65     M5
+   =====  =================================  =====  ====================
+
+The west edge has about 5,170 M4 tracks and 3,880 M6 tracks, and the span
+between the response buffers on the east edge has about 3,200 and 2,400, so
+no edge is short of tracks.
+
+8.4 Power grid
+--------------
+
+The grid uses the M1 and M2 rails of the standard-cell rows, M5 straps over the
+core and across the macros' M4 supply pins, and M8 and M9 straps, which are the
+block's supply pins. M6 and M7 carry only the via stacks between M5 and M8,
+because they are kept for the clock trunks and the 256-bit vectors. Static IR
+drop must stay within 3% on each rail. For the analysis each 64x256 and
+256x128 macro draws 2.0 mW, each 64x64 macro 1.0 mW and each 256x32 macro
+0.8 mW.
+
+8.5 Clock structure
+-------------------
+
+The ``clk`` pin is at the middle of the south edge. A trunk on M7 runs north
+through the centre with branches on M6 and ends at tap buffers. Clock tree
+synthesis builds and balances the tree below the taps, gated branches included,
+so that gated and free-running port registers meet the 55 ps bound of section
+6.1. The SRAM clock pins hang on the register tree. The ``reg_clk`` tree is
+small and stays in the south region.
+
+8.6 Manufacturability rules
+---------------------------
+
+The manufacturability rules of the requirements, section 2, are applied by one
+script to a run-time copy of the kit settings. They only tighten, so the kit's
+decks still apply.
+
+1. Clock trunks, from the root to the last level above the leaf buffers, are
+   routed on M6 and M7 only. This includes the levels that clock tree synthesis
+   builds. A clock gate that drives flops counts as a leaf buffer.
+2. One site (0.054 um) of padding is placed on each side of scan flops,
+   clock gates and cells with five or more signal pins.
+3. One M7 track in four is kept empty across the block for the chip's routing
+   over it. Of the 2,984 M7 tracks across 191 um, 746 are reserved.
+
+The same script reports the violations of each rule from the routed database.
+Signals route on M1 to M7, and M8 and M9 carry power only.
+
+8.7 Threshold voltage mix
+-------------------------
+
+LVT is the main threshold voltage. SLVT is used on at most 35% of the
+instances, where timing needs it.
+
+9 Test
+======
+
+Full scan uses 32 chains, and no chain mixes clocks. Chains 0 to 30 run on
+``clk`` and chain 31 on ``reg_clk``, with the lengths of the ``clk`` chains
+within 20% of one another. The ``reg_clk`` chain holds every flop of the
+register domain and is the shortest. Scan flops replace plain ones after
+synthesis by a project script, because the ASAP7 scan flop has only an
+inverted output, and the same script stitches the chains. In the RTL
+``scan_in`` is unused and ``scan_out`` is tied low.
+
+10 Entry count
+==============
+
+The number of pending-combine entries is the parameter ``ENTRIES``, accepted
+from 16 to 48. It moves the block size more than any other choice, because
+each entry adds a 43-bit key to the compare of C1 and the state beside it.
+The value is set after the first synthesis and placement, from the growth that
+placement, scan, the clock tree and hold repair add, to bring the block nearest
+50,000 placed instances. The value is 32 for now, and the run records confirm
+the final choice.

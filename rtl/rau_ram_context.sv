@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// rau_ram_context.sv
+// Lane context macro wrapper, 256 x 128
+// ----------------------------------------------------------------------------
+
+module rau_ram_context (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write_enable,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
