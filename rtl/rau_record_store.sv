@@ -1,0 +1,234 @@
+// ----------------------------------------------------------------------------
+// rau_record_store.sv
+// Contributor records and lane context with write buffer
+// ----------------------------------------------------------------------------
+
+module rau_record_store
+  import rau_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+
+  // Write from the combine stage, never stalled
+  input  logic                 write_valid,
+  input  logic [ROW_W-1:0]     write_row,
+  input  logic [RECORD_W-1:0]  write_record,
+  input  logic [CONTEXT_W-1:0] write_context,
+
+  // Read from the walk
+  input  logic                 read_request,
+  input  logic [ROW_W-1:0]     read_row,
+  output logic                 read_grant,
+  output logic [RECORD_W-1:0]  read_record,
+  output logic [CONTEXT_W-1:0] read_context
+);
+
+  localparam int BUFFER = 4;
+  localparam int MACROS = CONTEXT_W / 128;
+
+  // ==========================================================================
+  // Write buffer
+  // ==========================================================================
+
+  logic [BUFFER-1:0]    entry_valid;
+  logic [ROW_W-1:0]     entry_row     [BUFFER];
+  logic [RECORD_W-1:0]  entry_record  [BUFFER];
+  logic [CONTEXT_W-1:0] entry_context [BUFFER];
+  logic [BUFFER-1:0]    entry_older   [BUFFER];
+
+  logic              full;
+  logic [BUFFER-1:0] entry_bank;
+  logic [BUFFER-1:0] oldest;
+  logic [BUFFER-1:0] oldest_in_bank [2];
+  logic [BUFFER-1:0] first_free;
+  logic [BUFFER-1:0] allocate;
+  logic [BUFFER-1:0] drained;
+  logic [1:0]        pending_bank;
+  logic [1:0]        force_bank;
+  logic [1:0]        read_on_bank;
+  logic [1:0]        drain_bank;
+  logic              hazard;
+
+  always_comb begin
+    full = &entry_valid;
+    for (int i = 0; i < BUFFER; i++) begin
+      entry_bank[i] = entry_row[i][0];
+    end
+  end
+
+  // Age order
+  // entry_older[i][j] is set while entry i was written before entry j.
+  always_comb begin
+    for (int i = 0; i < BUFFER; i++) begin
+      oldest[i]            = entry_valid[i];
+      oldest_in_bank[0][i] = entry_valid[i] && !entry_bank[i];
+      oldest_in_bank[1][i] = entry_valid[i] && entry_bank[i];
+      for (int j = 0; j < BUFFER; j++) begin
+        if (j != i && entry_valid[j] && entry_older[j][i]) begin
+          oldest[i] = 1'b0;
+          if (entry_bank[j] == entry_bank[i]) begin
+            oldest_in_bank[0][i] = 1'b0;
+            oldest_in_bank[1][i] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      pending_bank[b] = |oldest_in_bank[b];
+      force_bank[b]   = full && |(oldest & (b == 0 ? ~entry_bank : entry_bank));
+    end
+  end
+
+  // Read hazard
+  // A read waits while its row, or the row arriving this cycle, is buffered.
+  always_comb begin
+    hazard = write_valid && (write_row == read_row);
+    for (int i = 0; i < BUFFER; i++) begin
+      if (entry_valid[i] && entry_row[i] == read_row) begin
+        hazard = 1'b1;
+      end
+    end
+  end
+
+  // Bank arbitration
+  // Reads win while the buffer has room, the oldest write wins when it is full.
+  always_comb begin
+    read_grant = read_request && !hazard && !force_bank[read_row[0]];
+    for (int b = 0; b < 2; b++) begin
+      read_on_bank[b] = read_grant && (read_row[0] == b[0]);
+      drain_bank[b]   = pending_bank[b] && !read_on_bank[b];
+    end
+    drained = (drain_bank[0] ? oldest_in_bank[0] : '0) | (drain_bank[1] ? oldest_in_bank[1] : '0);
+  end
+
+  // Allocation
+  // When full, the new write takes the oldest entry, which drains this cycle.
+  always_comb begin
+    first_free = '0;
+    for (int i = BUFFER - 1; i >= 0; i--) begin
+      if (!entry_valid[i]) begin
+        first_free    = '0;
+        first_free[i] = 1'b1;
+      end
+    end
+    allocate = write_valid ? (full ? oldest : first_free) : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+      for (int i = 0; i < BUFFER; i++) begin
+        entry_older[i] <= '0;
+      end
+    end else begin
+      entry_valid <= (entry_valid & ~drained) | allocate;
+      for (int j = 0; j < BUFFER; j++) begin
+        if (allocate[j]) begin
+          entry_older[j] <= '0;
+          for (int i = 0; i < BUFFER; i++) begin
+            if (i != j) begin
+              entry_older[i][j] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Entry data
+  for (genvar i = 0; i < BUFFER; i++) begin : g_entry
+    logic entry_clk;
+
+    rau_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocate[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [ROW_W-1:0]     row;
+    logic [RECORD_W-1:0]  record;
+    logic [CONTEXT_W-1:0] lane_context;
+
+    always_ff @(posedge entry_clk) begin
+      row          <= write_row;
+      record       <= write_record;
+      lane_context <= write_context;
+    end
+
+    assign entry_row[i]     = row;
+    assign entry_record[i]  = record;
+    assign entry_context[i] = lane_context;
+  end
+
+  // ==========================================================================
+  // Banks
+  // ==========================================================================
+
+  logic [RECORD_W-1:0]  bank_record  [2];
+  logic [CONTEXT_W-1:0] bank_context [2];
+  logic                 read_bank;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic                 enable;
+    logic [7:0]           address;
+    logic [ROW_W-1:0]     drain_row;
+    logic [RECORD_W-1:0]  drain_record;
+    logic [CONTEXT_W-1:0] drain_context;
+
+    // Drain select
+    always_comb begin
+      drain_row     = '0;
+      drain_record  = '0;
+      drain_context = '0;
+      for (int i = 0; i < BUFFER; i++) begin
+        if (oldest_in_bank[b][i]) begin
+          drain_row     = drain_row | entry_row[i];
+          drain_record  = drain_record | entry_record[i];
+          drain_context = drain_context | entry_context[i];
+        end
+      end
+      enable  = read_on_bank[b] || drain_bank[b];
+      address = read_on_bank[b] ? read_row[ROW_W-1:1] : drain_row[ROW_W-1:1];
+    end
+
+    rau_ram_record u_record (
+      .clk          (clk),
+      .enable       (enable),
+      .write_enable (drain_bank[b]),
+      .address      (address),
+      .write_data   (drain_record),
+      .read_data    (bank_record[b])
+    );
+
+    for (genvar m = 0; m < MACROS; m++) begin : g_context
+      rau_ram_context u_context (
+        .clk          (clk),
+        .enable       (enable),
+        .write_enable (drain_bank[b]),
+        .address      (address),
+        .write_data   (drain_context[m*128 +: 128]),
+        .read_data    (bank_context[b][m*128 +: 128])
+      );
+    end
+  end
+
+  // Read data
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_bank <= 1'b0;
+    end else if (read_grant) begin
+      read_bank <= read_row[0];
+    end
+  end
+
+  always_comb begin
+    read_record  = bank_record[read_bank];
+    read_context = bank_context[read_bank];
+  end
+
+endmodule

@@ -1,0 +1,136 @@
+// ----------------------------------------------------------------------------
+// rau_rows.sv
+// Record row allocator, two banks
+// ----------------------------------------------------------------------------
+
+module rau_rows
+  import rau_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+
+  // Allocation to combine
+  output logic             row_available,   // a row can be taken this cycle
+  output logic [ROW_W-1:0] row_next,        // row handed out on take
+  input  logic             row_take,        // row_next is used
+
+  // Release from return
+  input  logic             row_free_valid,  // row is free again
+  input  logic [ROW_W-1:0] row_free_row     // row released
+);
+
+  localparam int BANK_ROWS = ROWS / 2;
+  localparam int BANK_W    = ROW_W - 1;
+
+  logic [1:0][BANK_ROWS-1:0] free_map;
+  logic [1:0]                slot_valid;
+  logic [1:0][BANK_W-1:0]    slot_row;
+  logic [1:0][BANK_W:0]      allocated;
+  logic                      last_bank;
+
+  logic [1:0]                search_found;
+  logic [1:0][BANK_W-1:0]    search_row;
+  logic                      take_bank;
+  logic [1:0]                take;
+  logic [1:0]                refill;
+  logic [1:0]                release_row;
+
+  // Next free row of each bank
+  for (genvar bank = 0; bank < 2; bank++) begin : g_search
+    rau_find_first #(
+      .WIDTH (BANK_ROWS)
+    ) u_search (
+      .request (free_map[bank]),
+      .found   (search_found[bank]),
+      .index   (search_row[bank])
+    );
+  end
+
+  // Bank choice
+  // The bank with fewer rows out goes first, so that record writes and
+  // walk reads divide evenly over the two one-port banks.
+  always_comb begin
+    if (slot_valid == 2'b11) begin
+      if (allocated[0] < allocated[1]) begin
+        take_bank = 1'b0;
+      end else if (allocated[1] < allocated[0]) begin
+        take_bank = 1'b1;
+      end else begin
+        take_bank = !last_bank;
+      end
+    end else begin
+      take_bank = slot_valid[1];
+    end
+  end
+
+  assign row_available = |slot_valid;
+  assign row_next      = {slot_row[take_bank], take_bank};
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      take[bank]        = row_take && (take_bank == bank[0]);
+      refill[bank]      = (!slot_valid[bank] || take[bank]) && search_found[bank];
+      release_row[bank] = row_free_valid && (row_free_row[0] == bank[0]);
+    end
+  end
+
+  // Prefetched rows
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid <= 2'b00;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (refill[bank]) begin
+          slot_valid[bank] <= 1'b1;
+        end else if (take[bank]) begin
+          slot_valid[bank] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (refill[bank]) begin
+        slot_row[bank] <= search_row[bank];
+      end
+    end
+  end
+
+  // Free map
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_map <= '1;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int row = 0; row < BANK_ROWS; row++) begin
+          if (release_row[bank] && row_free_row[ROW_W-1:1] == BANK_W'(row)) begin
+            free_map[bank][row] <= 1'b1;
+          end else if (refill[bank] && search_row[bank] == BANK_W'(row)) begin
+            free_map[bank][row] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Rows out per bank
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      allocated <= '0;
+      last_bank <= 1'b0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (take[bank] && !release_row[bank]) begin
+          allocated[bank] <= allocated[bank] + 1'b1;
+        end else if (release_row[bank] && !take[bank]) begin
+          allocated[bank] <= allocated[bank] - 1'b1;
+        end
+      end
+      if (row_take) begin
+        last_bank <= take_bank;
+      end
+    end
+  end
+
+endmodule

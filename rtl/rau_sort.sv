@@ -1,0 +1,238 @@
+// ----------------------------------------------------------------------------
+// rau_sort.sv
+// Stable sort of a beat's lanes by word address
+// ----------------------------------------------------------------------------
+
+module rau_sort
+  import rau_pkg::*;
+(
+  input  logic                          clk,            // core clock
+  input  logic                          rst,            // synchronous reset
+  input  logic                          scan_en,        // clock gate test enable
+
+  // Beat from the ingress
+  input  logic                          ingress_valid,  // beat offered
+  output logic                          ingress_ready,  // beat taken at this edge
+  input  logic [OP_W-1:0]               ingress_op,     // opcode
+  input  logic [TAG_W-1:0]              ingress_tag,    // warp instruction tag
+  input  logic [BEAT_W-1:0]             ingress_beat,   // beat number
+  input  logic [LANES-1:0]              ingress_mask,   // active lanes
+  input  logic [LANES*WORD_ADDR_W-1:0]  ingress_addr,   // word address per lane
+  input  logic [LANES*DATA_W-1:0]       ingress_data,   // operand per lane
+
+  // Sorted beat to the split
+  output logic                          sorted_valid,   // sorted beat offered
+  input  logic                          sorted_ready,   // split takes the beat
+  output logic [OP_W-1:0]               sorted_op,      // opcode
+  output logic [TAG_W-1:0]              sorted_tag,     // warp instruction tag
+  output logic [BEAT_W-1:0]             sorted_beat,    // beat number
+  output logic [LANES-1:0]              sorted_active,  // slot holds an active lane
+  output logic [LANES*WORD_ADDR_W-1:0]  sorted_addr,    // word address per slot
+  output logic [LANES*DATA_W-1:0]       sorted_data,    // operand per slot
+  output logic [LANES*3-1:0]            sorted_lane     // original lane index per slot
+);
+
+  localparam int PAIRS = LANES * (LANES - 1) / 2;
+
+  typedef logic [2:0] rank_t;
+
+  typedef struct packed {
+    logic [OP_W-1:0]              op;
+    logic [TAG_W-1:0]             tag;
+    logic [BEAT_W-1:0]            beat;
+    logic [LANES-1:0]             mask;
+    logic [LANES*WORD_ADDR_W-1:0] addr;
+    logic [LANES*DATA_W-1:0]      data;
+    logic [LANES*3-1:0]           rank;
+  } ranked_t;
+
+  typedef struct packed {
+    logic [OP_W-1:0]              op;
+    logic [TAG_W-1:0]             tag;
+    logic [BEAT_W-1:0]            beat;
+    logic [LANES-1:0]             active;
+    logic [LANES*WORD_ADDR_W-1:0] addr;
+    logic [LANES*DATA_W-1:0]      data;
+    logic [LANES*3-1:0]           lane;
+  } sorted_t;
+
+  logic [PAIRS-1:0] higher;
+  rank_t            rank [LANES];
+  ranked_t          ranked;
+
+  logic             s1_valid;
+  logic             s1_load;
+  logic             s1_push;
+  logic             s1_clk;
+  ranked_t          s1;
+
+  rank_t            s1_rank [LANES];
+  sorted_t          permuted;
+
+  logic             s2_valid;
+  logic             skid_valid;
+  logic             s2_drain;
+  logic             s2_load;
+  logic             skid_load;
+  logic             s2_clk;
+  logic             skid_clk;
+  sorted_t          s2;
+  sorted_t          skid;
+
+  // ==========================================================================
+  // S1 ranks
+  // ==========================================================================
+
+  // Pair compares, one comparator per pair i < j
+  for (genvar i = 0; i < LANES; i++) begin : g_row
+    for (genvar j = i + 1; j < LANES; j++) begin : g_pair
+      localparam int PAIR = i * LANES - i * (i + 1) / 2 + j - i - 1;
+      assign higher[PAIR] = ingress_addr[i*WORD_ADDR_W +: WORD_ADDR_W] > ingress_addr[j*WORD_ADDR_W +: WORD_ADDR_W];
+    end
+  end
+
+  // Rank = number of lanes ordered ahead
+  // Inactive lanes go last and equal addresses keep lane order, so the ranks
+  // form a permutation and the sort is stable.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      rank[i] = '0;
+      for (int j = 0; j < LANES; j++) begin
+        logic ahead;
+        ahead = 1'b0;
+        if (j < i) begin
+          if (ingress_mask[j]) begin
+            ahead = ~ingress_mask[i] | ~higher[j * LANES - j * (j + 1) / 2 + i - j - 1];
+          end else begin
+            ahead = ~ingress_mask[i];
+          end
+        end else if (j > i) begin
+          if (ingress_mask[j]) begin
+            ahead = ~ingress_mask[i] | higher[i * LANES - i * (i + 1) / 2 + j - i - 1];
+          end
+        end
+        rank[i] = rank[i] + rank_t'(ahead);
+      end
+    end
+  end
+
+  always_comb begin
+    ranked.op   = ingress_op;
+    ranked.tag  = ingress_tag;
+    ranked.beat = ingress_beat;
+    ranked.mask = ingress_mask;
+    ranked.addr = ingress_addr;
+    ranked.data = ingress_data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ranked.rank[lane*3 +: 3] = rank[lane];
+    end
+  end
+
+  // S1 advances whenever the output skid is empty
+  assign s1_push       = s1_valid & ~skid_valid;
+  assign ingress_ready = ~s1_valid | ~skid_valid;
+  assign s1_load       = ingress_valid & ingress_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= s1_load | (s1_valid & skid_valid);
+    end
+  end
+
+  rau_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (s1_load),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1 <= ranked;
+  end
+
+  // ==========================================================================
+  // S2 permute
+  // ==========================================================================
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      s1_rank[lane] = s1.rank[lane*3 +: 3];
+    end
+  end
+
+  always_comb begin
+    permuted.op     = s1.op;
+    permuted.tag    = s1.tag;
+    permuted.beat   = s1.beat;
+    permuted.active = '0;
+    permuted.addr   = '0;
+    permuted.data   = '0;
+    permuted.lane   = '0;
+    for (int slot = 0; slot < LANES; slot++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (s1_rank[lane] == rank_t'(slot)) begin
+          permuted.active[slot]                            |= s1.mask[lane];
+          permuted.addr[slot*WORD_ADDR_W +: WORD_ADDR_W]    |= s1.addr[lane*WORD_ADDR_W +: WORD_ADDR_W];
+          permuted.data[slot*DATA_W +: DATA_W]              |= s1.data[lane*DATA_W +: DATA_W];
+          permuted.lane[slot*3 +: 3]                       |= 3'(lane);
+        end
+      end
+    end
+  end
+
+  // Output register and skid
+  // The skid takes a beat that S1 pushes while the split holds S2, so the
+  // split's ready reaches no further than these flops.
+  assign s2_drain  = s2_valid & sorted_ready;
+  assign s2_load   = skid_valid ? s2_drain : (s1_push & (~s2_valid | s2_drain));
+  assign skid_load = ~skid_valid & s1_push & s2_valid & ~s2_drain;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid   <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      s2_valid   <= skid_valid | s1_push | (s2_valid & ~s2_drain);
+      skid_valid <= skid_valid ? ~s2_drain : skid_load;
+    end
+  end
+
+  rau_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s2_load),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    if (skid_valid) begin
+      s2 <= skid;
+    end else begin
+      s2 <= permuted;
+    end
+  end
+
+  rau_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid <= permuted;
+  end
+
+  // Sorted beat to the split
+  assign sorted_valid  = s2_valid;
+  assign sorted_op     = s2.op;
+  assign sorted_tag    = s2.tag;
+  assign sorted_beat   = s2.beat;
+  assign sorted_active = s2.active;
+  assign sorted_addr   = s2.addr;
+  assign sorted_data   = s2.data;
+  assign sorted_lane   = s2.lane;
+
+endmodule

@@ -1,0 +1,413 @@
+// ----------------------------------------------------------------------------
+// rau_split.sv
+// Sector passes and segmented lane prefixes
+// ----------------------------------------------------------------------------
+
+module rau_split
+  import rau_pkg::*;
+(
+  input  logic                          clk,              // core clock
+  input  logic                          rst,              // synchronous reset
+  input  logic                          scan_en,          // clock gate test enable
+
+  // Sorted beat from the sort
+  input  logic                          sorted_valid,     // sorted beat offered
+  output logic                          sorted_ready,     // beat taken at this edge
+  input  logic [OP_W-1:0]               sorted_op,        // opcode
+  input  logic [TAG_W-1:0]              sorted_tag,       // warp instruction tag
+  input  logic [BEAT_W-1:0]             sorted_beat,      // beat number
+  input  logic [LANES-1:0]              sorted_active,    // slot holds an active lane
+  input  logic [LANES*WORD_ADDR_W-1:0]  sorted_addr,      // word address per slot
+  input  logic [LANES*DATA_W-1:0]       sorted_data,      // operand per slot
+  input  logic [LANES*3-1:0]            sorted_lane,      // original lane index per slot
+
+  // Pass to the combine
+  output logic                          pass_valid,       // pass offered
+  input  logic                          pass_ready,       // combine takes the pass
+  output logic [OP_W-1:0]               pass_op,          // opcode
+  output logic [TAG_W-1:0]              pass_tag,         // warp instruction tag
+  output logic [BEAT_W-1:0]             pass_beat,        // beat number
+  output logic [SECTOR_W-1:0]           pass_sector,      // sector address
+  output logic [LANES-1:0]              pass_lane_mask,   // lanes of this pass
+  output logic [LANES*3-1:0]            pass_lane_word,   // word in sector per lane
+  output logic [LANES*DATA_W-1:0]       pass_lane_prefix, // exclusive prefix per lane
+  output logic [WORDS-1:0]              pass_word_mask,   // words touched
+  output logic [WORDS*DATA_W-1:0]       pass_word_total   // fold per word, identity if untouched
+);
+
+  localparam int WORD_W = WORD_ADDR_W - SECTOR_W;
+
+  typedef logic [2:0]        index_t;
+  typedef logic [DATA_W-1:0] value_t;
+
+  typedef struct packed {
+    logic [OP_W-1:0]              op;
+    logic [TAG_W-1:0]             tag;
+    logic [BEAT_W-1:0]            beat;
+    logic [LANES-1:0]             active;
+    logic [LANES*WORD_ADDR_W-1:0] addr;
+    logic [LANES*3-1:0]           lane;
+    logic [LANES-1:0]             word_start;
+    logic [LANES-1:0]             scan_start;
+    logic [LANES*DATA_W-1:0]      scan_value;
+    logic [LANES*3-1:0]           sector_index;
+    logic [2:0]                   last_index;
+  } beat_t;
+
+  typedef struct packed {
+    logic [OP_W-1:0]              op;
+    logic [TAG_W-1:0]             tag;
+    logic [BEAT_W-1:0]            beat;
+    logic [SECTOR_W-1:0]          sector;
+    logic [LANES-1:0]             member;
+    logic [LANES*3-1:0]           word;
+    logic [LANES*3-1:0]           lane;
+    logic [LANES-1:0]             word_start;
+    logic [LANES-1:0]             scan_start;
+    logic [LANES*DATA_W-1:0]      scan_value;
+  } partial_t;
+
+  typedef struct packed {
+    logic [OP_W-1:0]              op;
+    logic [TAG_W-1:0]             tag;
+    logic [BEAT_W-1:0]            beat;
+    logic [SECTOR_W-1:0]          sector;
+    logic [LANES-1:0]             lane_mask;
+    logic [LANES*3-1:0]           lane_word;
+    logic [LANES*DATA_W-1:0]      lane_prefix;
+    logic [WORDS-1:0]             word_mask;
+    logic [WORDS*DATA_W-1:0]      word_total;
+  } pass_t;
+
+  logic [LANES-1:0]        word_start;
+  logic [LANES*3-1:0]      sector_index;
+  index_t                  last_index;
+  logic [LANES-1:0]        scan_start;
+  logic [LANES*DATA_W-1:0] scan_value;
+  beat_t                   bounded;
+  logic     p1_valid;
+  logic     p1_load;
+  logic     p1_clk;
+  index_t   p1_count;
+  logic     p1_last;
+  logic     p1_emit;
+  logic     p1_release;
+  beat_t    p1;
+
+  partial_t partial;
+  logic     p2_valid;
+  logic     p2_open;
+  logic     p2_clk;
+  partial_t p2;
+
+  pass_t    result;
+  logic     p3_valid;
+  logic     skid_valid;
+  logic     p2_push;
+  logic     p3_drain;
+  logic     p3_load;
+  logic     skid_load;
+  logic     p3_clk;
+  logic     skid_clk;
+  pass_t    p3;
+  pass_t    skid;
+
+  // ==========================================================================
+  // P1 boundaries
+  // ==========================================================================
+
+  // Sector and word boundaries between neighbouring slots
+  // Active lanes come first, so a sector index counts sector starts up to the
+  // slot, and the last index is the one of slot 7.
+  always_comb begin
+    logic [SECTOR_W-1:0] sector_here;
+    logic [SECTOR_W-1:0] sector_before;
+    logic [WORD_W-1:0]   word_here;
+    logic [WORD_W-1:0]   word_before;
+    logic                same_sector;
+    index_t              count;
+
+    word_start    = '0;
+    sector_index  = '0;
+    count         = '0;
+
+    word_start[0] = 1'b1;
+    for (int slot = 1; slot < LANES; slot++) begin
+      sector_here   = sorted_addr[slot*WORD_ADDR_W + WORD_W +: SECTOR_W];
+      sector_before = sorted_addr[(slot-1)*WORD_ADDR_W + WORD_W +: SECTOR_W];
+      word_here     = sorted_addr[slot*WORD_ADDR_W +: WORD_W];
+      word_before   = sorted_addr[(slot-1)*WORD_ADDR_W +: WORD_W];
+      same_sector   = sector_here == sector_before;
+
+      word_start[slot] = ~sorted_active[slot] | ~same_sector | (word_here != word_before);
+
+      if (sorted_active[slot] & ~same_sector) begin
+        count = count + 3'd1;
+      end
+      sector_index[slot*3 +: 3] = count;
+    end
+    last_index = count;
+  end
+
+  // Segmented inclusive scan, first level
+  // Segments are runs of equal word address. They never cross a sector, so
+  // the scan runs over every slot of the beat and the pass only picks slots.
+  // The scan is a Sklansky tree, one level per stage: at each level a slot
+  // with the level's index bit set folds in the last slot of the lower half
+  // of its block.
+  always_comb begin
+    for (int slot = 0; slot < LANES; slot++) begin
+      if (slot[0] && !word_start[slot]) begin
+        scan_start[slot]                  = word_start[slot & ~1];
+        scan_value[slot*DATA_W +: DATA_W] = apply(sorted_op, sorted_data[(slot & ~1)*DATA_W +: DATA_W], sorted_data[slot*DATA_W +: DATA_W]);
+      end else begin
+        scan_start[slot]                  = word_start[slot];
+        scan_value[slot*DATA_W +: DATA_W] = sorted_data[slot*DATA_W +: DATA_W];
+      end
+    end
+  end
+
+  always_comb begin
+    bounded.op           = sorted_op;
+    bounded.tag          = sorted_tag;
+    bounded.beat         = sorted_beat;
+    bounded.active       = sorted_active;
+    bounded.addr         = sorted_addr;
+    bounded.lane         = sorted_lane;
+    bounded.word_start   = word_start;
+    bounded.scan_start   = scan_start;
+    bounded.scan_value   = scan_value;
+    bounded.sector_index = sector_index;
+    bounded.last_index   = last_index;
+  end
+
+  // A beat without active lanes is taken and dropped
+  assign p2_open      = ~p2_valid | ~skid_valid;
+  assign p1_last      = p1_count == p1.last_index;
+  assign p1_emit      = p1_valid & p2_open;
+  assign p1_release   = p1_emit & p1_last;
+  assign sorted_ready = ~p1_valid | p1_release;
+  assign p1_load      = sorted_valid & sorted_ready & sorted_active[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p1_valid <= 1'b0;
+      p1_count <= '0;
+    end else begin
+      p1_valid <= p1_load | (p1_valid & ~p1_release);
+      if (p1_load) begin
+        p1_count <= '0;
+      end else if (p1_emit) begin
+        p1_count <= p1_count + 3'd1;
+      end
+    end
+  end
+
+  rau_clock_gate u_p1_gate (
+    .clk         (clk),
+    .enable      (p1_load),
+    .test_enable (scan_en),
+    .gated_clk   (p1_clk)
+  );
+
+  always_ff @(posedge p1_clk) begin
+    p1 <= bounded;
+  end
+
+  // ==========================================================================
+  // P2 sector select and second scan level
+  // ==========================================================================
+
+  // Slots of the current sector and its address
+  always_comb begin
+    logic [LANES-1:0] first;
+
+    partial.op         = p1.op;
+    partial.tag        = p1.tag;
+    partial.beat       = p1.beat;
+    partial.lane       = p1.lane;
+    partial.word_start = p1.word_start;
+    partial.sector     = '0;
+
+    for (int slot = 0; slot < LANES; slot++) begin
+      partial.member[slot]     = p1.active[slot] & (p1.sector_index[slot*3 +: 3] == p1_count);
+      partial.word[slot*3 +: 3] = p1.addr[slot*WORD_ADDR_W +: WORD_W];
+    end
+
+    first[0] = partial.member[0];
+    for (int slot = 1; slot < LANES; slot++) begin
+      first[slot] = partial.member[slot] & ~partial.member[slot-1];
+    end
+
+    for (int slot = 0; slot < LANES; slot++) begin
+      if (first[slot]) begin
+        partial.sector |= p1.addr[slot*WORD_ADDR_W + WORD_W +: SECTOR_W];
+      end
+    end
+  end
+
+  // Second scan level, slots 2, 3, 6 and 7
+  always_comb begin
+    index_t partner;
+
+    for (int slot = 0; slot < LANES; slot++) begin
+      partner = index_t'((slot & ~3) + 1);
+      if (slot[1] && !p1.scan_start[slot]) begin
+        partial.scan_start[slot]                  = p1.scan_start[partner];
+        partial.scan_value[slot*DATA_W +: DATA_W] = apply(p1.op, p1.scan_value[partner*DATA_W +: DATA_W], p1.scan_value[slot*DATA_W +: DATA_W]);
+      end else begin
+        partial.scan_start[slot]                  = p1.scan_start[slot];
+        partial.scan_value[slot*DATA_W +: DATA_W] = p1.scan_value[slot*DATA_W +: DATA_W];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p2_valid <= 1'b0;
+    end else begin
+      p2_valid <= p1_emit | (p2_valid & skid_valid);
+    end
+  end
+
+  rau_clock_gate u_p2_gate (
+    .clk         (clk),
+    .enable      (p1_emit),
+    .test_enable (scan_en),
+    .gated_clk   (p2_clk)
+  );
+
+  always_ff @(posedge p2_clk) begin
+    p2 <= partial;
+  end
+
+  // ==========================================================================
+  // P3 last scan level and lane order
+  // ==========================================================================
+
+  always_comb begin
+    value_t           identity_value;
+    value_t           inclusive [LANES];
+    value_t           exclusive [LANES];
+    logic [LANES-1:0] segment_end;
+    index_t           slot_lane;
+    index_t           slot_word;
+
+    identity_value = identity(p2.op);
+
+    // Third scan level, upper half folds in slot 3
+    for (int slot = 0; slot < LANES; slot++) begin
+      if (slot >= 4 && !p2.scan_start[slot]) begin
+        inclusive[slot] = apply(p2.op, p2.scan_value[3*DATA_W +: DATA_W], p2.scan_value[slot*DATA_W +: DATA_W]);
+      end else begin
+        inclusive[slot] = p2.scan_value[slot*DATA_W +: DATA_W];
+      end
+    end
+
+    // Exclusive prefix and segment ends
+    for (int slot = 0; slot < LANES; slot++) begin
+      if (p2.word_start[slot]) begin
+        exclusive[slot] = identity_value;
+      end else begin
+        exclusive[slot] = inclusive[(slot + LANES - 1) % LANES];
+      end
+      if (slot == LANES - 1) begin
+        segment_end[slot] = 1'b1;
+      end else begin
+        segment_end[slot] = p2.word_start[slot+1];
+      end
+    end
+
+    // Back to lane order
+    result.op          = p2.op;
+    result.tag         = p2.tag;
+    result.beat        = p2.beat;
+    result.sector      = p2.sector;
+    result.lane_mask   = '0;
+    result.lane_word   = '0;
+    result.lane_prefix = '0;
+    result.word_mask   = '0;
+    result.word_total  = '0;
+
+    for (int slot = 0; slot < LANES; slot++) begin
+      slot_lane = p2.lane[slot*3 +: 3];
+      slot_word = p2.word[slot*3 +: 3];
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (p2.member[slot] && slot_lane == index_t'(lane)) begin
+          result.lane_mask[lane]                  = 1'b1;
+          result.lane_word[lane*3 +: 3]          |= slot_word;
+          result.lane_prefix[lane*DATA_W +: DATA_W] |= exclusive[slot];
+        end
+      end
+      for (int word = 0; word < WORDS; word++) begin
+        if (p2.member[slot] && segment_end[slot] && slot_word == index_t'(word)) begin
+          result.word_mask[word]                    = 1'b1;
+          result.word_total[word*DATA_W +: DATA_W] |= inclusive[slot];
+        end
+      end
+    end
+
+    for (int word = 0; word < WORDS; word++) begin
+      if (!result.word_mask[word]) begin
+        result.word_total[word*DATA_W +: DATA_W] = identity_value;
+      end
+    end
+  end
+
+  // Output register and skid
+  // The skid takes a pass that P2 pushes while the combine holds P3, so
+  // pass_ready reaches no further than these flops.
+  assign p2_push   = p2_valid & ~skid_valid;
+  assign p3_drain  = p3_valid & pass_ready;
+  assign p3_load   = skid_valid ? p3_drain : (p2_push & (~p3_valid | p3_drain));
+  assign skid_load = ~skid_valid & p2_push & p3_valid & ~p3_drain;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p3_valid   <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      p3_valid   <= skid_valid | p2_push | (p3_valid & ~p3_drain);
+      skid_valid <= skid_valid ? ~p3_drain : skid_load;
+    end
+  end
+
+  rau_clock_gate u_p3_gate (
+    .clk         (clk),
+    .enable      (p3_load),
+    .test_enable (scan_en),
+    .gated_clk   (p3_clk)
+  );
+
+  always_ff @(posedge p3_clk) begin
+    if (skid_valid) begin
+      p3 <= skid;
+    end else begin
+      p3 <= result;
+    end
+  end
+
+  rau_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid <= result;
+  end
+
+  // Pass to the combine
+  assign pass_valid       = p3_valid;
+  assign pass_op          = p3.op;
+  assign pass_tag         = p3.tag;
+  assign pass_beat        = p3.beat;
+  assign pass_sector      = p3.sector;
+  assign pass_lane_mask   = p3.lane_mask;
+  assign pass_lane_word   = p3.lane_word;
+  assign pass_lane_prefix = p3.lane_prefix;
+  assign pass_word_mask   = p3.word_mask;
+  assign pass_word_total  = p3.word_total;
+
+endmodule

@@ -1,0 +1,1735 @@
+// ----------------------------------------------------------------------------
+// rau_tb.sv
+// Self-checking top-level testbench of the RAU
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module rau_tb;
+
+  import rau_check_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam int     ENTRIES         = 32;
+  localparam int     TAGS            = 128;
+  localparam int     SLOT_COUNT      = 128;
+  localparam longint CYCLE_LIMIT     = 200_000;
+  localparam int     PROGRESS_LIMIT  = 3_000;
+  localparam int     REGISTER_LIMIT  = 400;
+
+  localparam bit [9:0]  REG_ID        = 10'h000;
+  localparam bit [9:0]  REG_CONTROL   = 10'h001;
+  localparam bit [9:0]  REG_STATUS    = 10'h002;
+  localparam bit [9:0]  REG_BEATS     = 10'h004;
+  localparam bit [9:0]  REG_OPS       = 10'h005;
+  localparam bit [9:0]  REG_RESPONSES = 10'h006;
+  localparam bit [9:0]  REG_RETIRED   = 10'h007;
+  localparam bit [9:0]  REG_DROPPED   = 10'h008;
+  localparam bit [31:0] ID_VALUE      = 32'h5241_5501;
+
+  // Traffic shapes
+  localparam int SHAPE_SCATTER   = 0;
+  localparam int SHAPE_COMBINE   = 1;
+  localparam int SHAPE_HOT_WORD  = 2;
+  localparam int SHAPE_ROTATE    = 3;
+  localparam int SHAPE_MULTI     = 4;
+  localparam int SHAPE_POOL      = 5;
+  localparam int SHAPE_PATTERN   = 6;
+  localparam int SHAPE_MIXED     = 7;
+
+  // ==========================================================================
+  // Ports of the unit
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         reg_clk;
+  logic         reg_rst_n;
+
+  logic         req_valid;
+  logic         req_ready;
+  logic [2:0]   req_op;
+  logic [6:0]   req_tag;
+  logic [1:0]   req_beat;
+  logic [7:0]   req_mask;
+  logic [383:0] req_addr;
+  logic [255:0] req_data;
+
+  logic         res_valid;
+  logic [6:0]   res_tag;
+  logic [1:0]   res_beat;
+  logic [7:0]   res_mask;
+  logic [255:0] res_data;
+  logic         res_error;
+  logic         res_active;
+
+  logic         rop_valid;
+  logic [8:0]   rop_id;
+  logic [2:0]   rop_op;
+  logic [42:0]  rop_addr;
+  logic [7:0]   rop_mask;
+  logic [255:0] rop_data;
+  logic         rop_active;
+  logic         rop_credit;
+
+  logic         rsp_valid;
+  logic [8:0]   rsp_id;
+  logic [255:0] rsp_data;
+  logic         rsp_active;
+  logic         rsp_credit;
+
+  logic         reg_req;
+  logic         reg_we;
+  logic [9:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  logic         scan_en;
+  logic [31:0]  scan_in;
+  logic [31:0]  scan_out;
+
+  rau dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .req_valid  (req_valid),
+    .req_ready  (req_ready),
+    .req_op     (req_op),
+    .req_tag    (req_tag),
+    .req_beat   (req_beat),
+    .req_mask   (req_mask),
+    .req_addr   (req_addr),
+    .req_data   (req_data),
+    .res_valid  (res_valid),
+    .res_tag    (res_tag),
+    .res_beat   (res_beat),
+    .res_mask   (res_mask),
+    .res_data   (res_data),
+    .res_error  (res_error),
+    .res_active (res_active),
+    .rop_valid  (rop_valid),
+    .rop_id     (rop_id),
+    .rop_op     (rop_op),
+    .rop_addr   (rop_addr),
+    .rop_mask   (rop_mask),
+    .rop_data   (rop_data),
+    .rop_active (rop_active),
+    .rop_credit (rop_credit),
+    .rsp_valid  (rsp_valid),
+    .rsp_id     (rsp_id),
+    .rsp_data   (rsp_data),
+    .rsp_active (rsp_active),
+    .rsp_credit (rsp_credit),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  typedef struct packed {
+    bit [2:0]        op;
+    bit [6:0]        tag;
+    bit [1:0]        beat;
+    bit [7:0]        mask;
+    bit [7:0][47:0]  address;
+    bit [7:0][31:0]  data;
+  } beat_t;
+
+  string        test_name;
+  bit           verbose;
+  int           forced_op;
+  int unsigned  seed;
+  real          period_ns;
+  longint       cycle;
+  bit           monitoring;
+  bit           finished;
+
+  random_source random;
+  remote_side   remote;
+  serial_order  order;
+
+  // Requester
+  beat_t        offers [$];
+  beat_t        current_offer;
+  bit           offering;
+  bit           generating;
+  int           offer_percent;
+  bit           layer_request;
+
+  // Outstanding beats by {tag, beat}
+  bit [7:0]     beat_open_mask  [512];
+  bit [7:0]     beat_full_mask  [512];
+  int           beat_lane       [512][8];
+  bit [42:0]    beat_sector     [512][8];
+  int           tag_lanes       [TAGS];
+  int           tag_queued      [TAGS];
+  bit           tag_busy        [TAGS];
+  int           tag_free        [$];
+  int           tag_limit;
+  int           lanes_outstanding;
+
+  // Traffic shape
+  int           shape;
+  int           warp_beats_min;
+  int           warp_beats_max;
+  bit           random_op;
+  bit [2:0]     fixed_op;
+  int           extreme_percent;
+  int           sparse_percent;
+  int           empty_percent;
+  int           pool_size;
+  int           rotate_count;
+  int           multi_min;
+  int           multi_max;
+  int           word_spread;
+  longint       beat_sequence;
+  longint       warp_sequence;
+  bit [42:0]    sector_base;
+  bit [45:0]    hot_word;
+
+  // Monitors
+  bit           last_res_active;
+  bit           res_loaded;
+  bit           rop_loaded;
+  longint       last_progress;
+  longint       total_beats;
+  longint       total_results;
+  longint       total_errors;
+  longint       total_retired_lanes;
+  longint       rsp_sample_cycle;
+  longint       first_result_cycle;
+  longint       last_transfer_cycle;
+  longint       last_rop_cycle;
+  int           beats_since_reset;
+  longint       tag_starved;
+
+  // ==========================================================================
+  // Failure
+  // ==========================================================================
+
+  function automatic void fail(input string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s (test %s, seed %0d, cycle %0d)", reason, test_name, seed, cycle);
+      $finish;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    int total_ps;
+    int high_ps;
+
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    total_ps = int'(period_ns * 1000.0);
+    high_ps  = total_ps / 2;
+    clk = 1'b0;
+    forever begin
+      #((total_ps - high_ps) * 1ps);
+      clk = 1'b1;
+      #(high_ps * 1ps);
+      clk = 1'b0;
+    end
+  end
+
+  // Register clock at 100 MHz with an offset phase
+  initial begin
+    reg_clk = 1'b0;
+    #3.217ns;
+    forever begin
+      reg_clk = 1'b1;
+      #5ns;
+      reg_clk = 1'b0;
+      #5ns;
+    end
+  end
+
+  // ==========================================================================
+  // Traffic generation
+  // ==========================================================================
+
+  function automatic bit [42:0] spread_sector(input longint index);
+    bit [63:0] value;
+    value = (index * 64'h0000_0123_4567_89ab) + sector_base;
+    return value[42:0];
+  endfunction
+
+  function automatic bit [31:0] pick_operand();
+    if (random.chance(extreme_percent)) begin
+      return extreme(random.below(5));
+    end
+    if (random.chance(20)) begin
+      return random.below(16);
+    end
+    return random.next();
+  endfunction
+
+  function automatic bit [47:0] lane_address(input bit [42:0] sector, input int word);
+    bit [1:0] offset;
+    offset = random.below(4);
+    return {sector, word[2:0], offset};
+  endfunction
+
+  function automatic bit [42:0] beat_sector_of(input longint index);
+    longint group;
+    case (shape)
+      SHAPE_SCATTER: return spread_sector(index);
+      SHAPE_COMBINE: begin
+        group = index / 16;
+        return spread_sector(group * 4 + (index % 4));
+      end
+      SHAPE_HOT_WORD: return hot_word[45:3];
+      SHAPE_ROTATE:   return spread_sector(index % rotate_count);
+      SHAPE_PATTERN: begin
+        group = index / 3;
+        return spread_sector(group * 2 + ((index % 3) == 0 ? 0 : 1));
+      end
+      default: return spread_sector(random.below(pool_size));
+    endcase
+  endfunction
+
+  function automatic beat_t make_beat(input bit [6:0] tag, input int beat, input bit [2:0] op);
+    beat_t     item;
+    bit [42:0] sector;
+    bit [42:0] choices [8];
+    int        count;
+    int        words;
+    int        base_word;
+    int        kind;
+
+    item      = '0;
+    item.op   = op;
+    item.tag  = tag;
+    item.beat = beat[1:0];
+    kind      = shape;
+    if (shape == SHAPE_MIXED) begin
+      kind = random.chance(50) ? SHAPE_MULTI : SHAPE_POOL;
+    end
+
+    // Lane mask
+    item.mask = 8'hff;
+    if (random.chance(sparse_percent)) begin
+      item.mask = random.next();
+    end
+    if (random.chance(empty_percent)) begin
+      item.mask = 8'h00;
+    end
+
+    // Lane addresses
+    sector    = beat_sector_of(beat_sequence);
+    words     = (word_spread < 1) ? 1 : word_spread;
+    base_word = random.below(8);
+    count     = random.between(multi_min, multi_max);
+    for (int s = 0; s < 8; s++) begin
+      choices[s] = (kind == SHAPE_MULTI) ? spread_sector(random.below(pool_size)) : sector;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      if (shape == SHAPE_HOT_WORD) begin
+        item.address[lane] = lane_address(hot_word[45:3], hot_word[2:0]);
+      end else if (kind == SHAPE_MULTI) begin
+        item.address[lane] = lane_address(choices[random.below(count)], random.below(8));
+      end else if (word_spread >= 8) begin
+        item.address[lane] = lane_address(sector, random.chance(50) ? lane : random.below(8));
+      end else begin
+        item.address[lane] = lane_address(sector, (base_word + random.below(words)) % 8);
+      end
+      item.data[lane] = pick_operand();
+    end
+    beat_sequence++;
+    return item;
+  endfunction
+
+  // One warp instruction into the offer queue
+  function automatic void make_warp();
+    int       tag;
+    int       beats;
+    bit [2:0] op;
+
+    if (tag_free.size() == 0) begin
+      return;
+    end
+    tag = tag_free.pop_front();
+    tag_busy[tag] = 1'b1;
+    beats = random.between(warp_beats_min, warp_beats_max);
+    op    = random_op ? random.below(8) : fixed_op;
+
+    // Warps that share sectors in the combining shape share the opcode too
+    if (shape == SHAPE_COMBINE && random_op) begin
+      op = scramble(beat_sequence / 16) % 8;
+    end
+    if (forced_op >= 0) begin
+      op = forced_op;
+    end
+    for (int beat = 0; beat < beats; beat++) begin
+      offers.push_back(make_beat(tag[6:0], beat, op));
+      tag_queued[tag]++;
+    end
+    warp_sequence++;
+  endfunction
+
+  function automatic void release_tag(input int tag, input bit first = 1'b0);
+    if (tag_busy[tag] && tag_lanes[tag] == 0 && tag_queued[tag] == 0) begin
+      tag_busy[tag] = 1'b0;
+      if (tag < tag_limit && first) begin
+        tag_free.push_front(tag);
+      end else if (tag < tag_limit) begin
+        tag_free.push_back(tag);
+      end
+    end
+  endfunction
+
+  function automatic void set_tag_limit(input int limit);
+    tag_limit = limit;
+    tag_free.delete();
+    for (int tag = 0; tag < limit; tag++) begin
+      if (!tag_busy[tag]) begin
+        tag_free.push_back(tag);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  // A transfer at the coming edge
+  function automatic void take_beat(input beat_t item);
+    int key;
+    key = {item.tag, item.beat};
+    if (beat_open_mask[key] != 8'd0) begin
+      fail($sformatf("requester reused tag %0d beat %0d while outstanding", item.tag, item.beat));
+    end
+    tag_queued[item.tag]--;
+    beat_full_mask[key] = item.mask;
+    beat_open_mask[key] = item.mask;
+    for (int lane = 0; lane < 8; lane++) begin
+      beat_sector[key][lane] = item.address[lane][47:5];
+      if (item.mask[lane]) begin
+        beat_lane[key][lane] = order.add_lane(item.address[lane][47:2], item.op, item.data[lane],
+                                              {key, lane[2:0]}, cycle);
+        tag_lanes[item.tag]++;
+        lanes_outstanding++;
+      end
+    end
+    release_tag(item.tag);
+    total_beats++;
+    beats_since_reset++;
+    last_transfer_cycle = cycle;
+  endfunction
+
+  function automatic void take_result();
+    int        key;
+    bit [42:0] sector;
+    bit [7:0]  pass_mask;
+    int        first;
+    int        lane_index;
+
+    key = {res_tag, res_beat};
+    if (res_mask == 8'd0) begin
+      fail($sformatf("result with an empty res_mask (tag %0d beat %0d)", res_tag, res_beat));
+      return;
+    end
+    if ((res_mask & ~beat_open_mask[key]) != 8'd0) begin
+      fail($sformatf("result lanes %02h of tag %0d beat %0d not outstanding (open %02h)",
+                     res_mask, res_tag, res_beat, beat_open_mask[key]));
+      return;
+    end
+
+    // One result per pass: exactly the beat's lanes on one sector
+    first = 0;
+    while (!res_mask[first]) begin
+      first++;
+    end
+    sector    = beat_sector[key][first];
+    pass_mask = 8'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (beat_full_mask[key][lane] && beat_sector[key][lane] == sector) begin
+        pass_mask[lane] = 1'b1;
+      end
+    end
+    if (pass_mask != res_mask) begin
+      fail($sformatf("res_mask %02h of tag %0d beat %0d is not one pass (lanes on its sector %02h)",
+                     res_mask, res_tag, res_beat, pass_mask));
+      return;
+    end
+
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!res_mask[lane] && res_data[lane*32 +: 32] != 32'd0) begin
+        fail($sformatf("res_data lane %0d not zero outside res_mask %02h", lane, res_mask));
+        return;
+      end
+      if (res_mask[lane]) begin
+        lane_index = beat_lane[key][lane];
+        if (res_error) begin
+          if (!order.lane_may_fail[lane_index]) begin
+            fail($sformatf("res_error for tag %0d beat %0d lane %0d without a transaction-layer reset",
+                           res_tag, res_beat, lane));
+            return;
+          end
+          if (res_data[lane*32 +: 32] != 32'd0) begin
+            fail($sformatf("res_data lane %0d not zero with res_error", lane));
+            return;
+          end
+          order.make_optional(lane_index);
+        end else begin
+          order.answer(lane_index, res_data[lane*32 +: 32], cycle);
+        end
+        tag_lanes[res_tag]--;
+        lanes_outstanding--;
+      end
+    end
+    beat_open_mask[key] = beat_open_mask[key] & ~res_mask;
+    release_tag(res_tag);
+    total_results++;
+    if (res_error) begin
+      total_errors++;
+    end
+    last_progress = cycle;
+  endfunction
+
+  // The requester retires every outstanding tag when res_active falls
+  function automatic void retire_outstanding();
+    for (int key = 0; key < 512; key++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (beat_open_mask[key][lane]) begin
+          order.make_optional(beat_lane[key][lane]);
+          tag_lanes[key >> 2]--;
+          lanes_outstanding--;
+          total_retired_lanes++;
+        end
+      end
+      beat_open_mask[key] = 8'd0;
+    end
+    for (int tag = 0; tag < TAGS; tag++) begin
+      release_tag(tag, 1'b1);
+    end
+  endfunction
+
+  // Lanes in flight when the transaction layer resets may come back with res_error
+  function automatic void mark_may_fail();
+    for (int key = 0; key < 512; key++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (beat_open_mask[key][lane]) begin
+          order.lane_may_fail[beat_lane[key][lane]] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Cycle process
+  // ==========================================================================
+
+  // Outputs are sampled and inputs driven at the falling edge, so every
+  // value is stable around the rising edge that the unit samples.
+  always @(negedge clk) begin
+    string text;
+    bit    transfer;
+
+    cycle++;
+    if (cycle > CYCLE_LIMIT) begin
+      fail("watchdog: cycle limit reached");
+    end
+
+    if (monitoring && !finished) begin
+
+      // Unknown control outputs
+      if ($isunknown({req_ready, res_valid, res_active, rop_valid, rop_active, rsp_credit})) begin
+        fail("unknown value on a control output");
+      end
+      if (res_valid && $isunknown({res_tag, res_beat, res_mask, res_error, res_data})) begin
+        fail("unknown value on the result port");
+      end
+      if (rop_valid && $isunknown({rop_id, rop_op, rop_addr, rop_mask, rop_data})) begin
+        fail("unknown value on the remote-op port");
+      end
+
+      // The zero rules of the data buses hold between transfers as well,
+      // once the port registers have been loaded (they may start unknown).
+      res_loaded = res_loaded || res_valid;
+      rop_loaded = rop_loaded || rop_valid;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (res_loaded && !res_mask[lane] && res_data[lane*32 +: 32] != 32'd0) begin
+          fail($sformatf("res_data lane %0d not zero outside res_mask %02h (res_valid %0b)", lane, res_mask, res_valid));
+        end
+        if (rop_loaded && !rop_mask[lane] && rop_data[lane*32 +: 32] != 32'd0) begin
+          fail($sformatf("rop_data word %0d not zero outside rop_mask %02h (rop_valid %0b)", lane, rop_mask, rop_valid));
+        end
+      end
+
+      // Handshakes only while out of reset
+      if (res_valid && !res_active) begin
+        fail("res_valid while res_active is low");
+      end
+
+      // Trace
+      if (verbose && res_valid) begin
+        $display("%0d res tag %0d beat %0d mask %02h error %0b data %h", cycle, res_tag, res_beat, res_mask, res_error, res_data);
+      end
+      if (verbose && rop_valid) begin
+        $display("%0d rop id %0d op %0d sector %011h mask %02h data %h", cycle, rop_id, rop_op, rop_addr, rop_mask, rop_data);
+      end
+      if (verbose && rsp_valid) begin
+        $display("%0d rsp id %0d data %h", cycle, rsp_id, rsp_data);
+      end
+
+      // Results
+      if (res_valid) begin
+        if (first_result_cycle < 0) begin
+          first_result_cycle = cycle;
+        end
+        take_result();
+      end
+
+      // Core reset seen at the west edge
+      if (last_res_active && !res_active) begin
+        retire_outstanding();
+        beats_since_reset = 0;
+      end
+      last_res_active = res_active;
+
+      // East edge
+      remote.core_level(rop_active);
+      text = remote.observe(cycle, rop_valid, rop_id, rop_op, rop_addr, rop_mask, rop_data, rsp_credit);
+      if (text != "") begin
+        fail(text);
+      end
+      if (rop_valid) begin
+        last_rop_cycle = cycle;
+      end
+      if (remote.up && !layer_request) begin
+        mark_may_fail();
+      end
+      remote.set_up(layer_request, cycle);
+      remote.drive(cycle);
+      rsp_valid  <= remote.drive_rsp_valid;
+      rsp_id     <= remote.drive_rsp_id;
+      rsp_data   <= remote.drive_rsp_data;
+      rop_credit <= remote.drive_rop_credit;
+      rsp_active <= remote.up;
+      if (remote.drive_rsp_valid) begin
+        rsp_sample_cycle = cycle + 1;
+      end
+
+      // Requester
+      if (!offering) begin
+        if (offers.size() == 0 && generating) begin
+          make_warp();
+          if (offers.size() == 0) begin
+            tag_starved++;
+          end
+        end
+        if (offers.size() > 0 && random.chance(offer_percent)) begin
+          current_offer = offers.pop_front();
+          offering      = 1'b1;
+        end
+      end
+      req_valid <= offering;
+      req_op    <= current_offer.op;
+      req_tag   <= current_offer.tag;
+      req_beat  <= current_offer.beat;
+      req_mask  <= current_offer.mask;
+      req_addr  <= current_offer.address;
+      req_data  <= current_offer.data;
+      transfer = offering && req_ready;
+      if (transfer && verbose) begin
+        $display("%0d req tag %0d beat %0d op %0d mask %02h", cycle, current_offer.tag, current_offer.beat,
+                 current_offer.op, current_offer.mask);
+        for (int lane = 0; lane < 8; lane++) begin
+          $display("      lane %0d word %012h operand %08h", lane, current_offer.address[lane][47:2], current_offer.data[lane]);
+        end
+      end
+      if (transfer) begin
+        if (!res_active) begin
+          fail("transfer accepted while res_active is low");
+        end
+        take_beat(current_offer);
+        offering = 1'b0;
+      end
+
+      // Progress
+      if (lanes_outstanding == 0 && !offering) begin
+        last_progress = cycle;
+      end
+      if (transfer) begin
+        last_progress = cycle;
+      end
+      if (cycle - last_progress > PROGRESS_LIMIT) begin
+        fail($sformatf("watchdog: no progress for %0d cycles (%0d lanes outstanding)",
+                       PROGRESS_LIMIT, lanes_outstanding));
+      end
+    end
+  end
+
+  // Register port must stay quiet while its domain is held in reset
+  int reg_reset_cycles;
+  always @(negedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_reset_cycles++;
+    end else begin
+      reg_reset_cycles = 0;
+    end
+    if (monitoring && reg_reset_cycles > 6 && reg_ack !== 1'b0) begin
+      fail("reg_ack not low while reg_rst_n is held low");
+    end
+    if (monitoring && $isunknown(reg_ack)) begin
+      fail("unknown value on reg_ack");
+    end
+  end
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  task automatic register_access(input bit write, input bit [9:0] address, input bit [31:0] data,
+                                 output bit [31:0] read_data);
+    int waited;
+
+    @(negedge reg_clk);
+    if (reg_ack !== 1'b0 && reg_rst_n) begin
+      fail("reg_ack high before a request");
+    end
+    reg_we    = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+    waited    = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > REGISTER_LIMIT) begin
+        fail($sformatf("watchdog: no reg_ack for address %03h", address));
+      end
+    end while (reg_ack !== 1'b1);
+    read_data = reg_rdata;
+    if ($isunknown(reg_rdata) && !write) begin
+      fail($sformatf("unknown reg_rdata at address %03h", address));
+    end
+    reg_req   = 1'b0;
+    waited    = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > REGISTER_LIMIT) begin
+        fail($sformatf("watchdog: reg_ack stuck high for address %03h", address));
+      end
+    end while (reg_ack !== 1'b0);
+    reg_we    = 1'b0;
+    reg_addr  = '0;
+    reg_wdata = '0;
+  endtask
+
+  task automatic register_write(input bit [9:0] address, input bit [31:0] data);
+    bit [31:0] unused;
+    register_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic register_expect(input bit [9:0] address, input bit [31:0] expected, input string what);
+    bit [31:0] value;
+    register_access(1'b0, address, 32'd0, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: register %03h read %08h, expected %08h", what, address, value, expected));
+    end
+  endtask
+
+  // Wait for two quiet STATUS reads in a row, so that a transfer starting a
+  // cycle after the core-out-of-reset level rises is not missed.
+  task automatic configuration_settle();
+    bit [31:0] value;
+    int        tries;
+    int        quiet;
+    tries = 0;
+    quiet = 0;
+    while (quiet < 2) begin
+      register_access(1'b0, REG_STATUS, 32'd0, value);
+      quiet = (value[0] === 1'b1 && value[1] === 1'b0) ? quiet + 1 : 0;
+      tries++;
+      if (tries > 50) begin
+        fail($sformatf("configuration transfer never completes (STATUS %08h)", value));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequences
+  // ==========================================================================
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_link();
+    int waited;
+    waited = 0;
+    while (!(res_active && rop_active && remote.slots == SLOT_COUNT)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 1000) begin
+        fail($sformatf("link not up after reset (res_active %0b rop_active %0b slots %0d)",
+                       res_active, rop_active, remote.slots));
+      end
+    end
+  endtask
+
+  task automatic wait_active();
+    int waited;
+    waited = 0;
+    while (!(res_active && rop_active)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 40) begin
+        fail("res_active or rop_active still low 40 cycles after rst_n rose");
+      end
+    end
+  endtask
+
+  // Stop offering and wait for every lane and op to finish
+  task automatic drain();
+    int waited;
+    generating = 1'b0;
+    waited = 0;
+    while (offers.size() > 0 || offering || lanes_outstanding > 0 || remote.flights.size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 20_000) begin
+        fail($sformatf("watchdog: drain incomplete (%0d lanes outstanding, %0d ops in flight)",
+                       lanes_outstanding, remote.flights.size()));
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  // Both domains from reset with the link released a few cycles later
+  task automatic start_up(input int layer_delay);
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_cycles(12);
+    monitoring = 1'b1;
+    wait_cycles(2);
+    #0.3ns;
+    rst_n = 1'b1;
+    @(negedge reg_clk);
+    #1.7ns;
+    reg_rst_n = 1'b1;
+    wait_cycles(layer_delay);
+    layer_request = 1'b1;
+    wait_link();
+  endtask
+
+  task automatic shape_defaults();
+    shape           = SHAPE_POOL;
+    warp_beats_min  = 4;
+    warp_beats_max  = 4;
+    random_op       = 1'b1;
+    fixed_op        = 3'd0;
+    extreme_percent = 0;
+    sparse_percent  = 0;
+    empty_percent   = 0;
+    pool_size       = 64;
+    rotate_count    = 3;
+    multi_min       = 2;
+    multi_max       = 8;
+    word_spread     = 8;
+    offer_percent   = 100;
+    set_tag_limit(TAGS);
+  endtask
+
+  // Counts of transfers, ops and responses over a window
+  task automatic measure(input string name, input int warm, input int window,
+                         output int beats, output int ops, output int responses);
+    longint start_beats;
+    longint start_ops;
+    longint start_responses;
+    longint start_starved;
+    longint start_results;
+    wait_cycles(warm);
+    start_starved   = tag_starved;
+    start_results   = total_results;
+    start_beats     = total_beats;
+    start_ops       = remote.total_ops;
+    start_responses = remote.total_responses;
+    wait_cycles(window);
+    beats     = int'(total_beats - start_beats);
+    ops       = int'(remote.total_ops - start_ops);
+    responses = int'(remote.total_responses - start_responses);
+    $display("rate %-24s beats %0d ops %0d responses %0d results %0d in %0d cycles, %0d cycles without a free tag",
+             name, beats, ops, responses, total_results - start_results, window, tag_starved - start_starved);
+  endtask
+
+  function automatic int per_kcycle(input int count, input int window);
+    return (count * 1000 + window / 2) / window;
+  endfunction
+
+  // Single-sector beats at full rate must not lose more than half the
+  // rate of one beat a cycle; the figures report the exact value.
+  function automatic void expect_rate(input string name, input int beats, input int window);
+    if (per_kcycle(beats, window) < 500) begin
+      fail($sformatf("%s: %0d beats per 1000 cycles with single-sector beats offered every cycle",
+                     name, per_kcycle(beats, window)));
+    end
+  endfunction
+
+  // Final checks of a quiet unit
+  task automatic check_counters(input string what);
+    register_expect(REG_BEATS,     beats_since_reset,  {what, " BEATS"});
+    register_expect(REG_OPS,       remote.ops,         {what, " OPS"});
+    register_expect(REG_RESPONSES, remote.responses,   {what, " RESPONSES"});
+    register_expect(REG_RETIRED,   remote.retired,     {what, " RETIRED"});
+    register_expect(REG_DROPPED,   remote.dropped,     {what, " DROPPED"});
+  endtask
+
+  task automatic check_order();
+    bit [45:0] word;
+    int        words;
+    int        outcome;
+    words = 0;
+    if (finished) begin
+      return;
+    end
+    if (order.word_lanes.first(word)) begin
+      do begin
+        foreach (order.word_lanes[word][k]) begin
+          if (order.lane_state[order.word_lanes[word][k]] == LANE_OUTSTANDING) begin
+            fail($sformatf("lane on word %012h never answered", word));
+            return;
+          end
+        end
+        outcome = order.verify(word, remote.start_word(word), remote.word(word));
+        if (outcome == 0) begin
+          $display("start %08h final %08h", remote.start_word(word), remote.word(word));
+          order.show(word, 40);
+          fail($sformatf("no serial order of the %0d lanes on word %012h gives their results and the final value %08h",
+                         order.word_lanes[word].size(), word, remote.word(word)));
+          return;
+        end
+        if (outcome < 0) begin
+          fail($sformatf("serial order search limit on word %012h (%0d lanes)", word, order.word_lanes[word].size()));
+          return;
+        end
+        words++;
+      end while (order.word_lanes.next(word));
+    end
+    $display("order checked: %0d lanes on %0d words, %0d results, %0d with res_error, %0d lanes retired",
+             order.lane_word.size(), words, total_results, total_errors, total_retired_lanes);
+  endtask
+
+  task automatic finish_run();
+    drain();
+    if (finished) begin
+      return;
+    end
+    if (remote.up && remote.slots != SLOT_COUNT && !remote.stray_since_up) begin
+      fail($sformatf("%0d response slots held by the layer when idle, expected %0d", remote.slots, SLOT_COUNT));
+    end
+    check_order();
+    if (finished) begin
+      return;
+    end
+    $display("FIGURE cycles %0d", cycle);
+    finished = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Age measurement
+  // ==========================================================================
+
+  // Cycles from a lone single-lane transfer to its remote op
+  task automatic age_delay(output int delay);
+    beat_t  item;
+    longint start;
+    int     waited;
+    drain();
+    item         = '0;
+    item.tag     = 7'd0;
+    item.op      = 3'd0;
+    item.mask    = 8'h01;
+    item.address[0] = {spread_sector(900_000 + warp_sequence), 3'd1, 2'd0};
+    item.data[0] = 32'd1;
+    warp_sequence++;
+    tag_busy[0]   = 1'b1;
+    tag_queued[0] = 1;
+    tag_free = tag_free.find(x) with (x != 0);
+    offers.push_back(item);
+    waited = 0;
+    while (offers.size() > 0 || offering) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 200) begin
+        fail("age probe not accepted");
+      end
+    end
+    start = last_transfer_cycle;
+    waited = 0;
+    while (last_rop_cycle <= start) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 600) begin
+        fail("age probe never issued");
+      end
+    end
+    delay = int'(last_rop_cycle - start);
+    drain();
+  endtask
+
+  task automatic expect_age(input int age, input int offset, input string what);
+    int delay;
+    age_delay(delay);
+    $display("age %s: limit %0d, issue %0d cycles after transfer", what, age, delay);
+    if (delay < age + offset - 1 || delay > age + offset + 1) begin
+      fail($sformatf("%s: lone entry issued %0d cycles after its transfer, expected %0d (age limit %0d)",
+                     what, delay, age + offset, age));
+    end
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  task automatic test_workload();
+    int beats_scatter;
+    int ops_scatter;
+    int responses_scatter;
+    int beats_combine;
+    int ops_combine;
+    int responses_combine;
+
+    // Scattered phase
+    shape          = SHAPE_SCATTER;
+    random_op      = 1'b1;
+    word_spread    = 8;
+    remote.round_trip_min = 64;
+    remote.round_trip_max = 64;
+    generating = 1'b1;
+    measure("workload scattered", 2000, 10_000, beats_scatter, ops_scatter, responses_scatter);
+
+    // Every beat opens its own entry
+    if (ops_scatter > beats_scatter + 64 || ops_scatter < beats_scatter - 64) begin
+      fail($sformatf("scattered phase: %0d ops for %0d beats on distinct sectors", ops_scatter, beats_scatter));
+    end
+
+    // Combining phase
+    shape       = SHAPE_COMBINE;
+    word_spread = 3;
+    measure("workload combining", 1000, 10_000, beats_combine, ops_combine, responses_combine);
+
+    expect_rate("workload scattered", beats_scatter, 10_000);
+    expect_rate("workload combining", beats_combine, 10_000);
+    $display("FIGURE beats_per_kcycle %0d",
+             per_kcycle(beats_scatter < beats_combine ? beats_scatter : beats_combine, 10_000));
+    $display("FIGURE ops_per_kcycle %0d", per_kcycle(ops_scatter, 10_000));
+    $display("FIGURE responses_per_kcycle %0d", per_kcycle(responses_scatter, 10_000));
+    $display("FIGURE combining_ops_per_kcycle %0d", per_kcycle(ops_combine, 10_000));
+    drain();
+    check_counters("workload");
+  endtask
+
+  task automatic test_latency();
+    int     worst;
+    int     latency;
+    beat_t  item;
+    int     waited;
+
+    worst = 0;
+    remote.round_trip_min = 12;
+    remote.round_trip_max = 12;
+    for (int trial = 0; trial < 8; trial++) begin
+      drain();
+      item      = make_beat(7'd0, 0, forced_op >= 0 ? forced_op : trial[2:0]);
+      item.tag  = trial[6:0];
+      tag_busy[trial]   = 1'b1;
+      tag_queued[trial] = 1;
+      tag_free = tag_free.find(x) with (x != trial);
+      if (trial % 2 == 1) begin
+        item.mask = 8'h01 << trial;
+      end
+      offers.push_back(item);
+      first_result_cycle = -1;
+      rsp_sample_cycle   = -1;
+      waited = 0;
+      while (first_result_cycle < 0) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 500) begin
+          fail("latency probe never answered");
+        end
+      end
+      latency = int'(first_result_cycle - rsp_sample_cycle + 1);
+      $display("latency trial %0d: response sampled at cycle %0d, first result in cycle %0d, %0d cycles",
+               trial, rsp_sample_cycle, first_result_cycle, latency);
+      if (latency > worst) begin
+        worst = latency;
+      end
+    end
+    drain();
+    $display("FIGURE first_result_cycles %0d", worst);
+    check_counters("latency");
+  endtask
+
+  task automatic test_opcodes();
+    shape           = SHAPE_POOL;
+    pool_size       = 3;
+    word_spread     = 2;
+    extreme_percent = 80;
+    random_op       = 1'b1;
+    warp_beats_min  = 1;
+    warp_beats_max  = 4;
+    sparse_percent  = 30;
+    remote.out_of_order   = 1'b1;
+    remote.round_trip_min = 8;
+    remote.round_trip_max = 40;
+    generating = 1'b1;
+    wait_cycles(1500);
+
+    // Every opcode in turn on one sector
+    drain();
+    random_op = 1'b0;
+    pool_size = 1;
+    for (int op = 0; op < 8; op++) begin
+      fixed_op   = op[2:0];
+      generating = 1'b1;
+      wait_cycles(60);
+    end
+    drain();
+    check_counters("opcodes");
+  endtask
+
+  task automatic test_multi_sector();
+    shape           = SHAPE_MULTI;
+    pool_size       = 40;
+    multi_min       = 2;
+    multi_max       = 8;
+    sparse_percent  = 20;
+    empty_percent   = 3;
+    warp_beats_min  = 1;
+    warp_beats_max  = 4;
+    set_tag_limit(6);
+    remote.round_trip_min = 20;
+    remote.round_trip_max = 20;
+    generating = 1'b1;
+    wait_cycles(1500);
+    drain();
+    set_tag_limit(TAGS);
+    shape = SHAPE_MIXED;
+    remote.out_of_order   = 1'b1;
+    remote.round_trip_min = 4;
+    remote.round_trip_max = 90;
+    generating = 1'b1;
+    wait_cycles(1500);
+    drain();
+    check_counters("multi-sector");
+  endtask
+
+  task automatic test_hot();
+    int beats;
+    int ops;
+    int responses;
+
+    shape     = SHAPE_HOT_WORD;
+    hot_word  = {spread_sector(77), 3'd5};
+    random_op = 1'b0;
+    fixed_op  = 3'd0;
+    generating = 1'b1;
+    measure("hot word", 300, 2000, beats, ops, responses);
+    expect_rate("hot word", beats, 2000);
+    $display("FIGURE hot_word_beats_per_kcycle %0d", per_kcycle(beats, 2000));
+
+    // Passes arrive well inside the age limit, so every op is a full entry
+    if (ops * 4 < beats - 8 || (beats == 2000 && ops * 4 > beats + 8)) begin
+      fail($sformatf("hot word: %0d ops for %0d single-pass beats, expected four passes an op", ops, beats));
+    end
+
+    shape        = SHAPE_ROTATE;
+    rotate_count = 2;
+    word_spread  = 2;
+    measure("hot two sectors", 300, 1500, beats, ops, responses);
+    $display("FIGURE hot_two_sectors_beats_per_kcycle %0d", per_kcycle(beats, 1500));
+
+    rotate_count = 3;
+    fixed_op     = 3'd4;
+    warp_beats_min = 1;
+    warp_beats_max = 1;
+    measure("hot three sectors", 300, 1500, beats, ops, responses);
+    $display("FIGURE hot_three_sectors_beats_per_kcycle %0d", per_kcycle(beats, 1500));
+    drain();
+    check_counters("hot");
+  endtask
+
+  task automatic test_table();
+    shape           = SHAPE_MIXED;
+    pool_size       = 400;
+    multi_min       = 2;
+    multi_max       = 8;
+    warp_beats_min  = 1;
+    warp_beats_max  = 4;
+    remote.out_of_order   = 1'b1;
+    remote.capacity       = 250;
+    remote.round_trip_min = 150;
+    remote.round_trip_max = 480;
+    generating = 1'b1;
+    wait_cycles(2500);
+
+    // Credits withheld: the table fills and the request port stalls
+    remote.credit_hold = 1'b1;
+    wait_cycles(700);
+    if (req_ready && offering) begin
+      fail("request port still accepting with credits withheld and the table full");
+    end
+    remote.credit_hold = 1'b0;
+    wait_cycles(1500);
+
+    // Responses withheld: response slots and rows run out
+    remote.response_hold = 1'b1;
+    wait_cycles(400);
+    remote.response_hold = 1'b0;
+    wait_cycles(800);
+    drain();
+    check_counters("table");
+  endtask
+
+  task automatic test_rates();
+    int beats;
+    int ops;
+    int responses;
+
+    shape       = SHAPE_SCATTER;
+    random_op   = 1'b1;
+    warp_beats_min = 1;
+    warp_beats_max = 1;
+    generating  = 1'b1;
+    measure("8-lane warps", 300, 1500, beats, ops, responses);
+    expect_rate("8-lane warps", beats, 1500);
+    $display("FIGURE warp8_beats_per_kcycle %0d", per_kcycle(beats, 1500));
+
+    warp_beats_min = 3;
+    warp_beats_max = 3;
+    measure("24-lane warps", 300, 1500, beats, ops, responses);
+    expect_rate("24-lane warps", beats, 1500);
+    $display("FIGURE warp24_beats_per_kcycle %0d", per_kcycle(beats, 1500));
+
+    shape          = SHAPE_PATTERN;
+    random_op      = 1'b0;
+    fixed_op       = 3'd6;
+    warp_beats_min = 4;
+    warp_beats_max = 4;
+    word_spread    = 3;
+    measure("pattern A,B,B,C,D,D", 300, 1500, beats, ops, responses);
+    expect_rate("pattern A,B,B,C,D,D", beats, 1500);
+    $display("FIGURE repeat_pattern_beats_per_kcycle %0d", per_kcycle(beats, 1500));
+    drain();
+
+    // Round trip at the bound, 512 - 4 * ENTRIES - 16 cycles
+    shape                 = SHAPE_SCATTER;
+    random_op             = 1'b1;
+    word_spread           = 8;
+    remote.capacity       = 420;
+    warp_beats_min        = 4;
+    warp_beats_max        = 4;
+    remote.round_trip_min = 512 - 4 * ENTRIES - 16;
+    remote.round_trip_max = 512 - 4 * ENTRIES - 16;
+    generating = 1'b1;
+    measure("round trip at the bound", 900, 1500, beats, ops, responses);
+    expect_rate("round trip at the bound", beats, 1500);
+    $display("FIGURE bound_round_trip_beats_per_kcycle %0d", per_kcycle(beats, 1500));
+    drain();
+    remote.capacity       = 192;
+    remote.round_trip_min = 64;
+    remote.round_trip_max = 64;
+
+    // Largest age limit
+    register_write(REG_CONTROL, 32'd255);
+    register_expect(REG_CONTROL, 32'd255, "age limit 255");
+    configuration_settle();
+    shape       = SHAPE_SCATTER;
+    word_spread = 8;
+    generating  = 1'b1;
+    measure("age limit 255", 400, 1500, beats, ops, responses);
+    expect_rate("age limit 255", beats, 1500);
+    $display("FIGURE age255_beats_per_kcycle %0d", per_kcycle(beats, 1500));
+    drain();
+    check_counters("rates");
+  endtask
+
+  // Each reset alone in mid-traffic
+  task automatic test_resets();
+    bit [31:0] value;
+    int        fall_wait;
+
+    shape          = SHAPE_MIXED;
+    pool_size      = 600;
+    multi_min      = 1;
+    multi_max      = 4;
+    warp_beats_min = 1;
+    warp_beats_max = 4;
+    remote.out_of_order   = 1'b1;
+    remote.round_trip_min = 10;
+    remote.round_trip_max = 70;
+    generating = 1'b1;
+    wait_cycles(700);
+
+    // Core reset alone
+    @(negedge clk);
+    #0.31ns;
+    rst_n = 1'b0;
+    fall_wait = 0;
+    while (res_active || rop_active) begin
+      @(negedge clk);
+      fall_wait++;
+      if (fall_wait > 8) begin
+        fail("res_active or rop_active still high 8 cycles after rst_n fell");
+      end
+    end
+    repeat (9) begin
+      @(negedge clk);
+      if (req_ready || res_valid || rop_valid || rsp_credit || res_active || rop_active) begin
+        fail("handshake output high while rst_n is held low");
+      end
+    end
+    #0.43ns;
+    rst_n = 1'b1;
+    fall_wait = 0;
+    while (!(res_active && rop_active)) begin
+      @(negedge clk);
+      fall_wait++;
+      if (fall_wait > 16) begin
+        fail("res_active or rop_active still low 16 cycles after rst_n rose");
+      end
+    end
+    wait_cycles(700);
+
+    // Register-domain reset alone, with an access held across its release
+    register_write(REG_CONTROL, 32'd40);
+    @(negedge reg_clk);
+    #2.3ns;
+    reg_rst_n = 1'b0;
+    repeat (8) @(negedge reg_clk);
+    fork
+      register_access(1'b0, REG_ID, 32'd0, value);
+      begin
+        repeat (2) @(negedge reg_clk);
+        #1.1ns;
+        reg_rst_n = 1'b1;
+      end
+    join
+    if (value !== ID_VALUE) begin
+      fail($sformatf("ID read across the register reset returned %08h", value));
+    end
+    register_expect(REG_CONTROL, 32'h10, "CONTROL after register reset");
+    wait_cycles(300);
+
+    // Transaction-layer reset alone, after a stray response
+    remote.stray_pending = 1;
+    wait_cycles(3);
+    layer_request = 1'b0;
+    wait_cycles(25);
+    layer_request = 1'b1;
+    wait_cycles(600);
+
+    // Second layer reset with responses withheld, so every op in flight is retired
+    remote.response_hold = 1'b1;
+    wait_cycles(80);
+    layer_request = 1'b0;
+    remote.response_hold = 1'b0;
+    wait_cycles(12);
+    layer_request = 1'b1;
+    wait_cycles(500);
+    drain();
+    if (total_errors == 0) begin
+      fail("no res_error result after transaction-layer resets with ops in flight");
+    end
+    if (total_retired_lanes == 0) begin
+      fail("no lane outstanding at the core reset");
+    end
+    check_counters("resets");
+  endtask
+
+  // Credit link start-up with the sides released apart, in both orders
+  task automatic link_start(input bit core_first, input int apart);
+    int waited;
+    longint ops_before;
+
+    if (core_first) begin
+      #0.37ns;
+      rst_n = 1'b1;
+      wait_cycles(apart);
+      if (rop_valid || rsp_credit) begin
+        fail("east handshake before rsp_active rose");
+      end
+      remote.credit_budget = 3;
+      layer_request = 1'b1;
+    end else begin
+      remote.credit_budget = 3;
+      layer_request = 1'b1;
+      wait_cycles(apart);
+      #0.37ns;
+      rst_n = 1'b1;
+    end
+
+    // Response slots are granted one a cycle once both sides are up
+    waited = 0;
+    while (!(rop_active && remote.up)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 60) begin
+        fail("rop_active not high after rst_n rose");
+      end
+    end
+    waited = 0;
+    while (remote.slots < SLOT_COUNT) begin
+      @(negedge clk);
+      waited++;
+      if (waited > SLOT_COUNT + 8) begin
+        fail($sformatf("%0d response slots granted %0d cycles after link start", remote.slots, waited));
+      end
+    end
+
+    // Exactly the credits granted may be used
+    shape          = SHAPE_SCATTER;
+    warp_beats_min = 2;
+    warp_beats_max = 2;
+    generating     = 1'b1;
+    ops_before     = remote.total_ops;
+    wait_cycles(150);
+    generating = 1'b0;
+    wait_cycles(50);
+    if (remote.total_ops - ops_before != 3) begin
+      fail($sformatf("%0d ops sent on 3 credits granted at link start", remote.total_ops - ops_before));
+    end
+    if (remote.slots != SLOT_COUNT) begin
+      fail($sformatf("%0d response slots granted at link start, expected %0d", remote.slots, SLOT_COUNT));
+    end
+    remote.credit_budget = -1;
+    generating = 1'b1;
+    wait_cycles(400);
+    drain();
+  endtask
+
+  task automatic test_startup();
+    shape_defaults();
+    remote.round_trip_min = 30;
+    remote.round_trip_max = 30;
+
+    // Core first, then the transaction layer
+    rst_n         = 1'b0;
+    reg_rst_n     = 1'b0;
+    layer_request = 1'b0;
+    wait_cycles(12);
+    monitoring = 1'b1;
+    reg_rst_n  = 1'b1;
+    link_start(1'b1, 37);
+    check_counters("start-up core first");
+
+    // Both down, then the transaction layer first
+    @(negedge clk);
+    #0.2ns;
+    rst_n = 1'b0;
+    layer_request = 1'b0;
+    wait_cycles(20);
+    link_start(1'b0, 29);
+    check_counters("start-up layer first");
+  endtask
+
+  // Configuration after even and odd numbers of writes and each reset alone
+  task automatic test_config();
+    int        offset;
+    int        delay;
+    bit [31:0] value;
+    int        waited;
+
+    shape     = SHAPE_POOL;
+    pool_size = 16;
+    warp_beats_min = 1;
+    warp_beats_max = 2;
+    remote.round_trip_min = 16;
+    remote.round_trip_max = 16;
+
+    // Reset values and read-only registers
+    register_expect(REG_ID, ID_VALUE, "ID");
+    register_expect(REG_CONTROL, 32'h10, "CONTROL reset value");
+    register_expect(10'h003, 32'd0, "unmapped read");
+    register_expect(10'h3ff, 32'd0, "unmapped read");
+    register_write(10'h3ff, 32'hffff_ffff);
+    register_write(REG_ID, 32'h0);
+    register_expect(REG_ID, ID_VALUE, "ID after a write");
+    register_expect(REG_CONTROL, 32'h10, "CONTROL after unmapped write");
+    check_counters("config start");
+
+    // Age behaviour at the reset value gives the pipeline offset
+    age_delay(delay);
+    offset = delay - 16;
+    $display("age default: issue %0d cycles after transfer", delay);
+    if (offset < 1 || offset > 40) begin
+      fail($sformatf("lone entry issued %0d cycles after its transfer with age limit 16", delay));
+    end
+
+    // Register reset alone after three writes, the first below the minimum
+    // and the second beyond the field
+    register_write(REG_CONTROL, 32'd2);
+    register_expect(REG_CONTROL, 32'd4, "CONTROL write below 4");
+    configuration_settle();
+    expect_age(4, offset, "one write");
+    register_write(REG_CONTROL, 32'hffff_ff7b);
+    register_expect(REG_CONTROL, 32'h7b, "CONTROL other bits");
+    configuration_settle();
+    expect_age(123, offset, "two writes");
+    register_write(REG_CONTROL, 32'd40);
+    configuration_settle();
+    expect_age(40, offset, "three writes");
+    generating = 1'b1;
+    wait_cycles(40);
+    reg_rst_n = 1'b0;
+    repeat (8) @(negedge reg_clk);
+    #0.9ns;
+    reg_rst_n = 1'b1;
+    wait_cycles(100);
+    register_expect(REG_CONTROL, 32'h10, "CONTROL after register reset (three writes)");
+    configuration_settle();
+    expect_age(16, offset, "register reset after three writes");
+
+    // Register reset alone after two writes, with a write held across the release
+    register_write(REG_CONTROL, 32'd60);
+    register_write(REG_CONTROL, 32'd60);
+    configuration_settle();
+    expect_age(60, offset, "two writes");
+    reg_rst_n = 1'b0;
+    repeat (8) @(negedge reg_clk);
+    fork
+      register_write(REG_CONTROL, 32'd50);
+      begin
+        repeat (3) @(negedge reg_clk);
+        #3.3ns;
+        reg_rst_n = 1'b1;
+      end
+    join
+    register_expect(REG_CONTROL, 32'd50, "CONTROL written across the register reset");
+    configuration_settle();
+    expect_age(50, offset, "write across register reset");
+
+    // Core reset alone after three writes, with reads while it is held
+    register_write(REG_CONTROL, 32'd100);
+    register_write(REG_CONTROL, 32'd100);
+    configuration_settle();
+    generating = 1'b1;
+    wait_cycles(60);
+    @(negedge clk);
+    #0.2ns;
+    rst_n = 1'b0;
+    wait_cycles(120);
+    register_access(1'b0, REG_STATUS, 32'd0, value);
+    if (value[0] !== 1'b0) begin
+      fail($sformatf("STATUS %08h shows the core out of reset while rst_n is low", value));
+    end
+    register_expect(REG_BEATS, 32'd0, "BEATS during core reset");
+    register_expect(REG_CONTROL, 32'd100, "CONTROL during core reset");
+    rst_n = 1'b1;
+    wait_active();
+    configuration_settle();
+    expect_age(100, offset, "core reset after three writes");
+
+    // Core reset alone after four writes
+    register_write(REG_CONTROL, 32'd70);
+    configuration_settle();
+    @(negedge clk);
+    #0.6ns;
+    rst_n = 1'b0;
+    wait_cycles(15);
+    rst_n = 1'b1;
+    wait_active();
+    configuration_settle();
+    expect_age(70, offset, "core reset after four writes");
+
+    // Traffic on the final setting, then counters
+    register_write(REG_CONTROL, 32'd16);
+    configuration_settle();
+    generating = 1'b1;
+    wait_cycles(500);
+    drain();
+    check_counters("config");
+  endtask
+
+  // Everything mixed, from the seed
+  task automatic test_random();
+    bit layer_reset;
+    bit [2:0] word;
+
+    for (int phase = 0; phase < 6; phase++) begin
+
+      // A layer reset makes results unknown, so it is kept to phases that
+      // spread lanes thinly, after the earlier phases have finished.
+      layer_reset = random.chance(35);
+      if (layer_reset) begin
+        drain();
+      end
+
+      sector_base    = {random.next(), random.next()};
+      shape          = random.chance(50) ? SHAPE_MIXED : random.below(7);
+      pool_size      = random.between(2, 300);
+      if (layer_reset) begin
+        shape     = random.chance(50) ? SHAPE_MIXED : SHAPE_SCATTER;
+        pool_size = random.between(150, 400);
+      end
+      word           = random.below(8);
+      rotate_count   = random.between(1, 4);
+      hot_word       = {spread_sector(random.below(8)), word};
+      multi_min      = random.between(1, 4);
+      multi_max      = random.between(multi_min, 8);
+      word_spread    = random.between(1, 8);
+      warp_beats_min = random.between(1, 4);
+      warp_beats_max = random.between(warp_beats_min, 4);
+      random_op      = random.chance(70);
+      fixed_op       = random.below(8);
+      extreme_percent = random.below(40);
+      sparse_percent  = random.below(50);
+      empty_percent   = random.below(5);
+      offer_percent   = random.chance(50) ? 100 : random.between(30, 100);
+      set_tag_limit(random.chance(30) ? random.between(2, 16) : TAGS);
+      remote.out_of_order   = random.chance(60);
+      remote.round_trip_min = random.between(2, 60);
+      remote.round_trip_max = remote.round_trip_min + random.below(200);
+      remote.capacity       = random.between(1, 250);
+      generating = 1'b1;
+      wait_cycles(500);
+
+      // Stalls
+      if (random.chance(30)) begin
+        remote.credit_hold = 1'b1;
+        wait_cycles(random.between(20, 300));
+        remote.credit_hold = 1'b0;
+      end
+      if (random.chance(30)) begin
+        remote.response_hold = 1'b1;
+        wait_cycles(random.between(20, 300));
+        remote.response_hold = 1'b0;
+      end
+
+      if (layer_reset) begin
+        layer_request = 1'b0;
+        wait_cycles(random.between(3, 40));
+        layer_request = 1'b1;
+        wait_cycles(300);
+        drain();
+      end else begin
+        wait_cycles(300);
+      end
+    end
+    drain();
+    check_counters("random");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    test_name = "workload";
+    seed      = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    forced_op = -1;
+    void'($value$plusargs("opcode=%d", forced_op));
+
+    // Inputs and bench state
+    rst_n      = 1'b0;
+    reg_rst_n  = 1'b0;
+    req_valid  = 1'b0;
+    req_op     = '0;
+    req_tag    = '0;
+    req_beat   = '0;
+    req_mask   = '0;
+    req_addr   = '0;
+    req_data   = '0;
+    rop_credit = 1'b0;
+    rsp_valid  = 1'b0;
+    rsp_id     = '0;
+    rsp_data   = '0;
+    rsp_active = 1'b0;
+    reg_req    = 1'b0;
+    reg_we     = 1'b0;
+    reg_addr   = '0;
+    reg_wdata  = '0;
+    scan_en    = 1'b0;
+    scan_in    = '0;
+
+    cycle               = 0;
+    monitoring          = 1'b0;
+    finished            = 1'b0;
+    offering            = 1'b0;
+    current_offer       = '0;
+    generating          = 1'b0;
+    layer_request       = 1'b0;
+    lanes_outstanding   = 0;
+    beat_sequence       = 0;
+    warp_sequence       = 0;
+    last_res_active     = 1'b0;
+    res_loaded          = 1'b0;
+    rop_loaded          = 1'b0;
+    last_progress       = 0;
+    total_beats         = 0;
+    total_results       = 0;
+    total_errors        = 0;
+    total_retired_lanes = 0;
+    rsp_sample_cycle    = -1;
+    first_result_cycle  = -1;
+    last_transfer_cycle = -1;
+    last_rop_cycle      = -1;
+    beats_since_reset   = 0;
+    tag_starved         = 0;
+    reg_reset_cycles    = 0;
+    for (int key = 0; key < 512; key++) begin
+      beat_open_mask[key] = 8'd0;
+      beat_full_mask[key] = 8'd0;
+    end
+    for (int tag = 0; tag < TAGS; tag++) begin
+      tag_lanes[tag]  = 0;
+      tag_queued[tag] = 0;
+      tag_busy[tag]   = 1'b0;
+    end
+
+    random      = new({32'd0, seed});
+    remote      = new({32'h0, seed} ^ 64'h0123_4567);
+    order       = new();
+    sector_base = {random.next(), random.next()};
+    hot_word    = '0;
+    shape_defaults();
+
+    $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":    begin start_up(5);  test_workload();     end
+      "latency":     begin start_up(3);  test_latency();      end
+      "opcodes":     begin remote.extreme_start = 1'b1; start_up(4); test_opcodes(); end
+      "multisector": begin start_up(6);  test_multi_sector(); end
+      "hot":         begin start_up(2);  test_hot();          end
+      "table":       begin start_up(8);  test_table();        end
+      "rates":       begin start_up(5);  test_rates();        end
+      "resets":      begin start_up(4);  test_resets();       end
+      "startup":     begin               test_startup();      end
+      "config":      begin start_up(7);  test_config();       end
+      "random":      begin start_up(1 + seed % 9); test_random(); end
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
