@@ -53,13 +53,25 @@
   "bench": {
     "top": "rau_tb",
     "files": [
+      "tb/rau_check_pkg.sv",
       "tb/rau_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=opcodes",
+      "+test=multisector",
+      "+test=hot",
+      "+test=table",
+      "+test=rates",
+      "+test=resets",
+      "+test=startup",
+      "+test=config",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
