@@ -233,9 +233,11 @@ module rau
 
   localparam int ENTRY_W = $clog2(ENTRIES);
 
-  logic                      row_available;
-  logic [ROW_W-1:0]          row_next;
+  logic [1:0]                row_available;
+  logic [2*ROW_W-1:0]        row_next;
+  logic                      row_bank;
   logic                      row_take;
+  logic                      row_take_bank;
   logic                      row_free_valid;
   logic [ROW_W-1:0]          row_free_row;
   logic                      record_write_valid;
@@ -277,7 +279,9 @@ module rau
     .pass_word_total      (pass_word_total),
     .row_available        (row_available),
     .row_next             (row_next),
+    .row_bank             (row_bank),
     .row_take             (row_take),
+    .row_take_bank        (row_take_bank),
     .record_write_valid   (record_write_valid),
     .record_write_row     (record_write_row),
     .record_write_record  (record_write_record),
@@ -302,7 +306,9 @@ module rau
     .rst            (core_rst[R_ROWS]),
     .row_available  (row_available),
     .row_next       (row_next),
+    .row_bank       (row_bank),
     .row_take       (row_take),
+    .row_take_bank  (row_take_bank),
     .row_free_valid (row_free_valid),
     .row_free_row   (row_free_row)
   );

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // rau_combine.sv
-// Entry table, combine stages C1 to C3, operand store
+// Entry table, combine stages C1 to C4, operand store
 // ----------------------------------------------------------------------------
 
 module rau_combine
@@ -28,15 +28,17 @@ module rau_combine
   input  logic [WORDS*DATA_W-1:0]   pass_word_total,    // per-word fold of the pass
 
   // Row allocator
-  input  logic                      row_available,      // a row can be taken
-  input  logic [ROW_W-1:0]          row_next,           // row for this pass
+  input  logic [1:0]                row_available,      // a row is ready in each bank
+  input  logic [2*ROW_W-1:0]        row_next,           // row of each bank
+  input  logic                      row_bank,           // bank for a new entry
   output logic                      row_take,           // row used by C1
+  output logic                      row_take_bank,      // bank of that row
 
   // Record and lane context to return
   output logic                      record_write_valid, // flop, one per pass
   output logic [ROW_W-1:0]          record_write_row,   // record row
   output logic [RECORD_W-1:0]       record_write_record,// contributor record
-  output logic [CONTEXT_W-1:0]      record_write_context,// lane context row
+  output logic [CONTEXT_W-1:0]      record_write_context,// lane context row, from C4 registers
 
   // Entry state to issue
   output logic [ENTRIES-1:0]        entry_closed,       // closed, not picked, no pass in C2 or C3
@@ -64,6 +66,7 @@ module rau_combine
   localparam int STORE_ROW_W = 6;
   localparam int PAIRS       = ENTRIES * (ENTRIES - 1) / 2;
   localparam int VECTOR_W    = WORDS * DATA_W;
+  localparam int HISTORY     = 4;
 
   if (ENTRIES < 16 || ENTRIES > 48) begin : g_range
     $error("ENTRIES must lie in 16 to 48");
@@ -189,6 +192,7 @@ module rau_combine
   logic                  hit;
   logic [ENTRY_W-1:0]    hit_entry;
   logic [ROW_W-1:0]      hit_last_row;
+  logic [ROW_W-1:0]      c1_row;
   logic                  alloc_found;
   logic [ENTRY_W-1:0]    alloc_entry;
   logic [ENTRIES-1:0]    alloc_candidate;
@@ -223,6 +227,11 @@ module rau_combine
     end
   end
 
+  // A hit takes the bank other than its entry's last row, so that the walk
+  // reads the records of one op from the two banks in turn.
+  assign row_take_bank = hit ? !hit_last_row[0] : row_bank;
+  assign c1_row        = row_next[row_take_bank*ROW_W +: ROW_W];
+
   // Free entry for a miss
   rau_find_first #(
     .WIDTH (ENTRIES)
@@ -241,7 +250,7 @@ module rau_combine
   // The free candidate loads its key, row and order even when the pass hits
   // elsewhere. It is not valid, so this is harmless, and it keeps the late
   // hit signal off these enables.
-  assign c1_slot        = main_valid && row_available;
+  assign c1_slot        = main_valid && row_available[row_take_bank];
   assign candidate_load = main_valid ? alloc_candidate : '0;
   assign take_hit       = c1_slot ? match : '0;
   assign take_alloc     = (c1_slot && !hit) ? alloc_candidate : '0;
@@ -321,7 +330,7 @@ module rau_combine
 
     always_ff @(posedge clk) begin
       if (c1_slot && (match[e] || alloc_candidate[e])) begin
-        entry_last_row[e] <= row_next;
+        entry_last_row[e] <= c1_row;
       end
       if (candidate_load[e]) begin
         entry_word_mask[e] <= main_pass.word_mask;
@@ -375,6 +384,8 @@ module rau_combine
   logic                   c3_valid;
   logic                   c3_forward;
   logic                   c2_forward;
+  logic                   c2_local;
+  logic                   c3_local;
   logic                   c2_read;
   logic                   c2_clk;
   logic                   c3_clk;
@@ -383,6 +394,16 @@ module rau_combine
   logic [VECTOR_W-1:0]    store_read_data;
   logic [VECTOR_W-1:0]    store_write_data;
   logic [VECTOR_W-1:0]    store_write_mask;
+
+  // Fold history, newest first
+  logic [HISTORY-1:0]     history_valid;
+  logic [ENTRY_W-1:0]     history_entry  [HISTORY];
+  logic [VECTOR_W-1:0]    history_vector [HISTORY];
+  logic [HISTORY-1:0]     history_match;
+  logic                   history_hit;
+  logic [VECTOR_W-1:0]    history_base;
+  logic [VECTOR_W-1:0]    local_base;
+  logic [VECTOR_W-1:0]    c3_local_base;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -412,14 +433,43 @@ module rau_combine
     c2.word_total  <= main_pass.word_total;
     c2.entry       <= hit ? hit_entry : alloc_entry;
     c2.opened      <= !hit;
-    c2.row         <= row_next;
+    c2.row         <= c1_row;
     c2.prev_row    <= hit_last_row;
+  end
+
+  // Newest history slot of this entry
+  // Slots left by a freed entry are harmless, because the first pass of the
+  // reopened entry is newer than any of them.
+  always_comb begin
+    for (int h = 0; h < HISTORY; h++) begin
+      history_match[h] = history_valid[h] && (history_entry[h] == c2.entry);
+    end
+    history_base = '0;
+    for (int h = HISTORY - 1; h >= 0; h--) begin
+      if (history_match[h]) begin
+        history_base = history_vector[h];
+      end
+    end
+  end
+
+  assign history_hit = |history_match;
+
+  // Local base, identity for a new entry
+  always_comb begin
+    for (int w = 0; w < WORDS; w++) begin
+      if (c2.opened) begin
+        local_base[w*DATA_W +: DATA_W] = identity(c2.op);
+      end else begin
+        local_base[w*DATA_W +: DATA_W] = history_base[w*DATA_W +: DATA_W];
+      end
+    end
   end
 
   // A pass right behind one of its own entry takes the C3 result instead,
   // because this read would return the row before that write.
-  assign c2_forward = c3_valid && (c3.entry == c2.entry);
-  assign c2_read    = c2_valid && !c2.opened && !c2_forward;
+  assign c2_forward = c3_valid && (c3.entry == c2.entry) && !c2.opened;
+  assign c2_local   = c2.opened || history_hit;
+  assign c2_read    = c2_valid && !c2_local && !c2_forward;
 
   assign store_read_enable = c2_read || issue_read_valid;
   assign store_read_row    = c2_read ? STORE_ROW_W'(c2.entry) : STORE_ROW_W'(issue_read_entry);
@@ -471,12 +521,10 @@ module rau_combine
   // C3, fold and write back
   // ==========================================================================
 
-  logic [VECTOR_W-1:0]      forward_vector;
   logic [VECTOR_W-1:0]      base;
   logic [VECTOR_W-1:0]      folded;
-  logic [LANES*DATA_W-1:0]  lane_result;
-  logic [CONTEXT_W-1:0]     context_row;
-  logic                     forward_clk;
+  logic [LANES*DATA_W-1:0]  lane_base;
+  logic                     history_clk;
   logic                     record_clk;
 
   rau_clock_gate u_c3_gate (
@@ -487,17 +535,19 @@ module rau_combine
   );
 
   always_ff @(posedge c3_clk) begin
-    c3         <= c2;
-    c3_forward <= c2_forward;
+    c3            <= c2;
+    c3_forward    <= c2_forward;
+    c3_local      <= c2_local;
+    c3_local_base <= local_base;
   end
 
-  // Base is identity for a new entry, else the last fold or the store row
+  // Base is the last fold, the history or identity, else the store row
   always_comb begin
     for (int w = 0; w < WORDS; w++) begin
-      if (c3.opened) begin
-        base[w*DATA_W +: DATA_W] = identity(c3.op);
-      end else if (c3_forward) begin
-        base[w*DATA_W +: DATA_W] = forward_vector[w*DATA_W +: DATA_W];
+      if (c3_forward) begin
+        base[w*DATA_W +: DATA_W] = history_vector[0][w*DATA_W +: DATA_W];
+      end else if (c3_local) begin
+        base[w*DATA_W +: DATA_W] = c3_local_base[w*DATA_W +: DATA_W];
       end else begin
         base[w*DATA_W +: DATA_W] = store_read_data[w*DATA_W +: DATA_W];
       end
@@ -522,33 +572,37 @@ module rau_combine
 
   assign store_write_data = folded;
 
-  rau_clock_gate u_forward_gate (
+  // History shift, slot 0 also forwards to the next pass
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      history_valid <= '0;
+    end else if (c3_valid) begin
+      history_valid <= {history_valid[HISTORY-2:0], 1'b1};
+    end
+  end
+
+  rau_clock_gate u_history_gate (
     .clk         (clk),
     .enable      (c3_valid),
     .test_enable (scan_en),
-    .gated_clk   (forward_clk)
+    .gated_clk   (history_clk)
   );
 
-  always_ff @(posedge forward_clk) begin
-    forward_vector <= folded;
+  always_ff @(posedge history_clk) begin
+    history_entry[0]  <= c3.entry;
+    history_vector[0] <= folded;
+    for (int h = 1; h < HISTORY; h++) begin
+      history_entry[h]  <= history_entry[h-1];
+      history_vector[h] <= history_vector[h-1];
+    end
   end
 
-  // Lane prefixes
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [2:0]        word;
-    logic [DATA_W-1:0] lane_base;
+  // Lane bases, taken before the fold
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_base
+    logic [2:0] word;
 
-    assign word      = c3.lane_word[l*3 +: 3];
-    assign lane_base = base[word*DATA_W +: DATA_W];
-
-    rau_apply u_apply (
-      .op     (c3.op),
-      .a      (lane_base),
-      .b      (c3.lane_prefix[l*DATA_W +: DATA_W]),
-      .result (lane_result[l*DATA_W +: DATA_W])
-    );
-
-    assign context_row[l*SLOT_W +: SLOT_W] = {13'b0, word, lane_result[l*DATA_W +: DATA_W]};
+    assign word                          = c3.lane_word[l*3 +: 3];
+    assign lane_base[l*DATA_W +: DATA_W] = base[word*DATA_W +: DATA_W];
   end
 
   // Operand store, two words per macro
@@ -566,8 +620,14 @@ module rau_combine
   end
 
   // ==========================================================================
-  // Record and context out
+  // C4, record and context out
   // ==========================================================================
+
+  logic [OP_W-1:0]          c4_op;
+  logic [LANES*3-1:0]       c4_lane_word;
+  logic [LANES*DATA_W-1:0]  c4_lane_base;
+  logic [LANES*DATA_W-1:0]  c4_lane_prefix;
+  logic [LANES*DATA_W-1:0]  lane_result;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -585,9 +645,26 @@ module rau_combine
   );
 
   always_ff @(posedge record_clk) begin
-    record_write_row     <= c3.row;
-    record_write_record  <= {2'b0, c3.op, c3.opened, c3.prev_row, c3.lane_mask, c3.beat, c3.tag};
-    record_write_context <= context_row;
+    record_write_row    <= c3.row;
+    record_write_record <= {2'b0, c3.op, c3.opened, c3.prev_row, c3.lane_mask, c3.beat, c3.tag};
+    c4_op               <= c3.op;
+    c4_lane_word        <= c3.lane_word;
+    c4_lane_base        <= lane_base;
+    c4_lane_prefix      <= c3.lane_prefix;
+  end
+
+  // Lane prefixes
+  // They are formed a stage after the fold, from the registered lane base,
+  // to keep the lane word select and a second add off the operand read path.
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    rau_apply u_apply (
+      .op     (c4_op),
+      .a      (c4_lane_base[l*DATA_W +: DATA_W]),
+      .b      (c4_lane_prefix[l*DATA_W +: DATA_W]),
+      .result (lane_result[l*DATA_W +: DATA_W])
+    );
+
+    assign record_write_context[l*SLOT_W +: SLOT_W] = {13'b0, c4_lane_word[l*3 +: 3], lane_result[l*DATA_W +: DATA_W]};
   end
 
 endmodule

@@ -332,7 +332,8 @@ module rau_return
   logic [BEAT_W-1:0]    pass_beat;
   logic [LANES-1:0]     pass_mask;
   logic [OP_W-1:0]      pass_op;
-  logic [CONTEXT_W-1:0] pass_context;
+  logic [2:0]           pass_word   [LANES];
+  logic [31:0]          pass_prefix [LANES];
   logic [WORDS*32-1:0]  pass_old;
   logic                 pass_clk;
   logic                 old_clk;
@@ -358,7 +359,10 @@ module rau_return
     pass_beat    <= record[REC_BEAT +: BEAT_W];
     pass_mask    <= record[REC_MASK +: LANES];
     pass_op      <= record[REC_OP +: OP_W];
-    pass_context <= lane_context;
+    for (int i = 0; i < LANES; i++) begin
+      pass_word[i]   <= lane_context[i*SLOT_W + 32 +: 3];
+      pass_prefix[i] <= lane_context[i*SLOT_W +: 32];
+    end
   end
 
   // The old sector is read once per op, with the op's first record
@@ -380,18 +384,17 @@ module rau_return
   logic [LANES*32-1:0] lane_result;
   logic                res_clk;
 
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      logic [2:0]  word;
-      logic [31:0] prefix;
-      word   = pass_context[i*SLOT_W + 32 +: 3];
-      prefix = pass_context[i*SLOT_W +: 32];
-      if (pass_mask[i] && !pass_error) begin
-        lane_result[i*32 +: 32] = apply(pass_op, pass_old[word*32 +: 32], prefix);
-      end else begin
-        lane_result[i*32 +: 32] = '0;
-      end
-    end
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic [31:0] combined;
+
+    rau_apply u_apply (
+      .op     (pass_op),
+      .a      (pass_old[pass_word[i]*32 +: 32]),
+      .b      (pass_prefix[i]),
+      .result (combined)
+    );
+
+    assign lane_result[i*32 +: 32] = (pass_mask[i] && !pass_error) ? combined : '0;
   end
 
   always_ff @(posedge clk) begin

@@ -6,17 +6,19 @@
 module rau_rows
   import rau_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst,
+  input  logic               clk,
+  input  logic               rst,
 
   // Allocation to combine
-  output logic             row_available,   // a row can be taken this cycle
-  output logic [ROW_W-1:0] row_next,        // row handed out on take
-  input  logic             row_take,        // row_next is used
+  output logic [1:0]         row_available,  // a row is ready in each bank
+  output logic [2*ROW_W-1:0] row_next,       // row of each bank, bank b at [b*ROW_W +: ROW_W]
+  output logic               row_bank,       // bank for a pass that opens an entry
+  input  logic               row_take,       // a row is used
+  input  logic               row_take_bank,  // bank it came from
 
   // Release from return
-  input  logic             row_free_valid,  // row is free again
-  input  logic [ROW_W-1:0] row_free_row     // row released
+  input  logic               row_free_valid, // row is free again
+  input  logic [ROW_W-1:0]   row_free_row    // row released
 );
 
   localparam int BANK_ROWS = ROWS / 2;
@@ -30,7 +32,6 @@ module rau_rows
 
   logic [1:0]                search_found;
   logic [1:0][BANK_W-1:0]    search_row;
-  logic                      take_bank;
   logic [1:0]                take;
   logic [1:0]                refill;
   logic [1:0]                release_row;
@@ -46,29 +47,31 @@ module rau_rows
     );
   end
 
-  // Bank choice
+  // Bank choice for a new entry
   // The bank with fewer rows out goes first, so that record writes and
-  // walk reads divide evenly over the two one-port banks.
+  // walk reads divide evenly over the two one-port banks. A pass that hits
+  // an entry takes the other bank than the entry's last row, so that the
+  // walk reads the records of one op from alternate banks.
   always_comb begin
     if (slot_valid == 2'b11) begin
       if (allocated[0] < allocated[1]) begin
-        take_bank = 1'b0;
+        row_bank = 1'b0;
       end else if (allocated[1] < allocated[0]) begin
-        take_bank = 1'b1;
+        row_bank = 1'b1;
       end else begin
-        take_bank = !last_bank;
+        row_bank = !last_bank;
       end
     end else begin
-      take_bank = slot_valid[1];
+      row_bank = slot_valid[1];
     end
   end
 
-  assign row_available = |slot_valid;
-  assign row_next      = {slot_row[take_bank], take_bank};
+  assign row_available = slot_valid;
+  assign row_next      = {slot_row[1], 1'b1, slot_row[0], 1'b0};
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      take[bank]        = row_take && (take_bank == bank[0]);
+      take[bank]        = row_take && (row_take_bank == bank[0]);
       refill[bank]      = (!slot_valid[bank] || take[bank]) && search_found[bank];
       release_row[bank] = row_free_valid && (row_free_row[0] == bank[0]);
     end
@@ -128,7 +131,7 @@ module rau_rows
         end
       end
       if (row_take) begin
-        last_bank <= take_bank;
+        last_bank <= row_take_bank;
       end
     end
   end

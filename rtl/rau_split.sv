@@ -94,11 +94,15 @@ module rau_split
   logic     p1_release;
   beat_t    p1;
 
-  partial_t partial;
-  logic     p2_valid;
-  logic     p2_open;
-  logic     p2_clk;
-  partial_t p2;
+  partial_t                partial;
+  logic [LANES-1:0]        second_start;
+  logic [LANES*DATA_W-1:0] second_value;
+  logic                    p2_valid;
+  logic                    p2_open;
+  logic                    p2_clk;
+  partial_t                p2;
+
+  value_t                  third_value [LANES/2];
 
   pass_t    result;
   logic     p3_valid;
@@ -155,15 +159,22 @@ module rau_split
   // The scan is a Sklansky tree, one level per stage: at each level a slot
   // with the level's index bit set folds in the last slot of the lower half
   // of its block.
-  always_comb begin
-    for (int slot = 0; slot < LANES; slot++) begin
-      if (slot[0] && !word_start[slot]) begin
-        scan_start[slot]                  = word_start[slot & ~1];
-        scan_value[slot*DATA_W +: DATA_W] = apply(sorted_op, sorted_data[(slot & ~1)*DATA_W +: DATA_W], sorted_data[slot*DATA_W +: DATA_W]);
-      end else begin
-        scan_start[slot]                  = word_start[slot];
-        scan_value[slot*DATA_W +: DATA_W] = sorted_data[slot*DATA_W +: DATA_W];
-      end
+  for (genvar slot = 0; slot < LANES; slot++) begin : g_scan_first
+    if (slot % 2 == 1) begin : g_fold
+      value_t folded;
+
+      rau_apply u_apply (
+        .op     (sorted_op),
+        .a      (sorted_data[(slot-1)*DATA_W +: DATA_W]),
+        .b      (sorted_data[slot*DATA_W +: DATA_W]),
+        .result (folded)
+      );
+
+      assign scan_start[slot]                  = word_start[slot] ? 1'b1 : word_start[slot-1];
+      assign scan_value[slot*DATA_W +: DATA_W] = word_start[slot] ? sorted_data[slot*DATA_W +: DATA_W] : folded;
+    end else begin : g_pass
+      assign scan_start[slot]                  = word_start[slot];
+      assign scan_value[slot*DATA_W +: DATA_W] = sorted_data[slot*DATA_W +: DATA_W];
     end
   end
 
@@ -227,6 +238,8 @@ module rau_split
     partial.beat       = p1.beat;
     partial.lane       = p1.lane;
     partial.word_start = p1.word_start;
+    partial.scan_start = second_start;
+    partial.scan_value = second_value;
     partial.sector     = '0;
 
     for (int slot = 0; slot < LANES; slot++) begin
@@ -247,18 +260,23 @@ module rau_split
   end
 
   // Second scan level, slots 2, 3, 6 and 7
-  always_comb begin
-    index_t partner;
+  for (genvar slot = 0; slot < LANES; slot++) begin : g_scan_second
+    if (slot % 4 >= 2) begin : g_fold
+      localparam int PARTNER = (slot / 4) * 4 + 1;
+      value_t folded;
 
-    for (int slot = 0; slot < LANES; slot++) begin
-      partner = index_t'((slot & ~3) + 1);
-      if (slot[1] && !p1.scan_start[slot]) begin
-        partial.scan_start[slot]                  = p1.scan_start[partner];
-        partial.scan_value[slot*DATA_W +: DATA_W] = apply(p1.op, p1.scan_value[partner*DATA_W +: DATA_W], p1.scan_value[slot*DATA_W +: DATA_W]);
-      end else begin
-        partial.scan_start[slot]                  = p1.scan_start[slot];
-        partial.scan_value[slot*DATA_W +: DATA_W] = p1.scan_value[slot*DATA_W +: DATA_W];
-      end
+      rau_apply u_apply (
+        .op     (p1.op),
+        .a      (p1.scan_value[PARTNER*DATA_W +: DATA_W]),
+        .b      (p1.scan_value[slot*DATA_W +: DATA_W]),
+        .result (folded)
+      );
+
+      assign second_start[slot]                  = p1.scan_start[slot] ? 1'b1 : p1.scan_start[PARTNER];
+      assign second_value[slot*DATA_W +: DATA_W] = p1.scan_start[slot] ? p1.scan_value[slot*DATA_W +: DATA_W] : folded;
+    end else begin : g_pass
+      assign second_start[slot]                  = p1.scan_start[slot];
+      assign second_value[slot*DATA_W +: DATA_W] = p1.scan_value[slot*DATA_W +: DATA_W];
     end
   end
 
@@ -285,6 +303,16 @@ module rau_split
   // P3 last scan level and lane order
   // ==========================================================================
 
+  // Third scan level, upper half folds in slot 3
+  for (genvar slot = LANES / 2; slot < LANES; slot++) begin : g_scan_third
+    rau_apply u_apply (
+      .op     (p2.op),
+      .a      (p2.scan_value[3*DATA_W +: DATA_W]),
+      .b      (p2.scan_value[slot*DATA_W +: DATA_W]),
+      .result (third_value[slot-LANES/2])
+    );
+  end
+
   always_comb begin
     value_t           identity_value;
     value_t           inclusive [LANES];
@@ -295,10 +323,10 @@ module rau_split
 
     identity_value = identity(p2.op);
 
-    // Third scan level, upper half folds in slot 3
+    // Inclusive scan
     for (int slot = 0; slot < LANES; slot++) begin
-      if (slot >= 4 && !p2.scan_start[slot]) begin
-        inclusive[slot] = apply(p2.op, p2.scan_value[3*DATA_W +: DATA_W], p2.scan_value[slot*DATA_W +: DATA_W]);
+      if (slot >= LANES / 2 && !p2.scan_start[slot]) begin
+        inclusive[slot] = third_value[slot-LANES/2];
       end else begin
         inclusive[slot] = p2.scan_value[slot*DATA_W +: DATA_W];
       end

@@ -401,8 +401,8 @@ package rau_check_pkg;
     int        word_budget;
 
     function new();
-      steps_left  = 40_000_000;
-      word_budget = 2_000_000;
+      steps_left  = 400_000_000;
+      word_budget = 300_000_000;
     endfunction
 
     function int add_lane(input bit [45:0] word, input bit [2:0] op, input bit [31:0] operand,

@@ -723,6 +723,12 @@ module rau_tb;
     if ($isunknown(reg_rdata) && !write) begin
       fail($sformatf("unknown reg_rdata at address %03h", address));
     end
+
+    // Acknowledge and read data hold while the request stays high
+    @(negedge reg_clk);
+    if (reg_ack !== 1'b1 || (!write && reg_rdata !== read_data)) begin
+      fail($sformatf("reg_ack or reg_rdata changed while reg_req was still high (address %03h)", address));
+    end
     reg_req   = 1'b0;
     waited    = 0;
     do begin
@@ -823,6 +829,7 @@ module rau_tb;
     rst_n     = 1'b0;
     reg_rst_n = 1'b0;
     wait_cycles(12);
+    repeat (4) @(negedge reg_clk);
     monitoring = 1'b1;
     wait_cycles(2);
     #0.3ns;
@@ -1162,15 +1169,15 @@ module rau_tb;
     shape        = SHAPE_ROTATE;
     rotate_count = 2;
     word_spread  = 2;
-    measure("hot two sectors", 300, 1500, beats, ops, responses);
-    $display("FIGURE hot_two_sectors_beats_per_kcycle %0d", per_kcycle(beats, 1500));
+    measure("hot two sectors", 300, 3000, beats, ops, responses);
+    $display("FIGURE hot_two_sectors_beats_per_kcycle %0d", per_kcycle(beats, 3000));
 
     rotate_count = 3;
     fixed_op     = 3'd4;
     warp_beats_min = 1;
     warp_beats_max = 1;
-    measure("hot three sectors", 300, 1500, beats, ops, responses);
-    $display("FIGURE hot_three_sectors_beats_per_kcycle %0d", per_kcycle(beats, 1500));
+    measure("hot three sectors", 300, 3000, beats, ops, responses);
+    $display("FIGURE hot_three_sectors_beats_per_kcycle %0d", per_kcycle(beats, 3000));
     drain();
     check_counters("hot");
   endtask
@@ -1434,6 +1441,7 @@ module rau_tb;
     reg_rst_n     = 1'b0;
     layer_request = 1'b0;
     wait_cycles(12);
+    repeat (4) @(negedge reg_clk);
     monitoring = 1'b1;
     reg_rst_n  = 1'b1;
     link_start(1'b1, 37);
@@ -1454,7 +1462,6 @@ module rau_tb;
     int        offset;
     int        delay;
     bit [31:0] value;
-    int        waited;
 
     shape     = SHAPE_POOL;
     pool_size = 16;
