@@ -120,17 +120,17 @@ module rau_combine
   logic  skid_clk;
   logic  c1_advance;
 
-  assign pass_in = '{
-    op:          pass_op,
-    tag:         pass_tag,
-    beat:        pass_beat,
-    sector:      pass_sector,
-    lane_mask:   pass_lane_mask,
-    lane_word:   pass_lane_word,
-    lane_prefix: pass_lane_prefix,
-    word_mask:   pass_word_mask,
-    word_total:  pass_word_total
-  };
+  always_comb begin
+    pass_in.op          = pass_op;
+    pass_in.tag         = pass_tag;
+    pass_in.beat        = pass_beat;
+    pass_in.sector      = pass_sector;
+    pass_in.lane_mask   = pass_lane_mask;
+    pass_in.lane_word   = pass_lane_word;
+    pass_in.lane_prefix = pass_lane_prefix;
+    pass_in.word_mask   = pass_word_mask;
+    pass_in.word_total  = pass_word_total;
+  end
 
   assign pass_ready  = !skid_valid;
   assign pass_accept = pass_valid && !skid_valid;
@@ -524,6 +524,7 @@ module rau_combine
   logic [VECTOR_W-1:0]      base;
   logic [VECTOR_W-1:0]      folded;
   logic [LANES*DATA_W-1:0]  lane_base;
+  logic [WORDS-1:0]         c3_word_mask;
   logic                     history_clk;
   logic                     record_clk;
 
@@ -563,10 +564,14 @@ module rau_combine
     );
   end
 
+  // Icarus cannot select a struct member by a loop index, so the mask is
+  // copied out first.
+  assign c3_word_mask = c3.word_mask;
+
   // A new entry writes every word so that its row is complete
   always_comb begin
     for (int w = 0; w < WORDS; w++) begin
-      store_write_mask[w*DATA_W +: DATA_W] = {DATA_W{c3.opened || c3.word_mask[w]}};
+      store_write_mask[w*DATA_W +: DATA_W] = {DATA_W{c3.opened || c3_word_mask[w]}};
     end
   end
 

@@ -209,11 +209,22 @@ module rau_issue
     .gated_clk   (rop_clk)
   );
 
+  // Header fields are reset and ungated, so that no control output is unknown
+  // after reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rop_id   <= '0;
+      rop_op   <= '0;
+      rop_mask <= '0;
+    end else if (flight_valid) begin
+      rop_id   <= flight_id;
+      rop_op   <= flight_op;
+      rop_mask <= flight_mask;
+    end
+  end
+
   always_ff @(posedge rop_clk) begin
-    rop_id   <= flight_id;
-    rop_op   <= flight_op;
     rop_addr <= flight_addr;
-    rop_mask <= flight_mask;
     for (int w = 0; w < WORDS; w++) begin
       rop_data[w*DATA_W +: DATA_W] <= flight_mask[w] ? issue_read_data[w*DATA_W +: DATA_W] : '0;
     end

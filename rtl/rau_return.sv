@@ -412,12 +412,24 @@ module rau_return
     .gated_clk   (res_clk)
   );
 
+  // Result fields are reset and ungated, so that no control output is unknown
+  // after reset.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_tag   <= '0;
+      res_beat  <= '0;
+      res_mask  <= '0;
+      res_error <= 1'b0;
+    end else if (pass_valid) begin
+      res_tag   <= pass_tag;
+      res_beat  <= pass_beat;
+      res_mask  <= pass_mask;
+      res_error <= pass_error;
+    end
+  end
+
   always_ff @(posedge res_clk) begin
-    res_tag   <= pass_tag;
-    res_beat  <= pass_beat;
-    res_mask  <= pass_mask;
-    res_data  <= lane_result;
-    res_error <= pass_error;
+    res_data <= lane_result;
   end
 
 endmodule

@@ -24,7 +24,7 @@ module rau_rows
   localparam int BANK_ROWS = ROWS / 2;
   localparam int BANK_W    = ROW_W - 1;
 
-  logic [1:0][BANK_ROWS-1:0] free_map;
+  logic [2*BANK_ROWS-1:0]    free_map;       // bank b at [b*BANK_ROWS +: BANK_ROWS]
   logic [1:0]                slot_valid;
   logic [1:0][BANK_W-1:0]    slot_row;
   logic [1:0][BANK_W:0]      allocated;
@@ -41,7 +41,7 @@ module rau_rows
     rau_find_first #(
       .WIDTH (BANK_ROWS)
     ) u_search (
-      .request (free_map[bank]),
+      .request (free_map[bank*BANK_ROWS +: BANK_ROWS]),
       .found   (search_found[bank]),
       .index   (search_row[bank])
     );
@@ -108,9 +108,9 @@ module rau_rows
       for (int bank = 0; bank < 2; bank++) begin
         for (int row = 0; row < BANK_ROWS; row++) begin
           if (release_row[bank] && row_free_row[ROW_W-1:1] == BANK_W'(row)) begin
-            free_map[bank][row] <= 1'b1;
+            free_map[bank*BANK_ROWS + row] <= 1'b1;
           end else if (refill[bank] && search_row[bank] == BANK_W'(row)) begin
-            free_map[bank][row] <= 1'b0;
+            free_map[bank*BANK_ROWS + row] <= 1'b0;
           end
         end
       end

@@ -69,6 +69,18 @@ module rau_sort
   rank_t            s1_rank [LANES];
   sorted_t          permuted;
 
+  // Flat copies of the struct fields that take a variable select, because
+  // Icarus cannot select a struct member by a loop index.
+  logic [LANES*3-1:0]           rank_lanes;
+  logic [LANES-1:0]             s1_mask;
+  logic [LANES*WORD_ADDR_W-1:0] s1_addr;
+  logic [LANES*DATA_W-1:0]      s1_data;
+  logic [LANES*3-1:0]           s1_rank_lanes;
+  logic [LANES-1:0]             permuted_active;
+  logic [LANES*WORD_ADDR_W-1:0] permuted_addr;
+  logic [LANES*DATA_W-1:0]      permuted_data;
+  logic [LANES*3-1:0]           permuted_lane;
+
   logic             s2_valid;
   logic             skid_valid;
   logic             s2_drain;
@@ -124,8 +136,9 @@ module rau_sort
     ranked.addr = ingress_addr;
     ranked.data = ingress_data;
     for (int lane = 0; lane < LANES; lane++) begin
-      ranked.rank[lane*3 +: 3] = rank[lane];
+      rank_lanes[lane*3 +: 3] = rank[lane];
     end
+    ranked.rank = rank_lanes;
   end
 
   // S1 advances whenever the output skid is empty
@@ -156,9 +169,31 @@ module rau_sort
   // S2 permute
   // ==========================================================================
 
+  assign s1_mask       = s1.mask;
+  assign s1_addr       = s1.addr;
+  assign s1_data       = s1.data;
+  assign s1_rank_lanes = s1.rank;
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      s1_rank[lane] = s1.rank[lane*3 +: 3];
+      s1_rank[lane] = s1_rank_lanes[lane*3 +: 3];
+    end
+  end
+
+  always_comb begin
+    permuted_active = '0;
+    permuted_addr   = '0;
+    permuted_data   = '0;
+    permuted_lane   = '0;
+    for (int slot = 0; slot < LANES; slot++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (s1_rank[lane] == rank_t'(slot)) begin
+          permuted_active[slot]                            |= s1_mask[lane];
+          permuted_addr[slot*WORD_ADDR_W +: WORD_ADDR_W]    |= s1_addr[lane*WORD_ADDR_W +: WORD_ADDR_W];
+          permuted_data[slot*DATA_W +: DATA_W]              |= s1_data[lane*DATA_W +: DATA_W];
+          permuted_lane[slot*3 +: 3]                       |= 3'(lane);
+        end
+      end
     end
   end
 
@@ -166,20 +201,10 @@ module rau_sort
     permuted.op     = s1.op;
     permuted.tag    = s1.tag;
     permuted.beat   = s1.beat;
-    permuted.active = '0;
-    permuted.addr   = '0;
-    permuted.data   = '0;
-    permuted.lane   = '0;
-    for (int slot = 0; slot < LANES; slot++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (s1_rank[lane] == rank_t'(slot)) begin
-          permuted.active[slot]                            |= s1.mask[lane];
-          permuted.addr[slot*WORD_ADDR_W +: WORD_ADDR_W]    |= s1.addr[lane*WORD_ADDR_W +: WORD_ADDR_W];
-          permuted.data[slot*DATA_W +: DATA_W]              |= s1.data[lane*DATA_W +: DATA_W];
-          permuted.lane[slot*3 +: 3]                       |= 3'(lane);
-        end
-      end
-    end
+    permuted.active = permuted_active;
+    permuted.addr   = permuted_addr;
+    permuted.data   = permuted_data;
+    permuted.lane   = permuted_lane;
   end
 
   // Output register and skid

@@ -104,6 +104,18 @@ module rau_split
 
   value_t                  third_value [LANES/2];
 
+  // Flat copies of the struct fields that take a variable select, because
+  // Icarus cannot select a struct member by a loop index.
+  logic [LANES-1:0]             p1_active;
+  logic [LANES*WORD_ADDR_W-1:0] p1_addr;
+  logic [LANES*3-1:0]           p1_sector_index;
+  logic [LANES-1:0]             p2_member;
+  logic [LANES*3-1:0]           p2_word;
+  logic [LANES*3-1:0]           p2_lane;
+  logic [LANES-1:0]             p2_word_start;
+  logic [LANES-1:0]             p2_scan_start;
+  logic [LANES*DATA_W-1:0]      p2_scan_value;
+
   pass_t    result;
   logic     p3_valid;
   logic     skid_valid;
@@ -229,9 +241,34 @@ module rau_split
   // P2 sector select and second scan level
   // ==========================================================================
 
+  assign p1_active       = p1.active;
+  assign p1_addr         = p1.addr;
+  assign p1_sector_index = p1.sector_index;
+
   // Slots of the current sector and its address
   always_comb begin
-    logic [LANES-1:0] first;
+    logic [LANES-1:0]    first;
+    logic [LANES-1:0]    member;
+    logic [LANES*3-1:0]  member_word;
+    logic [SECTOR_W-1:0] member_sector;
+
+    member_sector = '0;
+
+    for (int slot = 0; slot < LANES; slot++) begin
+      member[slot]             = p1_active[slot] & (p1_sector_index[slot*3 +: 3] == p1_count);
+      member_word[slot*3 +: 3] = p1_addr[slot*WORD_ADDR_W +: WORD_W];
+    end
+
+    first[0] = member[0];
+    for (int slot = 1; slot < LANES; slot++) begin
+      first[slot] = member[slot] & ~member[slot-1];
+    end
+
+    for (int slot = 0; slot < LANES; slot++) begin
+      if (first[slot]) begin
+        member_sector |= p1_addr[slot*WORD_ADDR_W + WORD_W +: SECTOR_W];
+      end
+    end
 
     partial.op         = p1.op;
     partial.tag        = p1.tag;
@@ -240,23 +277,9 @@ module rau_split
     partial.word_start = p1.word_start;
     partial.scan_start = second_start;
     partial.scan_value = second_value;
-    partial.sector     = '0;
-
-    for (int slot = 0; slot < LANES; slot++) begin
-      partial.member[slot]     = p1.active[slot] & (p1.sector_index[slot*3 +: 3] == p1_count);
-      partial.word[slot*3 +: 3] = p1.addr[slot*WORD_ADDR_W +: WORD_W];
-    end
-
-    first[0] = partial.member[0];
-    for (int slot = 1; slot < LANES; slot++) begin
-      first[slot] = partial.member[slot] & ~partial.member[slot-1];
-    end
-
-    for (int slot = 0; slot < LANES; slot++) begin
-      if (first[slot]) begin
-        partial.sector |= p1.addr[slot*WORD_ADDR_W + WORD_W +: SECTOR_W];
-      end
-    end
+    partial.sector     = member_sector;
+    partial.member     = member;
+    partial.word       = member_word;
   end
 
   // Second scan level, slots 2, 3, 6 and 7
@@ -313,28 +336,40 @@ module rau_split
     );
   end
 
+  assign p2_member     = p2.member;
+  assign p2_word       = p2.word;
+  assign p2_lane       = p2.lane;
+  assign p2_word_start = p2.word_start;
+  assign p2_scan_start = p2.scan_start;
+  assign p2_scan_value = p2.scan_value;
+
   always_comb begin
-    value_t           identity_value;
-    value_t           inclusive [LANES];
-    value_t           exclusive [LANES];
-    logic [LANES-1:0] segment_end;
-    index_t           slot_lane;
-    index_t           slot_word;
+    value_t                  identity_value;
+    value_t                  inclusive [LANES];
+    value_t                  exclusive [LANES];
+    logic [LANES-1:0]        segment_end;
+    index_t                  slot_lane;
+    index_t                  slot_word;
+    logic [LANES-1:0]        lane_mask;
+    logic [LANES*3-1:0]      lane_word;
+    logic [LANES*DATA_W-1:0] lane_prefix;
+    logic [WORDS-1:0]        word_mask;
+    logic [WORDS*DATA_W-1:0] word_total;
 
     identity_value = identity(p2.op);
 
     // Inclusive scan
     for (int slot = 0; slot < LANES; slot++) begin
-      if (slot >= LANES / 2 && !p2.scan_start[slot]) begin
+      if (slot >= LANES / 2 && !p2_scan_start[slot]) begin
         inclusive[slot] = third_value[slot-LANES/2];
       end else begin
-        inclusive[slot] = p2.scan_value[slot*DATA_W +: DATA_W];
+        inclusive[slot] = p2_scan_value[slot*DATA_W +: DATA_W];
       end
     end
 
     // Exclusive prefix and segment ends
     for (int slot = 0; slot < LANES; slot++) begin
-      if (p2.word_start[slot]) begin
+      if (p2_word_start[slot]) begin
         exclusive[slot] = identity_value;
       end else begin
         exclusive[slot] = inclusive[(slot + LANES - 1) % LANES];
@@ -342,44 +377,50 @@ module rau_split
       if (slot == LANES - 1) begin
         segment_end[slot] = 1'b1;
       end else begin
-        segment_end[slot] = p2.word_start[slot+1];
+        segment_end[slot] = p2_word_start[slot+1];
       end
     end
 
     // Back to lane order
-    result.op          = p2.op;
-    result.tag         = p2.tag;
-    result.beat        = p2.beat;
-    result.sector      = p2.sector;
-    result.lane_mask   = '0;
-    result.lane_word   = '0;
-    result.lane_prefix = '0;
-    result.word_mask   = '0;
-    result.word_total  = '0;
+    lane_mask   = '0;
+    lane_word   = '0;
+    lane_prefix = '0;
+    word_mask   = '0;
+    word_total  = '0;
 
     for (int slot = 0; slot < LANES; slot++) begin
-      slot_lane = p2.lane[slot*3 +: 3];
-      slot_word = p2.word[slot*3 +: 3];
+      slot_lane = p2_lane[slot*3 +: 3];
+      slot_word = p2_word[slot*3 +: 3];
       for (int lane = 0; lane < LANES; lane++) begin
-        if (p2.member[slot] && slot_lane == index_t'(lane)) begin
-          result.lane_mask[lane]                  = 1'b1;
-          result.lane_word[lane*3 +: 3]          |= slot_word;
-          result.lane_prefix[lane*DATA_W +: DATA_W] |= exclusive[slot];
+        if (p2_member[slot] && slot_lane == index_t'(lane)) begin
+          lane_mask[lane]                  = 1'b1;
+          lane_word[lane*3 +: 3]          |= slot_word;
+          lane_prefix[lane*DATA_W +: DATA_W] |= exclusive[slot];
         end
       end
       for (int word = 0; word < WORDS; word++) begin
-        if (p2.member[slot] && segment_end[slot] && slot_word == index_t'(word)) begin
-          result.word_mask[word]                    = 1'b1;
-          result.word_total[word*DATA_W +: DATA_W] |= inclusive[slot];
+        if (p2_member[slot] && segment_end[slot] && slot_word == index_t'(word)) begin
+          word_mask[word]                    = 1'b1;
+          word_total[word*DATA_W +: DATA_W] |= inclusive[slot];
         end
       end
     end
 
     for (int word = 0; word < WORDS; word++) begin
-      if (!result.word_mask[word]) begin
-        result.word_total[word*DATA_W +: DATA_W] = identity_value;
+      if (!word_mask[word]) begin
+        word_total[word*DATA_W +: DATA_W] = identity_value;
       end
     end
+
+    result.op          = p2.op;
+    result.tag         = p2.tag;
+    result.beat        = p2.beat;
+    result.sector      = p2.sector;
+    result.lane_mask   = lane_mask;
+    result.lane_word   = lane_word;
+    result.lane_prefix = lane_prefix;
+    result.word_mask   = word_mask;
+    result.word_total  = word_total;
   end
 
   // Output register and skid

@@ -401,8 +401,8 @@ package rau_check_pkg;
     int        word_budget;
 
     function new();
-      steps_left  = 400_000_000;
-      word_budget = 300_000_000;
+      steps_left  = 40_000_000;
+      word_budget = 2_000_000;
     endfunction
 
     function int add_lane(input bit [45:0] word, input bit [2:0] op, input bit [31:0] operand,
@@ -530,18 +530,22 @@ package rau_check_pkg;
       return 1;
     endfunction
 
-    // Lanes without a result may or may not have been performed, so they
-    // are tried as optional steps by a bounded depth-first search.
+    // Lanes without a result may or may not have been performed. The lanes
+    // of one pass on one word are applied together in lane order, so each
+    // such group is one optional step of a bounded depth-first search.
     function int search(input bit [45:0] word, input bit [31:0] start, input bit [31:0] final_value);
-      int        count;
-      bit [2:0]  op [];
-      bit [31:0] operand [];
-      bit [31:0] result [];
-      bit        optional [];
+      bit [2:0]  op [$];
+      bit [31:0] operand [$];
+      bit [31:0] result [$];
+      int        answered;
+      bit [2:0]  unit_op [$];
+      int        unit_first [$];
+      int        unit_count [$];
+      bit [31:0] unit_operand [$];
+      longint    unit_sent [$];
       bit        used [];
       int        changing [bit [31:0]][$];
       int        unchanged [bit [31:0]][$];
-      int        optional_list [$];
       int        frame_choice [$];
       int        frame_cursor [$];
       bit [31:0] frame_value [$];
@@ -551,38 +555,60 @@ package rau_check_pkg;
       int        depth;
       int        budget;
       bit [31:0] value;
+      bit [31:0] next_value;
       int        lane;
       int        size;
       int        cursor;
       int        candidate;
+      int        unit;
       bit        found;
       bit        duplicate;
       int        previous;
 
-      count    = word_lanes[word].size();
-      op       = new[count];
-      operand  = new[count];
-      result   = new[count];
-      optional = new[count];
-      used     = new[count];
-      remaining = 0;
-      for (int i = 0; i < count; i++) begin
-        lane        = word_lanes[word][i];
-        op[i]       = lane_op[lane];
-        operand[i]  = lane_operand[lane];
-        result[i]   = lane_result[lane];
-        optional[i] = (lane_state[lane] != LANE_ANSWERED);
-        used[i]     = 1'b0;
-        if (optional[i]) begin
-          optional_list.push_back(i);
-        end else begin
-          remaining++;
-          if (operate(op[i], result[i], operand[i]) == result[i]) begin
-            unchanged[result[i]].push_back(i);
-          end else begin
-            changing[result[i]].push_back(i);
-          end
+      // Answered lanes first, then optional groups keyed by transfer cycle
+      foreach (word_lanes[word][k]) begin
+        lane = word_lanes[word][k];
+        if (lane_state[lane] == LANE_ANSWERED) begin
+          op.push_back(lane_op[lane]);
+          operand.push_back(lane_operand[lane]);
+          result.push_back(lane_result[lane]);
         end
+      end
+      answered = op.size();
+      foreach (word_lanes[word][k]) begin
+        lane = word_lanes[word][k];
+        if (lane_state[lane] != LANE_ANSWERED) begin
+          unit = -1;
+          foreach (unit_sent[u]) begin
+            if (unit_sent[u] == lane_sent[lane]) begin
+              unit = u;
+            end
+          end
+          if (unit < 0) begin
+            unit_op.push_back(lane_op[lane]);
+            unit_first.push_back(unit_operand.size());
+            unit_count.push_back(0);
+            unit_sent.push_back(lane_sent[lane]);
+            unit = unit_op.size() - 1;
+          end
+          // Lanes arrive in lane order and groups do not interleave on one word
+          unit_operand.push_back(lane_operand[lane]);
+          unit_count[unit] = unit_count[unit] + 1;
+        end
+      end
+
+      used      = new[answered + unit_op.size()];
+      remaining = answered;
+      for (int i = 0; i < answered; i++) begin
+        used[i] = 1'b0;
+        if (operate(op[i], result[i], operand[i]) == result[i]) begin
+          unchanged[result[i]].push_back(i);
+        end else begin
+          changing[result[i]].push_back(i);
+        end
+      end
+      foreach (unit_op[u]) begin
+        used[answered + u] = 1'b0;
       end
 
       // Depth-first search; lanes that keep the value are taken at once
@@ -617,7 +643,7 @@ package rau_check_pkg;
         found  = 1'b0;
         cursor = frame_cursor[depth];
         size   = changing.exists(value) ? changing[value].size() : 0;
-        while (!found && cursor < size + optional_list.size()) begin
+        while (!found && cursor < size + unit_op.size()) begin
           if (cursor < size) begin
             candidate = changing[value][cursor];
             duplicate = 1'b0;
@@ -630,13 +656,21 @@ package rau_check_pkg;
               end
             end
             found = !used[candidate] && !duplicate;
+            if (found) begin
+              next_value = operate(op[candidate], value, operand[candidate]);
+            end
           end else begin
-            candidate = optional_list[cursor - size];
-            found = !used[candidate] && operate(op[candidate], value, operand[candidate]) != value;
-            // Runs of optional lanes of one opcode commute, so take them in index order
+            unit      = cursor - size;
+            candidate = answered + unit;
+            next_value = value;
+            for (int k = 0; k < unit_count[unit]; k++) begin
+              next_value = operate(unit_op[unit], next_value, unit_operand[unit_first[unit] + k]);
+            end
+            found = !used[candidate] && next_value != value;
+            // Runs of optional groups of one opcode commute, so take them in order
             if (found && depth > 0 && frame_mark[depth] == undo.size()) begin
               previous = frame_choice[depth - 1];
-              if (previous >= 0 && optional[previous] && op[previous] == op[candidate] && previous > candidate) begin
+              if (previous >= answered && unit_op[previous - answered] == unit_op[unit] && previous > candidate) begin
                 found = 1'b0;
               end
             end
@@ -647,11 +681,11 @@ package rau_check_pkg;
 
         if (found) begin
           used[candidate] = 1'b1;
-          if (!optional[candidate]) begin
+          if (candidate < answered) begin
             remaining--;
           end
           frame_choice[depth] = candidate;
-          value = operate(op[candidate], value, operand[candidate]);
+          value = next_value;
           depth++;
           frame_value.push_back(value);
           frame_cursor.push_back(0);
@@ -683,7 +717,7 @@ package rau_check_pkg;
           value     = frame_value[depth];
           candidate = frame_choice[depth];
           used[candidate] = 1'b0;
-          if (!optional[candidate]) begin
+          if (candidate < answered) begin
             remaining++;
           end
           frame_choice[depth] = -1;

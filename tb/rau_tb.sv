@@ -563,9 +563,10 @@ module rau_tb;
       end
 
       // The zero rules of the data buses hold between transfers as well,
-      // once the port registers have been loaded (they may start unknown).
-      res_loaded = res_loaded || res_valid;
-      rop_loaded = rop_loaded || rop_valid;
+      // once the port registers have been loaded after the last core reset
+      // (data registers need no reset, so they may start unknown).
+      res_loaded = (res_loaded && res_active) || res_valid;
+      rop_loaded = (rop_loaded && rop_active) || rop_valid;
       for (int lane = 0; lane < 8; lane++) begin
         if (res_loaded && !res_mask[lane] && res_data[lane*32 +: 32] != 32'd0) begin
           fail($sformatf("res_data lane %0d not zero outside res_mask %02h (res_valid %0b)", lane, res_mask, res_valid));
@@ -817,8 +818,8 @@ module rau_tb;
       @(negedge clk);
       waited++;
       if (waited > 20_000) begin
-        fail($sformatf("watchdog: drain incomplete (%0d lanes outstanding, %0d ops in flight)",
-                       lanes_outstanding, remote.flights.size()));
+        fail($sformatf("watchdog: drain incomplete (%0d lanes outstanding, %0d ops in flight, %0d response slots, %0d credits)",
+                       lanes_outstanding, remote.flights.size(), remote.slots, remote.credits_unused));
       end
     end
     wait_cycles(40);
@@ -961,32 +962,43 @@ module rau_tb;
   // Age measurement
   // ==========================================================================
 
-  // Cycles from a lone single-lane transfer to its remote op
-  task automatic age_delay(output int delay);
-    beat_t  item;
-    longint start;
-    int     waited;
+  // Cycles from the first of a few single-lane transfers on one sector,
+  // spaced apart, to the one remote op that carries them
+  task automatic age_delay(output int delay, input int passes = 1, input int spacing = 0);
+    beat_t     item;
+    bit [42:0] sector;
+    longint    start;
+    longint    ops_before;
+    int        waited;
     drain();
-    item         = '0;
-    item.tag     = 7'd0;
-    item.op      = 3'd0;
-    item.mask    = 8'h01;
-    item.address[0] = {spread_sector(900_000 + warp_sequence), 3'd1, 2'd0};
-    item.data[0] = 32'd1;
+    sector = spread_sector(900_000 + warp_sequence);
     warp_sequence++;
-    tag_busy[0]   = 1'b1;
-    tag_queued[0] = 1;
-    tag_free = tag_free.find(x) with (x != 0);
-    offers.push_back(item);
-    waited = 0;
-    while (offers.size() > 0 || offering) begin
-      @(negedge clk);
-      waited++;
-      if (waited > 200) begin
-        fail("age probe not accepted");
+    ops_before = remote.total_ops;
+    start      = -1;
+    for (int pass = 0; pass < passes; pass++) begin
+      item            = '0;
+      item.tag        = pass[6:0];
+      item.op         = 3'd0;
+      item.mask       = 8'h01 << pass;
+      item.address[pass] = {sector, pass[2:0], 2'd0};
+      item.data[pass] = 32'd1 + pass;
+      tag_busy[pass]   = 1'b1;
+      tag_queued[pass] = 1;
+      tag_free = tag_free.find(x) with (x != pass);
+      offers.push_back(item);
+      waited = 0;
+      while (offers.size() > 0 || offering) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 200) begin
+          fail("age probe not accepted");
+        end
       end
+      if (start < 0) begin
+        start = last_transfer_cycle;
+      end
+      wait_cycles(spacing);
     end
-    start = last_transfer_cycle;
     waited = 0;
     while (last_rop_cycle <= start) begin
       @(negedge clk);
@@ -997,11 +1009,16 @@ module rau_tb;
     end
     delay = int'(last_rop_cycle - start);
     drain();
+    if (remote.total_ops - ops_before != 1) begin
+      fail($sformatf("%0d passes on one sector inside the age limit gave %0d remote ops",
+                     passes, remote.total_ops - ops_before));
+    end
   endtask
 
-  task automatic expect_age(input int age, input int offset, input string what);
+  task automatic expect_age(input int age, input int offset, input string what,
+                            input int passes = 1, input int spacing = 0);
     int delay;
-    age_delay(delay);
+    age_delay(delay, passes, spacing);
     $display("age %s: limit %0d, issue %0d cycles after transfer", what, age, delay);
     if (delay < age + offset - 1 || delay > age + offset + 1) begin
       fail($sformatf("%s: lone entry issued %0d cycles after its transfer, expected %0d (age limit %0d)",
@@ -1258,6 +1275,13 @@ module rau_tb;
     measure("round trip at the bound", 900, 1500, beats, ops, responses);
     expect_rate("round trip at the bound", beats, 1500);
     $display("FIGURE bound_round_trip_beats_per_kcycle %0d", per_kcycle(beats, 1500));
+
+    // Ops of four passes at the bound hold every row
+    shape       = SHAPE_COMBINE;
+    word_spread = 3;
+    measure("combining at the bound", 900, 1500, beats, ops, responses);
+    $display("FIGURE bound_round_trip_combining_beats_per_kcycle %0d", per_kcycle(beats, 1500));
+    expect_rate("combining at the bound", beats, 1500);
     drain();
     remote.capacity       = 192;
     remote.round_trip_min = 64;
@@ -1518,6 +1542,7 @@ module rau_tb;
     register_write(REG_CONTROL, 32'd60);
     configuration_settle();
     expect_age(60, offset, "two writes");
+    expect_age(60, offset, "two writes, three passes", 3, 19);
     reg_rst_n = 1'b0;
     repeat (8) @(negedge reg_clk);
     fork
@@ -1552,6 +1577,7 @@ module rau_tb;
     wait_active();
     configuration_settle();
     expect_age(100, offset, "core reset after three writes");
+    expect_age(100, offset, "core reset after three writes, two passes", 2, 70);
 
     // Core reset alone after four writes
     register_write(REG_CONTROL, 32'd70);
@@ -1613,7 +1639,7 @@ module rau_tb;
       remote.out_of_order   = random.chance(60);
       remote.round_trip_min = random.between(2, 60);
       remote.round_trip_max = remote.round_trip_min + random.below(200);
-      remote.capacity       = random.between(1, 250);
+      remote.capacity       = random.chance(15) ? random.between(1, 8) : random.between(16, 250);
       generating = 1'b1;
       wait_cycles(500);
 
