@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build, test and sign-off targets of the RAU block
+# ----------------------------------------------------------------------------
+
+SHELL     := /bin/bash
+BLOCK     := rau
+CONFIG    := signoff/$(BLOCK).toml
+SIGNOFF   := signoff run $(CONFIG)
+JOBS      := 8
+
+.PHONY: all ci lint check-function check-reset-x check-reset-x-fault check-early check-floorplan model signoff clean
+
+all: place
+
+include flow/flow.mk
+
+# ============================================================================
+# Function
+# ============================================================================
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(BLOCK) \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  rtl/models/*.sv
+
+check-function:
+	$(SIGNOFF) -j $(JOBS) --only lock,design,bench --out build/signoff/function
+
+# Four-state reset simulation, and its planted fault that must fail
+check-reset-x:
+	python3 tests/reset_x/run.py
+
+check-reset-x-fault:
+	python3 tests/reset_x/run.py --patch tests/cases/reset_x_fault.patch --work build/reset_x_fault; test $$? -eq 1
+
+# ============================================================================
+# Placement checks
+# ============================================================================
+
+check-early: place
+	$(SIGNOFF) -j $(JOBS) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
+
+check-floorplan: place
+	openroad -no_splash -exit -python tests/check_floorplan.py
+
+# ============================================================================
+# Models
+# ============================================================================
+
+model:
+	$(MAKE) -C model model
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci: check-function place check-early check-floorplan
+
+clean:
+	rm -rf build/*
