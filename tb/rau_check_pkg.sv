@@ -36,6 +36,22 @@ package rau_check_pkg;
     endcase
   endfunction
 
+  // Runs of ones and zeros, which drive long carry and borrow chains
+  function automatic bit [31:0] structured(input bit [31:0] bits);
+    bit [31:0] run;
+    run = (32'd1 << bits[4:0]) - 32'd1;
+    case (bits[7:5])
+      3'd0:    return run;
+      3'd1:    return ~run;
+      3'd2:    return run + 32'd1;
+      3'd3:    return -(run + 32'd1);
+      3'd4:    return run << bits[12:8];
+      3'd5:    return ~(run << bits[12:8]);
+      3'd6:    return run ^ 32'h8000_0000;
+      default: return (run + 32'd1) ^ 32'h7fff_ffff;
+    endcase
+  endfunction
+
   // Stateless hash for initial memory contents
   function automatic bit [63:0] scramble(input bit [63:0] value);
     bit [63:0] mixed;
@@ -177,6 +193,9 @@ package rau_check_pkg;
     function bit [31:0] start_word(input bit [45:0] word);
       bit [63:0] hashed;
       hashed = scramble({seed[17:0], word});
+      if (extreme_start && hashed[40:38] == 3'd6) begin
+        return structured(hashed[63:32]);
+      end
       if (extreme_start && hashed[40:38] != 3'd7) begin
         return extreme(hashed[37:32]);
       end

@@ -276,6 +276,9 @@ module rau_tb;
     if (random.chance(extreme_percent)) begin
       return extreme(random.below(5));
     end
+    if (random.chance(12)) begin
+      return structured(random.next());
+    end
     if (random.chance(20)) begin
       return random.below(16);
     end
