@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------------
+# flow.mk
+# Make targets of the implementation flow
+# ----------------------------------------------------------------------------
+
+# Each stage leaves a stamp named after the content hash of its inputs, the
+# previous stage's key included, so a stage runs again only when the content
+# of something it reads has changed.
+
+BLOCK        ?= rau
+FLOW_BUILD   ?= build/$(BLOCK)
+FLOW_THREADS := 8
+FLOW_STAMPS  := $(FLOW_BUILD)/stamps
+FLOW_LOGS    := $(FLOW_BUILD)/logs
+FLOW_ENV     := BLOCK=$(BLOCK) BUILD_DIR=$(FLOW_BUILD)
+FLOW_YOSYS   := yosys -c
+FLOW_OPENROAD := openroad -no_splash -exit -threads $(FLOW_THREADS)
+
+# ============================================================================
+# Keys
+# ============================================================================
+
+flow_hash  = $(shell cat $(sort $(1)) | sha1sum | cut -c1-16)
+flow_chain = $(shell { echo $(1); cat $(sort $(2)); } | sha1sum | cut -c1-16)
+
+FLOW_COMMON := flow/$(BLOCK)/setup.tcl flow/lib/platform.tcl
+FLOW_OPEN   := $(FLOW_COMMON) flow/lib/open.tcl flow/lib/checks.tcl
+FLOW_SDC    := $(wildcard constraints/$(BLOCK)*.sdc)
+
+SYNTH_KEY     := $(call flow_hash,$(wildcard rtl/*.sv) flow/lib/synth.tcl $(FLOW_COMMON))
+SCAN_KEY      := $(call flow_chain,$(SYNTH_KEY),flow/lib/scan.tcl $(FLOW_OPEN))
+RULES_KEY     := $(call flow_hash,flow/rules.tcl $(FLOW_COMMON))
+FLOORPLAN_KEY := $(call flow_chain,$(SCAN_KEY) $(RULES_KEY),flow/lib/floorplan.tcl flow/$(BLOCK)/floorplan.tcl $(FLOW_OPEN) $(FLOW_SDC))
+PLACE_KEY     := $(call flow_chain,$(FLOORPLAN_KEY),flow/lib/place.tcl flow/lib/image.tcl $(FLOW_OPEN) $(FLOW_SDC))
+
+# Run one stage into its log, and show the tail when it fails
+define flow_run
+	@mkdir -p $(FLOW_STAMPS) $(FLOW_LOGS)
+	@echo "flow: $(1) of $(BLOCK) in $(FLOW_BUILD)"
+	@$(FLOW_ENV) $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -30 $(FLOW_LOGS)/$(1).log; exit 1; }
+	@rm -f $(FLOW_STAMPS)/$(1).*
+	@touch $@
+endef
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+.PHONY: synth scan rules floorplan place flow-clean
+
+synth:     $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
+scan:      $(FLOW_STAMPS)/scan.$(SCAN_KEY)
+rules:     $(FLOW_STAMPS)/rules.$(RULES_KEY)
+floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
+place:     $(FLOW_STAMPS)/place.$(PLACE_KEY)
+
+$(FLOW_STAMPS)/synth.$(SYNTH_KEY):
+	$(call flow_run,synth,$(FLOW_YOSYS) flow/lib/synth.tcl)
+
+$(FLOW_STAMPS)/scan.$(SCAN_KEY): $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
+	$(call flow_run,scan,$(FLOW_OPENROAD) flow/lib/scan.tcl)
+
+$(FLOW_STAMPS)/rules.$(RULES_KEY):
+	$(call flow_run,rules,$(FLOW_OPENROAD) flow/rules.tcl)
+
+$(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY): $(FLOW_STAMPS)/scan.$(SCAN_KEY) $(FLOW_STAMPS)/rules.$(RULES_KEY)
+	$(call flow_run,floorplan,$(FLOW_OPENROAD) flow/lib/floorplan.tcl)
+
+# The picture needs a headless display
+$(FLOW_STAMPS)/place.$(PLACE_KEY): $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
+	$(call flow_run,place,sh -c '$(FLOW_OPENROAD) flow/lib/place.tcl && STAGE=place QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/lib/image.tcl')
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
