@@ -9,7 +9,7 @@ CONFIG    := signoff/$(BLOCK).toml
 SIGNOFF   := signoff run $(CONFIG)
 JOBS      := 8
 
-.PHONY: all ci lint check-function check-reset-x check-reset-x-fault check-early check-floorplan model signoff clean
+.PHONY: all ci lint check-function check-reset-x check-reset-x-fault check-early check-floorplan model model-self-test model-faults signoff clean
 
 all: place
 
@@ -25,7 +25,7 @@ lint:
 	  rtl/models/*.sv
 
 check-function:
-	$(SIGNOFF) -j $(JOBS) --only lock,design,bench --out build/signoff/function
+	$(SIGNOFF) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
 
 # Four-state reset simulation, and its planted fault that must fail
 check-reset-x:
@@ -51,11 +51,30 @@ check-floorplan: place
 model:
 	$(MAKE) -C model model
 
+model-self-test:
+	$(MAKE) -C model self-test
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: check-function place check-early check-floorplan
+ci: check-function model-self-test check-reset-x check-reset-x-fault place check-early check-floorplan
 
 clean:
 	rm -rf build/*
+
+# Each planted model fault must give a counterexample
+MODEL_FAULTS := $(wildcard tests/cases/model_*.patch)
+
+model-faults:
+	@for fault in $(MODEL_FAULTS); do \
+	  name=$$(basename $$fault .patch); \
+	  work=build/model-faults/$$name; \
+	  rm -rf $$work; mkdir -p $$work; cp -r model $$work/; \
+	  patch -s -p1 -d $$work < $$fault || exit 2; \
+	  target=rau_$$(echo $$name | cut -d_ -f2); \
+	  if $(MAKE) -s -C $$work/model $$target BUILD=../build > $$work/run.log 2>&1; then \
+	    echo "$$name: no counterexample"; exit 1; \
+	  fi; \
+	  echo "$$name: counterexample found"; \
+	done

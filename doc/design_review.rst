@@ -8,8 +8,11 @@ Design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Rows R1 to R12 are the faults that review showed.
 Rows S1 to S6 are further faults found by working cases through the plan
-afterwards. Each fix is part of the specification. No covering run has been
-made yet, so each is marked planned. Table 1 lists the findings.
+afterwards. Row S7 was found by the testbench's workload run and row S8 by the
+four-state reset simulation. Each fix is part of the specification. The last
+column names the testbench runs (``+test``), the protocol models and the flow
+runs that cover each row, and a covering run that has not been made yet is
+marked planned. Table 1 lists the findings.
 
 .. list-table:: Table 1. Findings
    :header-rows: 1
@@ -29,7 +32,7 @@ made yet, so each is marked planned. Table 1 lists the findings.
      - The count and the close move into the C1 loop, so the fourth pass
        closes the entry and the next pass opens a new one. Issue takes a
        closed entry once its last pass has left C3.
-     - ``rau_pipeline``, ``+test=hot`` (planned)
+     - ``rau_pipeline``, ``+test=hot``
    * - R2
      - All op ids in use and a beat touching sectors A and B. Pass A fills an
        entry and pass B waits for an id. The response to A overtakes older
@@ -39,8 +42,8 @@ made yet, so each is marked planned. Table 1 lists the findings.
      - Context is written per pass at the record's row, so no row is
        assembled. The walk waits only on the write buffer, which drains by
        itself.
-     - ``rau_messages``, ``+test=multisector``, ``+test=outoforder``
-       (planned)
+     - ``rau_messages``, ``+test=multisector``, ``+test=table`` with
+       responses out of order and rows and slots exhausted
    * - R3
      - Scattered traffic with the age limit above ``ENTRIES``, or with 16
        entries. The table fills and each miss waits for an issue, a read and
@@ -48,27 +51,28 @@ made yet, so each is marked planned. Table 1 lists the findings.
      - serious
      - Issue keeps three entries free by sending the oldest open entry. C2
        does not read on a miss. The age limit is 4 to 255.
-     - ``+test=rates`` at age limit 255 and the final ``ENTRIES`` (planned)
+     - ``+test=workload`` and ``+test=rates`` at age limit 255, both at 16
+       entries
    * - R4
      - Banks chosen by beat bit 0 or by op id bit 0. Warps of 24 lanes put
        four accesses in three cycles on one bank, which limits the rate to
        750 beats per 1,000 cycles, and a combined op puts its four records in
        one bank.
      - serious
-     - Rows alternate banks at allocation (S4). A four-entry write buffer
+     - Banks are chosen per row at allocation (S4). A four-entry write buffer
        shared by both banks drains in any order, and the walk may interleave
        two ops.
      - ``+test=workload``, ``+test=rates`` with 8-lane and 24-lane warps,
-       ``+test=hot`` (planned)
+       ``+test=hot``
    * - R5
      - C2 reads the operand store on every pass and I2 once per op, so the
        scattered workload needs two reads a cycle from one read port and
        reaches about 500 beats per 1,000 cycles.
      - serious
-     - C2 reads only on a hit that is not forwarded. I2 reads for each op
-       (S1), which stays within one read per pass because the pass that
-       opens an entry does not read.
-     - ``rau_pipeline``, ``+test=workload`` (planned)
+     - C2 reads only on a hit that neither the forward nor the fold history
+       covers (S7). I2 reads for each op (S1). The pass that opens an entry
+       does not read.
+     - ``rau_pipeline``, ``+test=workload``
    * - R6
      - The response slot was named both by op id and by write pointer.
        Arrivals of ids 2, 4, 6 and 8 all hit bank 0, and the FIFO read waits
@@ -76,7 +80,8 @@ made yet, so each is marked planned. Table 1 lists the findings.
      - moderate
      - The slot is the write pointer. The op id names only the records and
        context rows.
-     - ``+test=outoforder`` (planned)
+     - ``+test=opcodes``, ``+test=multisector``, ``+test=table``, all with
+       responses out of order
    * - R7
      - Reset release with ``req_ready`` on an asynchronous clear. It rises
        straight after the synchronizer, and a beat transfers while Q0 is
@@ -87,8 +92,7 @@ made yet, so each is marked planned. Table 1 lists the findings.
      - Handshake flops are reset synchronously from the tree stage one ahead
        of the logic. They fall a cycle before the logic enters reset and rise
        a cycle after it leaves.
-     - ``+test=resets``, with a transfer offered in each of the first cycles
-       after each reset (planned)
+     - ``+test=resets``, ``+test=startup``, ``+test=config``
    * - R8
      - Credits sent while the other side is in reset are lost, so the egress
        can stall for good. After a core reset alone the RAU grants 128
@@ -99,8 +103,8 @@ made yet, so each is marked planned. Table 1 lists the findings.
        sent only while both are high, each side zeroes its count when the
        other falls, and the layer drops responses of ops sent before
        ``rop_active`` fell.
-     - ``+test=startup`` with the two sides released in both orders,
-       ``+test=resets`` (planned)
+     - ``rau_messages``, ``+test=startup`` with the two sides released in
+       both orders, ``+test=resets``
    * - R9
      - Configuration by a synchronized toggle. After a register-domain reset
        alone the register reads its default, but the core keeps the old
@@ -110,7 +114,7 @@ made yet, so each is marked planned. Table 1 lists the findings.
      - A four-phase handshake sends the configuration after each write and
        after either domain leaves reset. The core uses the reset value until
        the first transfer completes.
-     - ``+test=config`` after even and odd numbers of writes (planned)
+     - ``+test=config`` after even and odd numbers of writes
    * - R10
      - Pin registers behind clock gates and a free-running ``req_ready`` on
        a hand-built trunk are not balanced, so port-register skew can exceed
@@ -119,34 +123,35 @@ made yet, so each is marked planned. Table 1 lists the findings.
      - The M6 and M7 trunk ends at tap buffers, and clock tree synthesis
        balances everything below, gated branches included. The pin registers
        of one port share one gate.
-     - Flow run through clock tree synthesis, port skew at the slow and fast
-       corners (planned)
+     - Post-CTS timing, not run yet (planned)
    * - R11
      - About 15,000 flops at 32 entries do not fit the 7,500 um2 of cells
        first estimated, and hold buffers, port buffers and the clock tree add
        10,000 to 16,000 instances. Placed instances come near 55,000 to
        60,000 even at 16 entries.
      - moderate
-     - Cells re-estimated at 10,500 um2, outline about 191 by 248 um.
-       ``ENTRIES`` is set from the growth measured at placement, and the
-       size estimate is corrected if 16 entries still land above it.
-     - First synthesis and placement run (planned)
+     - ``ENTRIES`` is 16. The first synthesis gave 101,069 cells and
+       12,656 um2 of cell area, about twice the estimate, so the estimate is
+       corrected, not the design. The outline is recomputed from the real
+       cell area.
+     - Run 01
    * - R12
      - Open entries held op ids. With 32 open entries only 96 of 128 ids
        were left for ops in flight, so at one op a cycle the round trip had
        to stay under about 88 cycles.
      - moderate
      - Rows replace op ids (S3). The round-trip bound,
-       512 - 4 x ``ENTRIES`` - 16 cycles, is stated in the interface
-       specification, section 7.
-     - ``+test=workload`` at a round trip within the bound (planned)
+       512 - 4 x ``ENTRIES`` - 16 cycles (432 at 16 entries), is stated in
+       the interface specification, section 7.
+     - ``+test=workload`` at 64 cycles and ``+test=rates`` at 368 cycles. A
+       run at the 432-cycle bound of 16 entries (planned)
    * - S1
      - A full entry that cannot issue at once. I2 would take its vector from
        C3's last fold, which by then belongs to another entry, so the op
        leaves with another entry's operands.
      - serious
      - I2 reads the operand store for every op.
-     - ``rau_pipeline``, ``+test=hot`` (planned)
+     - ``rau_pipeline``, ``+test=hot``
    * - S2
      - A transaction-layer reset with ops outstanding. The layer never
        answers them, so their ids stay in use. Each such reset leaks ids
@@ -155,7 +160,7 @@ made yet, so each is marked planned. Table 1 lists the findings.
      - Ops without a response are retired when ``rsp_active`` falls. Each
        of their passes gives a result with ``res_error`` high, and their
        rows are freed.
-     - ``rau_messages``, ``+test=resets`` (planned)
+     - ``rau_messages``, ``+test=resets``
    * - S3
      - Ordinary coalesced warps, each beat on its own sector. Every op held a
        block of four record slots under one of 128 ids, so only 32 such warps
@@ -163,23 +168,25 @@ made yet, so each is marked planned. Table 1 lists the findings.
      - serious
      - Rows are allocated singly and an op's records are linked. ``rop_id``
        is the 9-bit row of the op's last record.
-     - ``+test=workload``, ``+test=multisector`` (planned)
+     - ``+test=workload``, ``+test=multisector``
    * - S4
      - Beats on sectors A, B, B, C, D, D, so ops of one and two records
        alternate. With ids alternating and the bank set by id and slot, bank
        0 takes four of every six accesses and the rate falls to about 750
        beats per 1,000 cycles.
      - serious
-     - Rows alternate banks at allocation, so each bank sees half of all
-       accesses. The pattern A, B, B, C, D, D joins the rate runs.
-     - ``+test=rates`` (planned)
+     - New entries take the bank with fewer rows in use, and hits the bank
+       opposite their entry's last row, so each bank sees half of all
+       accesses and an op's records alternate banks. The pattern A, B, B, C,
+       D, D joins the rate runs.
+     - ``+test=rates``
    * - S5
      - A core reset alone. The requester has no sign that its outstanding
        tags will not be answered, and it waits for them forever.
      - serious
      - ``res_active``, a flop that is high while the core is out of reset.
        When it falls the requester retires each tag with lanes outstanding.
-     - ``+test=resets`` (planned)
+     - ``rau_messages``, ``+test=resets``
    * - S6
      - Reset assertion. The synchronizer output changes at an arbitrary time
        and the replicated tree samples it directly, so copies can enter
@@ -188,3 +195,24 @@ made yet, so each is marked planned. Table 1 lists the findings.
      - Two plain flops in series follow the synchronizer, so a single flop
        samples it.
      - ``+test=resets``, clock-domain crossing check at sign-off (planned)
+   * - S7
+     - The workload's combining phase, warps on a rotating set of sectors.
+       C2 reads for the rotated sectors and I2 reads for each op used the
+       operand store's one read port in every cycle, so a lost cycle was
+       never recovered, and the phase ran at 826 beats per 1,000 cycles.
+       With those reads removed, the walk still lost cycles where all
+       records of an op sat in one bank.
+     - serious
+     - A fold history of the last four C3 folds replaces most C2 reads. A
+       hit takes the bank opposite its entry's last row, so the walk of an
+       op alternates banks.
+     - ``+test=workload``, ``+test=hot``
+   * - S8
+     - Four-state simulation from reset. ``res_tag``, ``res_beat``,
+       ``res_mask``, ``res_error``, ``rop_id``, ``rop_op`` and ``rop_mask``
+       shared the gated clock of the data registers and stayed unknown for up
+       to 63 cycles after reset.
+     - moderate
+     - These seven outputs load on the free-running clock with a synchronous
+       reset.
+     - ``tests/reset_x``

@@ -10,7 +10,9 @@ sends remote ops and takes their responses on its east edge, over credit links
 to the transaction layer. The register port, clocks and resets are on the south
 edge, and the scan ports on the north edge. All ports are synchronous to
 ``clk`` except the register port, which is synchronous to ``reg_clk``. Buses
-are packed, with lane or word i at bits ``[i*W +: W]``.
+are packed, with lane or word i at bits ``[i*W +: W]``. The data outputs
+``res_data``, ``rop_addr`` and ``rop_data`` are defined only in a cycle with
+their valid high.
 
 1.1 West edge
 -------------
@@ -158,7 +160,11 @@ response has been taken.
 ----------------
 
 Both links count credits only while ``rop_active`` and ``rsp_active`` are both
-high. Table 4 gives the rules, which apply at each rising edge of ``clk``.
+high. The RAU registers ``rsp_active``, ``rop_credit`` and ``rsp_valid`` at its
+pins with the same delay, and the layer must register ``rop_active`` and
+``rsp_credit`` in the same way, so each side sees the other's level and pulses
+in the order in which they were sent. Table 4 gives the rules, which apply at
+each rising edge of ``clk``.
 
 .. table:: Table 4. Credit link rules
 
@@ -167,8 +173,8 @@ high. Table 4 gives the rules, which apply at each rising edge of ``clk``.
    ===============  ==========  ==============================================
    ``rop_active``   RAU         rises after core reset, falls with the core
                                 reset (section 5)
-   ``rsp_active``   layer       must be high for at least one cycle before the
-                                layer's first ``rop_credit`` or ``rsp_valid``
+   ``rsp_active``   layer       once low, stays low for at least two cycles,
+                                until the RAU has sampled the fall
    ``rop_credit``   layer       each cycle high grants one op, sent only while
                                 ``rop_active`` is high, at most 255 credits
                                 granted and unused
@@ -181,14 +187,24 @@ high. Table 4 gives the rules, which apply at each rising edge of ``clk``.
                                 is high
    ===============  ==========  ==============================================
 
+A ``rop_credit`` or ``rsp_valid`` pulse in the layer's first cycle with
+``rsp_active`` high is therefore counted. Likewise the layer must count
+``rsp_credit`` pulses from the first cycle in which it sees ``rop_active``
+high.
+
 The RAU zeroes its egress credit count while either active level is low, so it
 sends no op then. Once it sees both levels high it pulses ``rsp_credit`` once a
 cycle for each free slot not yet granted, 128 pulses after start-up, and then
-once for each slot freed. While ``rsp_active`` is low it grants nothing and
-zeroes its count of granted slots, because the layer forgets its credits when
-it resets. The layer zeroes its counts when ``rop_active`` falls. A
-response that the RAU drops still uses its credit, and the slot is granted
-again.
+once for each slot freed. Its granted count holds the slots granted and not
+yet used. While ``rsp_active`` is low it grants nothing and zeroes that count,
+because the layer forgets its credits when it resets. Slots that hold
+responses stay busy until the RAU has read them, and are granted again only
+then. A response that the RAU drops for an unknown id still uses its credit,
+and the slot is granted again.
+
+A core reset lasts until the layer has sampled ``rop_active`` low, and the
+layer then clears its pending responses and both of its credit counts. The
+layer's own reset is given in section 5.3.
 
 4 Ordering and outcomes
 =======================
@@ -277,8 +293,11 @@ Table 6 gives the effect of each reset when it is the only one.
                     not have been performed. The layer drops the responses of
                     ops sent before ``rop_active`` fell, and after release
                     both links start as at start-up. Counters return to
-                    zero. The register domain keeps CONTROL, and STATUS[0]
-                    reads 0 until the core is out of reset again.
+                    zero. ``res_mask`` and ``rop_mask`` read 0, and
+                    ``res_data``, ``rop_addr`` and ``rop_data`` keep their
+                    old values until the next transfer. The register domain
+                    keeps CONTROL, and STATUS[0] reads 0 until the core is
+                    out of reset again.
    ``reg_rst_n``    CONTROL returns to 0x0000_0010 and ``reg_ack`` stays low
                     during the reset and for one cycle after. Traffic is not
                     disturbed, and the counters keep their values. After the
@@ -383,7 +402,7 @@ the round trip stated.
                        round trip from ``rop_valid`` to
                        ``rsp_valid`` at most
                        512 - 4 x ``ENTRIES`` - 16 cycles
-                       (368 at 32 entries)
+                       (432 at 16 entries)
    Remote ops sent     As above, each beat on a new sector       one a cycle
    Responses taken     As above                                  one a cycle
    Multi-sector beats  A beat touching n sectors                 n cycles a beat
@@ -392,4 +411,4 @@ the round trip stated.
                        high, RAU otherwise idle
    ==================  ========================================  ================
 
-The design target for the first result is four cycles.
+The built design gives the first result in five cycles.

@@ -16,9 +16,10 @@ the old word combined with its exclusive prefix, so each lane sees the value it
 would have seen had the lanes run one at a time.
 
 The block is built on ASAP7 at 900 MHz (1,111 ps) and signed off flat as one
-level named ``rau``. It holds about 50,000 placed instances and 14 SRAM
-macros. The ports, their timing, the ordering rules and the registers are
-specified in the RAU interface specification and are not repeated here.
+level named ``rau``. It holds 14 SRAM macros. The requirements estimate about
+50,000 placed instances, and section 10 gives the size as built. The ports,
+their timing, the ordering rules and the registers are specified in the RAU
+interface specification and are not repeated here.
 
 2 Function
 ==========
@@ -94,12 +95,14 @@ Table 2 lists the units, one module per file, and their stages.
                                   segmented exclusive prefix and each word's
                                   total, and return the lanes to their original
                                   positions.
-   ``rau_combine``    C1 to C3    C1 looks up the entry table, opens or closes
-                                  entries and takes a row. C2 reads the operand
-                                  store. C3 folds, writes the store and emits the
-                                  record and context of the pass.
+   ``rau_combine``    C1 to C4    C1 looks up the entry table, opens or closes
+                                  entries and takes a row. C2 takes the fold
+                                  history or reads the operand store. C3 folds
+                                  and writes the store. C4 forms the lane
+                                  prefixes and emits the record and context of
+                                  the pass.
    ``rau_rows``                   Free-row allocator for the record and context
-                                  stores.
+                                  stores, one ready row in each bank.
    ``rau_issue``      I1 to I3    I1 picks an entry, I2 reads its vector and
                                   frees it, I3 holds the op at the east pins
                                   until a credit is free.
@@ -107,7 +110,7 @@ Table 2 lists the units, one module per file, and their stages.
                       to W3       W1 takes the next response, W2 walks the op's
                                   records, W3 forms each lane's result into
                                   registers at the west pins. The unit also holds
-                                  outstanding-op map, the record and context
+                                  the outstanding-op map, the record and context
                                   stores with their write buffer, and the
                                   response buffer.
    ``rau_credit``                 Egress credit counter and response-slot credit
@@ -155,48 +158,96 @@ An entry holds its sector address (43 bits), opcode, word mask, the row of its
 last record, a pass count of 0 to 4, an age and an open flag. The entry index
 is also its row in the operand store.
 
-Each pass takes one row of the record and context stores in C1. A hit on an
-open entry links the new record to the entry's last row and increments the
-count, and the fourth pass closes the entry. A miss needs a free entry and a
-free row, and marks its record as the first of the op. A pass that cannot get
-what it needs waits in C1 with ``pass_ready`` low.
+Each pass takes one row of the record and context stores in C1, from the two
+rows that ``rau_rows`` keeps ready, one in each bank. A pass that opens an
+entry takes the bank with fewer rows in use. A hit takes the bank opposite its
+entry's last row, so the records of an op alternate banks and the return walk
+reads one record a cycle. A hit on an open entry links the new record to the
+entry's last row and increments the count, and the fourth pass closes the
+entry. An entry whose age reaches the limit in the cycle that a pass hits it
+takes that pass and then closes. A miss needs a free entry and a free row, and
+marks its record as the first of the op. A pass that cannot get what it needs
+waits in C1 with ``pass_ready`` low.
 
-C3 folds from one of three bases. A pass whose entry equals that of the
-previous pass in C3 takes the forwarded vector. A pass that opens an entry
-takes the identity and writes all eight words, so a row of the store is always
-complete. Any other pass takes the data read in C2. The new word is
-``apply(op, base[w], total[w])`` and the lane prefix is
-``apply(op, base[word], pass_lane_prefix)``. C3 does not stall.
+3.3 Fold
+--------
 
-3.3 Issue
+C3 folds the pass into its entry's vector and writes the operand store. A pass
+that opens an entry folds from the identity and writes all eight words, so a
+row of the store is always complete. Any other pass takes its base from the
+first of these sources that holds its entry:
+
+1. the fold of the previous pass through C3, when it was on the same entry,
+2. the fold history, which keeps the last four C3 folds (entry index and
+   vector) newest first, and from which C2 takes the newest match,
+3. the operand store, read in C2 only when neither of the above holds the
+   entry.
+
+The new word is ``apply(op, base[w], total[w])``. C4 forms each lane prefix,
+``apply(op, base[word], pass_lane_prefix)``, from lane bases registered in C3,
+which keeps the word select and a second operation off the fold path. C4 then
+writes the record and the context row. Neither C3 nor C4 stalls.
+
+The history was added after the testbench's workload run. With sectors in
+rotation, the C2 reads and the I2 reads used the store's read port in every
+cycle, so a lost cycle was never recovered, and the combining workload ran at
+826 beats per 1,000 cycles. A history slot left by a freed entry is harmless,
+because the first pass of a reopened entry is newer than that slot.
+
+3.4 Issue
 ---------
 
 I1 picks a closed entry whose last pass has left C3. While fewer than three
 entries are free it may instead pick the oldest open entry, provided C1 does
 not hit that entry in the same cycle and no pass for it is in C2 or C3. It
-closes that entry in the same cycle. I2 reads the operand store for every op
-and frees the entry after the read. I3 presents the op at the east pins until
-an egress credit is free, with ``rop_valid`` driven from a flop.
+closes that entry in the same cycle. I2 reads the operand store for every op,
+but only when I3 will take the data in the next cycle, because a later C2 read
+replaces the macro's output. The entry is freed at that read. I3 presents the
+op at the east pins until an egress credit is free, with ``rop_valid`` driven
+from a flop.
 
 The op id (``rop_id``) is the 9-bit row of the op's last record. The row stays
 allocated until the return has read it, so the id is unique among outstanding
 ops.
 
-3.4 Return
+3.5 Return
 ----------
 
 E0 registers the response at the east pins, drops a response whose id is not
-outstanding, clears the outstanding bit and writes the response buffer. The
-outstanding-op map keeps the opcode of each op in flight. W1 pops the oldest
-response and frees its slot. W2 walks the op's records from the row named by
-its id back along the links, one record a cycle sustained. It reads the record
-and the context row at the same address, frees each row after its read and may
-interleave the walks of two ops. W3 selects each lane's old word and applies
-its prefix into the result registers.
+outstanding, clears the outstanding bit and writes the response buffer. W1
+pops the oldest response and frees its slot. W2 walks the op's records from
+the row named by its id back along the links, one record a cycle sustained. It
+reads the record and the context row at the same address, frees each row after
+its read and may interleave the walks of two ops. W3 selects each lane's old
+word and applies its prefix, with the opcode taken from the record, into the
+result registers.
 
 When the transaction layer resets, a retire walk reads the records of each op
 that is still outstanding in the same way and gives each pass a result marked
-as an error, as described in the interface specification.
+as an error, as described in the interface specification. The response walk
+and the retire walk share W2 and may take it in either order.
+
+3.6 Credit links
+----------------
+
+``rau_credit`` holds the link levels and both credit counts. The following
+rules were decided when the protocol models were written. The interface
+specification, section 3.2, states them as seen at the ports.
+
+1. ``rsp_active``, ``rop_credit`` and ``rsp_valid`` are registered at the pins
+   with the same delay, so a pulse in the layer's first active cycle is
+   counted. The layer registers ``rop_active`` and ``rsp_credit`` in the same
+   way.
+2. ``rsp_active`` stays low until the RAU has sampled the fall, which takes at
+   least two cycles. The layer drops any op that arrives while its own
+   ``rsp_active`` is low.
+3. A core reset lasts until the layer has sampled ``rop_active`` low. The layer
+   then clears its pending responses and both of its credit counts.
+4. The granted count holds the slots granted and not yet used, and only this
+   count is zeroed when ``rsp_active`` falls. Slots that hold responses stay
+   busy until W1 reads them.
+5. A response with an unknown id is dropped, but it has used a slot credit, so
+   the RAU grants that slot again.
 
 4 Memories
 ==========
@@ -232,11 +283,11 @@ next read, and a write leaves the read data unchanged.
 --------------
 
 The record and context stores share one row address. The bank is ``row[0]``
-and the address within the bank is ``row[8:1]``. ``rau_rows`` hands out rows
-from the two banks alternately, and it takes the bank with fewer rows
-outstanding when one bank has none free. Each pass writes one record and one
-context row and is later read once, so each bank sees half of all accesses,
-whatever the mix of op sizes.
+and the address within the bank is ``row[8:1]``. A pass that opens an entry
+takes the bank with fewer rows in use, and a hit takes the bank opposite its
+entry's last row (section 3.2). Each pass writes one record and one context
+row and is later read once, so the two banks share the accesses evenly,
+whatever the mix of op sizes, and the walk of one op alternates banks.
 
 A write buffer of four entries, shared by both banks and drained in any order,
 holds writes that meet a read on their bank. Reads win while the buffer has
@@ -249,7 +300,8 @@ buffer.
 4.2 Record format
 -----------------
 
-Each pass leaves one 32-bit record. Table 5 gives its fields.
+Each pass leaves one 32-bit record. The opcode travels in the record, so the
+return keeps no opcode array. Table 5 gives its fields.
 
 .. table:: Table 5. Record
 
@@ -261,7 +313,8 @@ Each pass leaves one 32-bit record. Table 5 gives its fields.
    [16:9]       lane mask    lanes of the pass
    [25:17]      prev         row of the op's previous record
    [26]         first        1 for the op's first record, whose prev is unused
-   [31:27]      zero         written as zero
+   [29:27]      opcode       opcode of the op
+   [31:30]      zero         written as zero
    ===========  ===========  ================================================
 
 4.3 Context format
@@ -285,27 +338,31 @@ record's lane mask are written as zero.
 ==============================
 
 These are all the stalls and bypasses of the design. The pipeline model
-``rau_pipeline`` checks exactly these, and the message model ``rau_messages``
-checks the combining protocol between the RAU and the remote side.
+``rau_pipeline`` checks them, except the fold history and the row stalls and
+bank choice, and the message model ``rau_messages`` checks the combining
+protocol between the RAU and the remote side (section 11).
 
 1. Combine loop. A pass in C3 whose entry equals the previous C3 pass's takes
-   the forwarded vector, because its C2 read sampled the row at the edge that
-   wrote it. A pass two or more cycles behind reads the written row.
+   the forwarded vector, because a C2 read would sample the row at the edge
+   that writes it. A pass whose entry was folded by one of the four passes
+   before that takes the fold from the history. Any other pass reads the
+   written row.
 2. Entry table loop. Lookup, entry allocation, row allocation, linking, the
    count and the close all happen in C1 in one cycle, so the next pass sees
    them. No pass joins an entry that already holds four.
 3. Issue against combine. I1 takes a closed entry only after its last pass has
    left C3. It takes an open entry only under the rule of section 3.3 and
    closes it in that cycle.
-4. Operand store read port. C2 reads on a hit that C3 will not forward, and it
-   wins the port. I2 reads for each op, including a full entry, and waits for
-   the port. The pass that opens an entry does not read, so there is at most
-   one read for each pass.
+4. Operand store read port. C2 reads only on a hit that neither the forward
+   nor the fold history covers, and it wins the port. I2 reads for each op,
+   including a full entry, and waits for the port and for I3 to have room.
+   The pass that opens an entry does not read.
 5. Record and context writes. Each pass writes its record and context row in
-   C3. The bank rules of section 4.1 decide between a write and a read.
+   C4. The bank rules of section 4.1 decide between a write and a read.
 6. Return reads against pending writes. W2 waits while its row is in the
    write buffer, or takes the data from it. All passes of an op have left C3
-   before the op issues, so the wait ends by itself.
+   before the op issues, so the wait ends by itself. The response walk and the
+   retire walk share W2 in either order.
 7. Response buffer. The E0 write always wins. A W1 read waits one cycle on a
    bank conflict, after which reads and writes alternate banks.
 8. Resources. A miss waits for a free entry and a free row, and a hit waits for
@@ -381,12 +438,13 @@ Rows limit the round trip. The 512 rows must cover up to four rows in each of
 ``ENTRIES`` open entries, about 16 rows in the stages between C1 and the east
 pins and between the east pins and W2, and one row for each cycle of the round
 trip from ``rop_valid`` to ``rsp_valid``. The round trip may therefore reach
-512 - 4 x ``ENTRIES`` - 16 cycles at full rate, which is 368 cycles at 32
+512 - 4 x ``ENTRIES`` - 16 cycles at full rate, which is 432 cycles at 16
 entries.
 
-The response to the first lane result takes four cycles (E0, W1, W2, W3)
-against a limit of seven. The margin leaves room for one more register stage
-on the 256-bit path from the east edge to the result logic.
+The response to the first lane result takes five cycles in the built design,
+against a limit of seven. The cycles are E0, W1, the W2 read of the record,
+context and response buffer, a register stage for that read data, and the W3
+result registers.
 
 7 Clocks, resets and modes
 ==========================
@@ -442,6 +500,25 @@ before the logic behind them enters reset and rise a cycle after it leaves,
 so no port accepts or offers a transfer while that logic is in reset. They are
 ordinary scan flops.
 
+The control fields of the result and remote-op ports are reset, and their
+data fields are not. Table 10 gives these output registers.
+
+.. table:: Table 10. Result and remote-op output registers
+
+   ===============================  =================  ======================
+   Outputs                          Clock              Reset
+   ===============================  =================  ======================
+   ``res_tag``, ``res_beat``,       free-running       synchronous, to zero
+   ``res_mask``, ``res_error``,     ``clk``
+   ``rop_id``, ``rop_op``,
+   ``rop_mask``
+   ``res_data``, ``rop_data``,      gated ``clk``      none, defined only
+   ``rop_addr``                                        with their valid
+   ===============================  =================  ======================
+
+The control fields first shared the gated clock of the data registers, and the
+four-state reset simulation found them unknown for up to 63 cycles after reset.
+
 7.3 Crossings
 -------------
 
@@ -458,9 +535,9 @@ seen at the register port is given in the interface specification.
 8.1 Outline
 -----------
 
-The outline is derived from area. Table 10 gives the macro area.
+The outline is derived from area. Table 11 gives the macro area.
 
-.. table:: Table 10. Macro area
+.. table:: Table 11. Macro area
 
    =====================  =====  ===============  ==========  ==========
    Macro                  Count  Size (um)        Each (um2)  Total (um2)
@@ -472,26 +549,36 @@ The outline is derived from area. Table 10 gives the macro area.
    Total                  14                                  13,177.6
    =====================  =====  ===============  ==========  ==========
 
-Standard cells are estimated at about 10,500 um2, which covers about 15,000
-scan flops with their padding and 35,000 other cells. Utilization is the
-standard-cell area after scan replacement plus the macro area, over the core
-area, at the floorplan. At the starting utilization of 50% the core is
-(13,178 + 10,500) / 0.5, about 47,360 um2. With the height 1.3 times the
-width, the width is the square root of 47,360 / 1.3, about 191 um, and the
-height about 248 um.
+Utilization is the standard-cell area after scan replacement plus the macro
+area, over the core area, at the floorplan. The floorplan run of the
+16-entry netlist measures 13,913.2 um2 of standard cells after scan
+replacement, against the 10,500 um2 first estimated. At the starting
+utilization of 50% the core is (13,913.2 + 13,177.6) / 0.5, about 54,180 um2.
+With the height 1.3 times the width and a core margin of 2.16 um, the die
+comes to 208.224 um by 270.000 um on the site and row grid. Table 12 gives
+the outline that the flow reports.
 
-Scan hold buffers, hold buffers at the SRAM inputs, port buffers and the clock
-tree add 10,000 to 16,000 instances after synthesis, so the synthesized count
-is read against 50,000 with that growth. The outline is recomputed from the
-real netlist and fixed at RTL freeze.
+.. table:: Table 12. Outline at 16 entries
+
+   ==========================  ======================
+   Figure                      Value
+   ==========================  ======================
+   Cell area after scan        13,913.2 um2
+   Macro area                  13,177.6 um2
+   Core area                   54,173.2 um2
+   Die                         208.224 x 270.000 um
+   Utilization                 50.0%
+   ==========================  ======================
+
+The outline is recomputed from the netlist at RTL freeze and fixed there.
 
 8.2 Regions
 -----------
 
 Macros and logic are placed along the data flow, from the request pins in the
-west to the link pins in the east. Table 11 gives the regions.
+west to the link pins in the east. Table 13 gives the regions.
 
-.. table:: Table 11. Regions
+.. table:: Table 13. Regions
 
    ====================  ====================================================
    Region                Content
@@ -512,7 +599,7 @@ west to the link pins in the east. Table 11 gives the regions.
 The macro pins lie on M4 at the macro's west side in R0. Macros keep R0 or
 MY so that their pins stay on M4, sit on the placement grid with a halo, and
 leave channels wide enough for their pin columns. The two response buffer
-macros take 93.6 um of the 248 um east edge, which leaves about 154 um between
+macros take 93.6 um of the 270 um east edge, which leaves about 176 um between
 them for the link pins.
 
 8.3 Pins
@@ -520,10 +607,10 @@ them for the link pins.
 
 Pins are grouped by interface and ordered by lane, lane 0 southmost. They lie
 on M4 and M6 on the west and east edges and on M5 on the north and south
-edges, and not on a macro's blocked layers. Table 12 gives the pin count of
+edges, and not on a macro's blocked layers. Table 14 gives the pin count of
 each edge.
 
-.. table:: Table 12. Pins by edge
+.. table:: Table 14. Pins by edge
 
    =====  =================================  =====  ====================
    Edge   Interfaces                         Pins   Layers
@@ -535,8 +622,8 @@ each edge.
    North  ``scan_``                          65     M5
    =====  =================================  =====  ====================
 
-The west edge has about 5,170 M4 tracks and 3,880 M6 tracks, and the span
-between the response buffers on the east edge has about 3,200 and 2,400, so
+The west edge has about 5,620 M4 tracks and 4,220 M6 tracks, and the span
+between the response buffers on the east edge has about 3,670 and 2,750, so
 no edge is short of tracks.
 
 8.4 Power grid
@@ -573,7 +660,8 @@ decks still apply.
 2. One site (0.054 um) of padding is placed on each side of scan flops,
    clock gates and cells with five or more signal pins.
 3. One M7 track in four is kept empty across the block for the chip's routing
-   over it. Of the 2,984 M7 tracks across 191 um, 746 are reserved.
+   over it. About 810 of the roughly 3,250 M7 tracks across the 208 um width
+   are reserved.
 
 The same script reports the violations of each rule from the routed database.
 Signals route on M1 to M7, and M8 and M9 carry power only.
@@ -588,12 +676,16 @@ instances, where timing needs it.
 ======
 
 Full scan uses 32 chains, and no chain mixes clocks. Chains 0 to 30 run on
-``clk`` and chain 31 on ``reg_clk``, with the lengths of the ``clk`` chains
-within 20% of one another. The ``reg_clk`` chain holds every flop of the
-register domain and is the shortest. Scan flops replace plain ones after
-synthesis by a project script, because the ASAP7 scan flop has only an
-inverted output, and the same script stitches the chains. In the RTL
-``scan_in`` is unused and ``scan_out`` is tied low.
+``clk`` and hold about 550 flops each, within 20% of one another. Chain 31 runs
+on ``reg_clk`` and holds the whole register domain, a few hundred flops. Scan
+flops replace plain ones after synthesis by a project script, because the
+ASAP7 scan flop has only an inverted output, and the same script stitches the
+chains. In the RTL ``scan_in`` is unused and ``scan_out`` is tied low.
+
+Chain 31 deviates from the rule that all chain lengths lie within 20% of one
+another. It could reach the length of the ``clk`` chains only with flops added
+to the register domain for that purpose, and the requirements forbid logic
+added to reach a size. The ``clk`` chains keep the rule.
 
 10 Entry count
 ==============
@@ -601,7 +693,114 @@ inverted output, and the same script stitches the chains. In the RTL
 The number of pending-combine entries is the parameter ``ENTRIES``, accepted
 from 16 to 48. It moves the block size more than any other choice, because
 each entry adds a 43-bit key to the compare of C1 and the state beside it.
-The value is set after the first synthesis and placement, from the growth that
-placement, scan, the clock tree and hold repair add, to bring the block nearest
-50,000 placed instances. The value is 32 for now, and the run records confirm
-the final choice.
+``ENTRIES`` is 16. Run 01 synthesized the design at both ends of interest, and
+Table 15 gives its figures.
+
+.. table:: Table 15. First synthesis (run 01)
+
+   =======  =========  ===========  ===========  =================
+   Entries  Cells      Flip-flops   Clock gates  Cell area (um2)
+   =======  =========  ===========  ===========  =================
+   16       101,069    17,239       170          12,656
+   32       109,344    18,871       186          13,739
+   =======  =========  ===========  ===========  =================
+
+Even at 16 entries the netlist holds about twice the 50,000 instances that the
+requirements estimate, before placement adds tap cells and buffers. The excess
+is in the combinational logic (the eight-lane sort, the segmented prefix and
+the 32-bit operations of split, combine and return), while the flip-flop count
+is close to the 15,000 planned. The estimate is corrected, not the design.
+
+11 Verification
+===============
+
+11.1 Reference model
+--------------------
+
+The Python reference model splits beats into passes, folds them into entries
+and checks that one serial order of all lanes on each word explains every
+result and the remote memory's final value. Its self-test runs random traffic
+through the model and the check, and the check must reject a corrupted lane
+result, a dropped result and a corrupted memory word.
+
+11.2 Protocol models
+--------------------
+
+Two Murphi models check the combining protocol and the combine pipeline.
+``make model`` runs them with rumur and fails on an error, a counterexample or
+a run over five minutes. Each model is cut to the smallest size at which
+requests collide. Table 16 gives what each covers and leaves out.
+
+.. list-table:: Table 16. Protocol models
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Model
+     - Scope and size
+     - Left out
+     - Checks
+   * - ``rau_pipeline``
+     - The combine and issue stages cycle by cycle, 2 entries, 2 sectors of 1
+       word, add modulo 8. Ages, oldest-entry picks and credits are free
+       inputs.
+     - Word masks, row stalls, the return side, the fold history and the
+       row-bank choice. Sort and split deliver whole passes.
+     - Op data against the fold of its own passes, one open entry per sector,
+       no fifth pass, and that the pipeline drains.
+   * - ``rau_messages``
+     - 2 tags, 2 lanes, 2 sectors of one 2-bit word, add only, 2 entries that
+       close at 2 passes, 3 rows, 1 response slot, 2 egress credits. Each side
+       may reset once.
+     - Bank and write-buffer waits, pipeline timing and the register port. The
+       link is abstracted to levels and pulses seen in the order sent.
+     - Every lane result against one serial order, rows, ids and credits, and
+       deadlock by rumur's detection of stuck states, not by a liveness
+       property.
+
+Neither model finds an error in the design as decided. ``rau_messages``
+explores 9,077,725 states and ``rau_pipeline`` 104,562 states. Faults planted
+in the models were found. The rules that the models fixed are given in
+sections 3.2, 3.5 and 3.6.
+
+11.3 Testbench
+--------------
+
+The self-checking top-level testbench checks every lane result against one
+serial order of all lanes on its word, the remote memory's final contents and
+the counters at the end of each run. Its transaction-layer model answers in
+order or out of order, within a set range of round trips. Table 17 lists the
+runs, each selected by ``+test``.
+
+.. table:: Table 17. Testbench runs
+
+   ====================  ======================================================
+   Run                   Content
+   ====================  ======================================================
+   ``workload``          Scattered and combining phases of 10,000 cycles each
+                         at a 64-cycle round trip, measuring beats, ops and
+                         responses per 1,000 cycles
+   ``latency``           First lane result after a response, RAU otherwise
+                         idle
+   ``opcodes``           Every opcode with extreme operands, responses out of
+                         order
+   ``multisector``       Beats on two to eight sectors and empty beats,
+                         responses out of order
+   ``hot``               One word, and two and three sectors in rotation, at
+                         full rate
+   ``table``             Round trips up to 480 cycles, credits and then
+                         responses withheld until entries, rows and slots run
+                         out
+   ``rates``             8-lane and 24-lane warps, the pattern A, B, B, C, D, D,
+                         a round trip of 368 cycles, and age limit 255
+   ``resets``            Each reset alone in mid-traffic, transaction-layer
+                         resets with ops in flight and after a stray response
+   ``startup``           The two sides of the links released apart, in both
+                         orders
+   ``config``            Each reset alone after even and odd numbers of
+                         CONTROL writes
+   ``random``            Everything mixed, seeds 1 and 2
+   ====================  ======================================================
+
+The four-state reset check (``tests/reset_x``) runs a short Icarus simulation
+from reset and fails when any control output is unknown after reset. A planted
+fault, kept as a patch among the test cases, must make it fail.
