@@ -9,7 +9,7 @@ CONFIG    := signoff/$(BLOCK).toml
 SIGNOFF   := signoff run $(CONFIG)
 JOBS      := 8
 
-.PHONY: all ci lint check-function check-reset-x check-reset-x-fault check-early check-floorplan model model-self-test model-faults signoff clean
+.PHONY: all ci lint check-function check-reset-x check-reset-x-fault check-early check-floorplan check-floorplan-fault model model-self-test model-faults signoff clean
 
 all: place
 
@@ -42,7 +42,13 @@ check-early: place
 	$(SIGNOFF) -j $(JOBS) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
 
 check-floorplan: place
-	openroad -no_splash -exit -python tests/check_floorplan.py
+	openroad -no_splash -exit -python tests/check_floorplan.py --odb $(FLOW_BUILD)/place.odb
+
+# A rotated macro and a pin on the wrong edge must fail the check
+check-floorplan-fault: place
+	mkdir -p build/floorplan_fault
+	openroad -no_splash -exit -python tests/cases/check_floorplan_bad.py --odb $(FLOW_BUILD)/place.odb --out build/floorplan_fault/bad.odb
+	openroad -no_splash -exit -python tests/check_floorplan.py --odb build/floorplan_fault/bad.odb; test $$? -eq 1
 
 # ============================================================================
 # Models
@@ -58,7 +64,7 @@ model-self-test:
 # Continuous integration
 # ============================================================================
 
-ci: check-function model-self-test check-reset-x check-reset-x-fault place check-early check-floorplan
+ci: check-function model-self-test check-reset-x check-reset-x-fault place check-early check-floorplan check-floorplan-fault
 
 clean:
 	rm -rf build/*
@@ -76,5 +82,6 @@ model-faults:
 	  if $(MAKE) -s -C $$work/model $$target BUILD=../build > $$work/run.log 2>&1; then \
 	    echo "$$name: no counterexample"; exit 1; \
 	  fi; \
+	  grep -q "error(s) found" $$work/run.log || { echo "$$name: run failed without a counterexample"; exit 1; }; \
 	  echo "$$name: counterexample found"; \
 	done

@@ -9,6 +9,7 @@ source $build_dir/kit/rules.tcl
 read_db $build_dir/floorplan.odb
 read_checked_sdc $sdc_func
 source $kit_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -]
 set_dont_use $dont_use_cells
 check_constraints place_start
 

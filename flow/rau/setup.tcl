@@ -73,4 +73,6 @@ set pin_layers_end    {M5}
 # Placement
 # ============================================================================
 
+# Signals route up to M7; M8 and M9 carry power only
+set signal_layers     {M2 M7}
 set place_density     0.62
