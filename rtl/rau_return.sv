@@ -166,44 +166,73 @@ module rau_return
 
   // The scan starts the cycle after the fall is first seen, so an op sent in
   // that cycle is already marked outstanding. Eight ids are searched a cycle.
+  // The id found is registered before the walk uses it, to keep the 512-bit
+  // map out of the record store's address path; the held id is masked from
+  // the scan until its bit clears.
   localparam int GROUP   = 8;
   localparam int GROUP_W = ROW_W - 3;
 
   logic               rsp_active_before;
   logic               link_fall;
   logic [GROUP_W-1:0] retire_group;
+  logic               retire_scanning;
   logic [GROUP-1:0]   group_bits;
+  logic               scan_found;
+  logic [2:0]         scan_index;
+  logic               candidate_valid;
+  logic [ROW_W-1:0]   candidate_id;
+  logic               candidate_load;
   logic               retire_found;
-  logic [2:0]         retire_index;
 
   always_comb begin
-    link_fall    = rsp_active_before && !rsp_active_seen && rop_active;
-    group_bits   = outstanding[retire_group*GROUP +: GROUP];
-    retire_found = retire_busy && |group_bits && !response_valid;
-    retire_index = '0;
+    link_fall  = rsp_active_before && !rsp_active_seen && rop_active;
+    group_bits = outstanding[retire_group*GROUP +: GROUP];
+    if (candidate_valid && candidate_id[ROW_W-1:3] == retire_group) begin
+      group_bits[candidate_id[2:0]] = 1'b0;
+    end
+    scan_found = retire_scanning && |group_bits;
+    scan_index = '0;
     for (int i = GROUP - 1; i >= 0; i--) begin
       if (group_bits[i]) begin
-        retire_index = i[2:0];
+        scan_index = i[2:0];
       end
     end
-    retire_id = {retire_group, retire_index};
+  end
+
+  always_comb begin
+    candidate_load = scan_found && (!candidate_valid || retire_take) && !response_valid;
+    retire_found   = candidate_valid && !response_valid;
+    retire_id      = candidate_id;
+    retire_busy    = retire_scanning || candidate_valid;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rsp_active_before <= 1'b0;
-      retire_busy       <= 1'b0;
+      retire_scanning   <= 1'b0;
       retire_group      <= '0;
+      candidate_valid   <= 1'b0;
+      candidate_id      <= '0;
     end else begin
       rsp_active_before <= rsp_active_seen;
+
+      // Scan
       if (link_fall) begin
-        retire_busy  <= 1'b1;
-        retire_group <= '0;
-      end else if (retire_busy && !(|group_bits)) begin
+        retire_scanning <= 1'b1;
+        retire_group    <= '0;
+      end else if (retire_scanning && !scan_found) begin
         retire_group <= retire_group + 1'b1;
         if (&retire_group) begin
-          retire_busy <= 1'b0;
+          retire_scanning <= 1'b0;
         end
+      end
+
+      // Candidate
+      if (candidate_load) begin
+        candidate_valid <= 1'b1;
+        candidate_id    <= {retire_group, scan_index};
+      end else if (retire_take) begin
+        candidate_valid <= 1'b0;
       end
     end
   end
