@@ -1,0 +1,63 @@
+=========
+Run table
+=========
+
+Every run that decided something has a record beside this table. Slacks are
+at the slow corner with 5% OCV and 33 ps of uncertainty, before the clock
+tree (ideal clocks); hold is at the fast corner, also before the tree. No run
+has reached global or detailed routing yet, so overflow and DRC counts do not
+exist.
+
+.. list-table:: Table 1. Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - 01
+     - 05854ab
+     - synthesis at 16 and 32 entries
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 101,069 and 109,344
+     - 12,656 and 13,739
+   * - 02
+     - before 013fe30
+     - detailed placement
+     - -541.0
+     - -1,187,971
+     - -10.5
+     - not routed
+     - not routed
+     - 99,697
+     - 27,974 with macros
+   * - 03
+     - 05854ab
+     - detailed placement
+     - -77.9
+     - -10,659
+     - -12.2
+     - not routed
+     - not routed
+     - 102,571 (9,342 taps)
+     - 27,702 with macros
+   * - 04
+     - 1f9e8ce
+     - detailed placement
+     - -97.8
+     - -22,585
+     - -11.1
+     - not routed
+     - not routed
+     - 101,918 (9,342 taps)
+     - 27,630 with macros

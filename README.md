@@ -25,14 +25,14 @@ Each figure names the run that gave it. Runs are described in `runs/`.
 | Beat rate, single-sector workload | 1,000 per 1,000 cycles | 1,000 (both phases) | bench `+test=workload`, 7770db9 |
 | Remote ops and responses | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench `+test=workload`, 7770db9 |
 | Response to first lane result | at most 7 cycles | 5 | bench `+test=latency`, 7770db9 |
-| Core clock, setup at SS with OCV | 1,111 ps, slack at least 0 | see run 02 | run 02 |
-| Hold at FF | slack at least 0 | not run (after the clock tree) | |
-| Placed instances | about 50,000 | see run 02 | run 02 |
-| SRAM macros | 14 | 14 | run 02 |
-| Outline | height 1.3 x width, 50% utilization | 208.2 x 270.0 um, 50.0% | run 02 |
-| SLVT share | at most 35% of instances | 0% (LVT only so far) | run 02 |
+| Core clock, setup at SS with OCV | 1,111 ps, slack at least 0 | -97.8 ps WNS, -22.6 ns TNS after placement, before the clock tree and timing repair | run 04, 1f9e8ce |
+| Hold at FF | slack at least 0 | -11.1 ps before the clock tree; not run after it | run 04, 1f9e8ce |
+| Placed instances | about 50,000 | 111,274 (101,918 cells, 9,342 taps, 14 macros) | run 04, 1f9e8ce |
+| SRAM macros | 14 | 14 | run 04, 1f9e8ce |
+| Outline | height 1.3 x width, 50% utilization | 208.2 x 270.0 um, 50.0% | run 04, 1f9e8ce |
+| SLVT share | at most 35% of instances | 0% (LVT only so far) | run 04, 1f9e8ce |
 | Static IR drop | at most 3% per rail | not run | |
-| Scan | 32 chains, clock gating throughout | scan flops placed, chains not stitched yet | run 02 |
+| Scan | 32 chains, clock gating throughout | 17,239 scan flops and 170 clock gates placed, chains not stitched yet | run 04, 1f9e8ce |
 | Manufacturability rules | zero violations in the routed database | applied from the floorplan on; report not run | |
 
 `ENTRIES` is 16, the smallest accepted value, because even there the
