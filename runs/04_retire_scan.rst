@@ -12,6 +12,10 @@ macros in rows along the north and south edges, the contributor store beside
 them, the operand store in a column in the east-centre and one response
 buffer macro in each east corner, as the floorplan intends. The cells gather
 in the centre, and the corners of the west half are nearly empty.
+``place_congestion.png`` is the estimated routing congestion (RUDY) of the
+same database: the densest areas are in the centre and between the operand
+store column and the response buffer, and none of it is in the top colours
+of the scale. No global route has been run, so there is no overflow figure.
 
 2 Result
 ========

@@ -33,3 +33,6 @@ foreach net [$block getNets] {
 }
 
 save_image -width 1600 $report_dir/$stage.png
+
+# Estimated routing congestion (RUDY) over the same view
+save_image -width 1600 -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true] $report_dir/${stage}_congestion.png
