@@ -412,3 +412,8 @@ the round trip stated.
    ==================  ========================================  ================
 
 The built design gives the first result in five cycles.
+
+The RAU holds 512 pass records. With responses withheld and credits
+available, passes keep being accepted until exactly 512 records are held by
+ops in flight and open entries, so the bound above is the record count less
+what the open entries and the pipeline can hold.

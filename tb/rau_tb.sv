@@ -13,8 +13,10 @@ module rau_tb;
   // Settings
   // ==========================================================================
 
-  localparam int     ENTRIES         = 32;
+  // Must match the design's default ENTRIES, which sets the round-trip bound
+  localparam int     ENTRIES         = 16;
   localparam int     TAGS            = 128;
+  localparam int     ROWS            = 512;
   localparam int     SLOT_COUNT      = 128;
   localparam longint CYCLE_LIMIT     = 200_000;
   localparam int     PROGRESS_LIMIT  = 3_000;
@@ -39,6 +41,7 @@ module rau_tb;
   localparam int SHAPE_POOL      = 5;
   localparam int SHAPE_PATTERN   = 6;
   localparam int SHAPE_MIXED     = 7;
+  localparam int SHAPE_PAIR      = 8;
 
   // ==========================================================================
   // Ports of the unit
@@ -216,6 +219,15 @@ module rau_tb;
   longint       last_rop_cycle;
   int           beats_since_reset;
   longint       tag_starved;
+  longint       beat_taken_cycle [512];
+  int           rsp_low_cycles;
+  int           rsp_low_pulse;
+
+  // Remote ops by sector, kept while watched
+  bit           rop_watch;
+  longint       rop_seen_cycle [bit [42:0]];
+  bit [7:0]     rop_seen_mask  [bit [42:0]];
+  bit [255:0]   rop_seen_data  [bit [42:0]];
 
   // ==========================================================================
   // Failure
@@ -347,6 +359,8 @@ module rau_tb;
     for (int lane = 0; lane < 8; lane++) begin
       if (shape == SHAPE_HOT_WORD) begin
         item.address[lane] = lane_address(hot_word[45:3], hot_word[2:0]);
+      end else if (kind == SHAPE_PAIR) begin
+        item.address[lane] = lane_address(spread_sector(2 * beat_sequence + lane % 2), random.below(8));
       end else if (kind == SHAPE_MULTI) begin
         item.address[lane] = lane_address(choices[random.below(count)], random.below(8));
       end else if (word_spread >= 8) begin
@@ -421,8 +435,9 @@ module rau_tb;
       fail($sformatf("requester reused tag %0d beat %0d while outstanding", item.tag, item.beat));
     end
     tag_queued[item.tag]--;
-    beat_full_mask[key] = item.mask;
-    beat_open_mask[key] = item.mask;
+    beat_full_mask[key]   = item.mask;
+    beat_open_mask[key]   = item.mask;
+    beat_taken_cycle[key] = cycle;
     for (int lane = 0; lane < 8; lane++) begin
       beat_sector[key][lane] = item.address[lane][47:5];
       if (item.mask[lane]) begin
@@ -618,6 +633,17 @@ module rau_tb;
       end
       if (rop_valid) begin
         last_rop_cycle = cycle;
+      end
+      if (rop_valid && rop_watch) begin
+        rop_seen_cycle[rop_addr] = cycle;
+        rop_seen_mask[rop_addr]  = rop_mask;
+        rop_seen_data[rop_addr]  = rop_data;
+      end
+      if (!rsp_active) begin
+        rsp_low_cycles++;
+      end else if (rsp_low_cycles > 0) begin
+        rsp_low_pulse  = rsp_low_cycles;
+        rsp_low_cycles = 0;
       end
       if (remote.up && !layer_request) begin
         mark_may_fail();
@@ -890,10 +916,10 @@ module rau_tb;
     return (count * 1000 + window / 2) / window;
   endfunction
 
-  // Single-sector beats at full rate must not lose more than half the
-  // rate of one beat a cycle; the figures report the exact value.
+  // Single-sector beats offered every cycle must be taken at one a cycle.
+  // The floor leaves 2% for the fill and drain of the window.
   function automatic void expect_rate(input string name, input int beats, input int window);
-    if (per_kcycle(beats, window) < 500) begin
+    if (per_kcycle(beats, window) < 980) begin
       fail($sformatf("%s: %0d beats per 1000 cycles with single-sector beats offered every cycle",
                      name, per_kcycle(beats, window)));
     end
@@ -1027,6 +1053,239 @@ module rau_tb;
       fail($sformatf("%s: lone entry issued %0d cycles after its transfer, expected %0d (age limit %0d)",
                      what, delay, age + offset, age));
     end
+  endtask
+
+  // ==========================================================================
+  // Directed sequences
+  // ==========================================================================
+
+  // One beat of a fresh tag, every active lane on one sector
+  function automatic beat_t directed_beat(input bit [42:0] sector, input bit [2:0] op, input bit [7:0] mask);
+    beat_t item;
+    int    tag;
+    tag = tag_free.pop_front();
+    tag_busy[tag]   = 1'b1;
+    tag_queued[tag] = 1;
+    item      = '0;
+    item.op   = op;
+    item.tag  = tag[6:0];
+    item.mask = mask;
+    for (int lane = 0; lane < 8; lane++) begin
+      item.address[lane] = lane_address(sector, random.below(8));
+      item.data[lane]    = pick_operand();
+    end
+    return item;
+  endfunction
+
+  task automatic offer_all(input string what);
+    int waited;
+    waited = 0;
+    while (offers.size() > 0 || offering) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("%s: beats not accepted", what));
+      end
+    end
+  endtask
+
+  // The layer holds back new credits while the unit spends those it has
+  task automatic spend_credits();
+    int count;
+    drain();
+    remote.credit_hold = 1'b1;
+    while (remote.credits_unused > 0 && !finished) begin
+      count = remote.credits_unused > 64 ? 64 : remote.credits_unused;
+      for (int probe = 0; probe < count; probe++) begin
+        offers.push_back(directed_beat(spread_sector(600_000 + warp_sequence), 3'd0, 8'h01));
+        warp_sequence++;
+      end
+      offer_all("spending credits");
+      drain();
+    end
+  endtask
+
+  task automatic watch_ops();
+    rop_seen_cycle.delete();
+    rop_seen_mask.delete();
+    rop_seen_data.delete();
+    rop_watch = 1'b1;
+  endtask
+
+  // Credits are withheld while ENTRIES single-pass beats open one entry
+  // each, so that every entry is in use at once. Once credits return, the
+  // oldest entries leave to free the table and the newest age out, so each
+  // entry's age limit is seen at the east edge.
+  task automatic age_burst(input int age, input int offset);
+    bit [42:0] sectors [ENTRIES];
+    int        tags [ENTRIES];
+    int        delay;
+    int        waited;
+    bit        seen;
+
+    spend_credits();
+    watch_ops();
+    for (int probe = 0; probe < ENTRIES; probe++) begin
+      sectors[probe] = spread_sector(800_000 + warp_sequence);
+      warp_sequence++;
+      offers.push_back(directed_beat(sectors[probe], 3'd0, 8'h01 << (probe % 8)));
+      tags[probe] = offers[offers.size() - 1].tag;
+    end
+    offer_all("age burst");
+    remote.credit_hold = 1'b0;
+
+    waited = 0;
+    seen   = 1'b0;
+    while (!seen) begin
+      @(negedge clk);
+      waited++;
+      if (waited > age + 300) begin
+        fail($sformatf("age burst at limit %0d: not every entry issued", age));
+        return;
+      end
+      seen = 1'b1;
+      foreach (sectors[probe]) begin
+        seen = seen && rop_seen_cycle.exists(sectors[probe]);
+      end
+    end
+
+    // The newest half never meets a full table, so it leaves on age alone
+    foreach (sectors[probe]) begin
+      delay = int'(rop_seen_cycle[sectors[probe]] - beat_taken_cycle[{tags[probe][6:0], 2'd0}]);
+      if (probe >= ENTRIES / 2 && (delay < age + offset - 1 || delay > age + offset + 1)) begin
+        fail($sformatf("age burst probe %0d of %0d issued %0d cycles after its transfer, expected %0d (age limit %0d)",
+                       probe, ENTRIES, delay, age + offset, age));
+      end
+      if (delay > age + offset + 1 + ENTRIES) begin
+        fail($sformatf("age burst probe %0d issued %0d cycles after its transfer, beyond age limit %0d",
+                       probe, delay, age));
+      end
+    end
+    $display("age burst: limit %0d, newest entry issued %0d cycles after transfer", age,
+             rop_seen_cycle[sectors[ENTRIES - 1]] - beat_taken_cycle[{tags[ENTRIES - 1][6:0], 2'd0}]);
+    rop_watch = 1'b0;
+    drain();
+  endtask
+
+  // The round-trip bound of the throughput figures budgets 512 rows, one for
+  // each record: 4 x ENTRIES for open entries, 16 for passes in flight and
+  // the rest for the round trip. With responses withheld and ample credits, the open entries age out
+  // and every row ends up held by an op in flight, so all 512 must be
+  // reachable. Beats of two fresh sectors give single-record ops without
+  // running out of tags, and a phase with responses flowing first leaves the
+  // free rows scattered.
+  task automatic fill_rows(input string name, input int fill_shape, input int churn, input int records);
+    longint beats_before;
+    longint ops_before;
+    int     held;
+
+    drain();
+    shape           = fill_shape;
+    random_op       = (fill_shape != SHAPE_COMBINE);
+    fixed_op        = 3'd6;
+    word_spread     = (fill_shape == SHAPE_COMBINE) ? 3 : 8;
+    sparse_percent  = 0;
+    empty_percent   = 0;
+    warp_beats_min  = 4;
+    warp_beats_max  = 4;
+    offer_percent   = 100;
+    set_tag_limit(TAGS);
+    beat_sequence   = (beat_sequence + 15) / 16 * 16;
+    remote.capacity       = 600;
+    remote.out_of_order   = 1'b1;
+    remote.round_trip_min = 200;
+    remote.round_trip_max = 480;
+    generating = 1'b1;
+    wait_cycles(churn);
+
+    remote.response_hold = 1'b1;
+    beats_before = total_beats;
+    ops_before   = remote.total_ops;
+    wait_cycles(ROWS + 300);
+    held = remote.flights.size();
+    $display("rows %s: %0d ops held with responses withheld, %0d beats taken",
+             name, held, total_beats - beats_before);
+    if (held * records != ROWS) begin
+      fail($sformatf("%s: %0d ops in flight with responses withheld, expected %0d ops of %0d records",
+                     name, held, ROWS / records, records));
+    end
+    generating = 1'b0;
+    remote.response_hold = 1'b0;
+    drain();
+
+    // From empty, the four passes of each sector all find a row at once
+    if (fill_shape == SHAPE_COMBINE
+        && (total_beats - beats_before != ROWS || remote.total_ops - ops_before != ROWS / records)) begin
+      fail($sformatf("%s: %0d beats gave %0d ops, expected %0d and %0d", name, total_beats - beats_before,
+                     remote.total_ops - ops_before, ROWS, ROWS / records));
+    end
+    remote.capacity       = 250;
+    remote.round_trip_min = 150;
+    remote.round_trip_max = 480;
+  endtask
+
+  // Credits withheld: a full entry on one sector waits at the east edge
+  // while passes on a second sector fold behind it. Its op must carry its
+  // own fold alone.
+  task automatic held_full_entry(input bit [2:0] op);
+    bit [42:0]  sector_a;
+    bit [42:0]  sector_b;
+    beat_t      item;
+    bit [31:0]  fold [8];
+    bit [7:0]   words;
+    bit [2:0]   word;
+    longint     ops_before;
+    int         waited;
+
+    spend_credits();
+    watch_ops();
+    sector_a = spread_sector(700_000 + warp_sequence);
+    sector_b = spread_sector(700_001 + warp_sequence);
+    warp_sequence += 2;
+    words = 8'd0;
+    for (int pass = 0; pass < 4; pass++) begin
+      item = directed_beat(sector_a, op, 8'hff);
+      for (int lane = 0; lane < 8; lane++) begin
+        word = item.address[lane][4:2];
+        fold[word]  = words[word] ? operate(op, fold[word], item.data[lane]) : item.data[lane];
+        words[word] = 1'b1;
+      end
+      offers.push_back(item);
+    end
+    for (int pass = 0; pass < 6; pass++) begin
+      offers.push_back(directed_beat(sector_b, op, 8'hff));
+    end
+    offer_all("held full entry");
+    wait_cycles(30);
+
+    // One credit, then the rest
+    ops_before           = remote.total_ops;
+    remote.credit_budget = 1;
+    remote.credit_hold   = 1'b0;
+    waited = 0;
+    while (remote.total_ops == ops_before || !rop_seen_cycle.exists(sector_a)) begin
+      @(negedge clk);
+      waited++;
+      if (remote.total_ops != ops_before) begin
+        remote.credit_budget = -1;
+      end
+      if (waited > 300) begin
+        fail("held full entry never sent");
+        return;
+      end
+    end
+    remote.credit_budget = -1;
+    if (rop_seen_mask[sector_a] != words) begin
+      fail($sformatf("held full entry: rop_mask %02h, its passes touched words %02h", rop_seen_mask[sector_a], words));
+    end
+    for (int w = 0; w < 8; w++) begin
+      if (words[w] && rop_seen_data[sector_a][w*32 +: 32] != fold[w]) begin
+        fail($sformatf("held full entry: word %0d carries %08h, the fold of its own passes is %08h",
+                       w, rop_seen_data[sector_a][w*32 +: 32], fold[w]));
+      end
+    end
+    rop_watch = 1'b0;
+    drain();
   endtask
 
   // ==========================================================================
@@ -1230,6 +1489,17 @@ module rau_tb;
     wait_cycles(400);
     remote.response_hold = 1'b0;
     wait_cycles(800);
+
+    // A full entry held at the east edge while another sector folds
+    held_full_entry(3'd0);
+    held_full_entry(3'd7);
+
+    // Every row in use at once
+    fill_rows("four-record ops", SHAPE_COMBINE, 0, 4);
+    fill_rows("single-record ops", SHAPE_PAIR, 0, 1);
+    fill_rows("single-record ops after churn", SHAPE_PAIR, 1200, 1);
+    fill_rows("single-record ops after churn", SHAPE_PAIR, 900, 1);
+    fill_rows("single-record ops after churn", SHAPE_PAIR, 1500, 1);
     drain();
     check_counters("table");
   endtask
@@ -1269,7 +1539,7 @@ module rau_tb;
     shape                 = SHAPE_SCATTER;
     random_op             = 1'b1;
     word_spread           = 8;
-    remote.capacity       = 420;
+    remote.capacity       = 511;
     warp_beats_min        = 4;
     warp_beats_max        = 4;
     remote.round_trip_min = 512 - 4 * ENTRIES - 16;
@@ -1308,6 +1578,9 @@ module rau_tb;
   task automatic test_resets();
     bit [31:0] value;
     int        fall_wait;
+    int        flights_before;
+    int        retired_before;
+    longint    errors_before;
 
     shape          = SHAPE_MIXED;
     pool_size      = 600;
@@ -1321,7 +1594,12 @@ module rau_tb;
     generating = 1'b1;
     wait_cycles(700);
 
-    // Core reset alone
+    // Core reset alone, with responses waiting at the layer, which drops them
+    remote.response_hold = 1'b1;
+    wait_cycles(60);
+    if (remote.flights.size() == 0) begin
+      fail("no response waiting at the layer before the core reset");
+    end
     @(negedge clk);
     #0.31ns;
     rst_n = 1'b0;
@@ -1341,6 +1619,7 @@ module rau_tb;
     end
     #0.43ns;
     rst_n = 1'b1;
+    remote.response_hold = 1'b0;
     fall_wait = 0;
     while (!(res_active && rop_active)) begin
       @(negedge clk);
@@ -1387,7 +1666,32 @@ module rau_tb;
     wait_cycles(12);
     layer_request = 1'b1;
     wait_cycles(500);
+
+    // Shortest layer reset, two cycles, with responses withheld: every op
+    // in flight gives error results and no op leaves while the link is down
+    remote.response_hold = 1'b1;
+    wait_cycles(60);
+    flights_before = remote.flights.size();
+    retired_before = remote.retired;
+    errors_before  = total_errors;
+    layer_request = 1'b0;
+    wait_cycles(2);
+    layer_request = 1'b1;
+    remote.response_hold = 1'b0;
+    wait_cycles(20);
+    if (rsp_low_pulse != 2) begin
+      fail($sformatf("layer reset pulse held rsp_active low for %0d cycles, meant 2", rsp_low_pulse));
+    end
+    wait_cycles(400);
     drain();
+    if (flights_before == 0) begin
+      fail("no op in flight at the two-cycle layer reset");
+    end
+    if (remote.retired - retired_before < flights_before
+        || total_errors - errors_before < remote.retired - retired_before) begin
+      fail($sformatf("two-cycle layer reset: %0d ops in flight, %0d retired, %0d error results",
+                     flights_before, remote.retired - retired_before, total_errors - errors_before));
+    end
     if (total_errors == 0) begin
       fail("no res_error result after transaction-layer resets with ops in flight");
     end
@@ -1594,6 +1898,14 @@ module rau_tb;
     configuration_settle();
     expect_age(70, offset, "core reset after four writes");
 
+    // Every entry aged out, at limits with bit 5 set
+    register_write(REG_CONTROL, 32'd37);
+    configuration_settle();
+    age_burst(37, offset);
+    register_write(REG_CONTROL, 32'd100);
+    configuration_settle();
+    age_burst(100, offset);
+
     // Traffic on the final setting, then counters
     register_write(REG_CONTROL, 32'd16);
     configuration_settle();
@@ -1732,6 +2044,9 @@ module rau_tb;
     beats_since_reset   = 0;
     tag_starved         = 0;
     reg_reset_cycles    = 0;
+    rsp_low_cycles      = 0;
+    rsp_low_pulse       = 0;
+    rop_watch           = 1'b0;
     for (int key = 0; key < 512; key++) begin
       beat_open_mask[key] = 8'd0;
       beat_full_mask[key] = 8'd0;
