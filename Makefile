@@ -25,7 +25,7 @@ lint:
 	  rtl/models/*.sv
 
 check-function:
-	$(SIGNOFF) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Four-state reset simulation, and its planted fault that must fail
 check-reset-x:
@@ -33,6 +33,7 @@ check-reset-x:
 
 check-reset-x-fault:
 	python3 tests/reset_x/run.py --patch tests/cases/reset_x_fault.patch --work build/reset_x_fault; test $$? -eq 1
+	@echo "planted reset fault detected, as expected"
 
 # ============================================================================
 # Placement checks
@@ -49,6 +50,7 @@ check-floorplan-fault: place
 	mkdir -p build/floorplan_fault
 	openroad -no_splash -exit -python tests/cases/check_floorplan_bad.py --odb $(FLOW_BUILD)/place.odb --out build/floorplan_fault/bad.odb
 	openroad -no_splash -exit -python tests/check_floorplan.py --odb build/floorplan_fault/bad.odb; test $$? -eq 1
+	@echo "planted floorplan faults detected, as expected"
 
 # ============================================================================
 # Models
@@ -64,7 +66,21 @@ model-self-test:
 # Continuous integration
 # ============================================================================
 
-ci: check-function model-self-test check-reset-x check-reset-x-fault place check-early check-floorplan check-floorplan-fault
+CI_STEPS := check-function model-self-test check-reset-x check-reset-x-fault place check-early check-floorplan check-floorplan-fault
+
+# Every step runs, and the last line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "ci: $$step failed"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf build/*

@@ -25,6 +25,8 @@ Each figure names the run that gave it. Runs are described in `runs/`.
 | Beat rate, single-sector workload | 1,000 per 1,000 cycles | 1,000 (both phases) | bench `+test=workload`, 7770db9 |
 | Remote ops and responses | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench `+test=workload`, 7770db9 |
 | Response to first lane result | at most 7 cycles | 5 | bench `+test=latency`, 7770db9 |
+| Testbench coverage | 90% of lines and of branches | 100.0% of lines, 99.7% of branches | `signoff --only coverage`, 4d45c1b |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | `signoff --only mutants`, 4d45c1b |
 | Core clock, setup at SS with OCV | 1,111 ps, slack at least 0 | -97.8 ps WNS, -22.6 ns TNS after placement, before the clock tree and timing repair | run 04, 1f9e8ce |
 | Hold at FF | slack at least 0 | -11.1 ps before the clock tree; not run after it | run 04, 1f9e8ce |
 | Placed instances | about 50,000 | 111,274 (101,918 cells, 9,342 taps, 14 macros) | run 04, 1f9e8ce |
@@ -76,10 +78,13 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the lock, design, bench and mutant checks of `signoff`, the reference
-model's self-test, the four-state reset simulation and its planted fault, the
+It runs the lock, design, bench, mutant and coverage checks of `signoff`, the
+reference model's self-test, the four-state reset simulation and its planted fault, the
 flow through placement, `signoff run --early` on the placed database, and the
-floorplan and scan target check. Other targets:
+floorplan and scan target check with its planted faults. It ends with a line
+that counts the steps passed and failed. On this machine it takes about an
+hour, most of it in timing-driven global placement, which is longer than the
+20 minutes CI aims at. Other targets:
 
 | target | does |
 |---|---|
