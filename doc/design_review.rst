@@ -143,15 +143,16 @@ marked planned. Table 1 lists the findings.
      - Rows replace op ids (S3). The round-trip bound,
        512 - 4 x ``ENTRIES`` - 16 cycles (432 at 16 entries), is stated in
        the interface specification, section 7.
-     - ``+test=workload`` at 64 cycles and ``+test=rates`` at 368 cycles. A
-       run at the 432-cycle bound of 16 entries (planned)
+     - ``+test=workload`` at 64 cycles and ``+test=rates`` at the bound of
+       432 cycles
    * - S1
      - A full entry that cannot issue at once. I2 would take its vector from
        C3's last fold, which by then belongs to another entry, so the op
        leaves with another entry's operands.
      - serious
      - I2 reads the operand store for every op.
-     - ``rau_pipeline``, ``+test=hot``
+     - ``rau_pipeline`` and its planted fault, ``+test=table`` (a full entry
+       held without credit while another entry's passes go through)
    * - S2
      - A transaction-layer reset with ops outstanding. The layer never
        answers them, so their ids stay in use. Each such reset leaks ids

@@ -7,13 +7,13 @@ Run 04: placement with scan enable held
 
 ``make place`` at commit 1f9e8ce (RTL of commit aa7a49a, ``ENTRIES`` = 16,
 functional mode holding ``scan_en`` at 0), on 8 threads. The layout picture
-``place.png`` in this folder is from this run. It shows the lane-context
+of this run is replaced in this folder by that of run 05, which has the same
+macro placement. It shows the lane-context
 macros in rows along the north and south edges, the contributor store beside
 them, the operand store in a column in the east-centre and one response
 buffer macro in each east corner, as the floorplan intends. The cells gather
 in the centre, and the corners of the west half are nearly empty.
-``place_congestion.png`` is the estimated routing congestion (RUDY) of the
-same database: the densest areas are in the centre and between the operand
+The estimated routing congestion (RUDY) of this database was: the densest areas are in the centre and between the operand
 store column and the response buffer, and none of it is in the top colours
 of the scale. No global route has been run, so there is no overflow figure.
 

@@ -61,3 +61,13 @@ exist.
      - not routed
      - 101,918 (9,342 taps)
      - 27,630 with macros
+   * - 05
+     - 757f1fd
+     - detailed placement
+     - -140.4
+     - -31,403
+     - -12.8
+     - not routed
+     - not routed
+     - 101,591 (9,342 taps)
+     - 27,595 with macros
