@@ -13,6 +13,7 @@
     "rtl/rau_ram_context.sv",
     "rtl/rau_ram_response.sv",
     "rtl/rau_ingress.sv",
+    "rtl/rau_skid.sv",
     "rtl/rau_sort.sv",
     "rtl/rau_split.sv",
     "rtl/rau_combine.sv",

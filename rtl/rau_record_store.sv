@@ -48,7 +48,6 @@ module rau_record_store
   logic [1:0]        force_bank;
   logic [1:0]        read_on_bank;
   logic [1:0]        drain_bank;
-  logic              hazard;
 
   always_comb begin
     full = &entry_valid;
@@ -83,23 +82,14 @@ module rau_record_store
     end
   end
 
-  // Read hazard
-  // A read waits while its row, or the row arriving this cycle, is buffered.
-  always_comb begin
-    hazard = write_valid && (write_row == read_row);
-    for (int i = 0; i < BUFFER; i++) begin
-      if (entry_valid[i] && entry_row[i] == read_row) begin
-        hazard = 1'b1;
-      end
-    end
-  end
-
   // Bank arbitration
   // Reads win while the buffer has room, the oldest write wins when it is full.
+  // A read is issued even while its row is buffered and takes its data from
+  // the forward below. This keeps the row compare out of the macro address.
   always_comb begin
-    read_grant = read_request && !hazard && !force_bank[read_row[0]];
+    read_grant = read_request && !force_bank[read_row[0]];
     for (int b = 0; b < 2; b++) begin
-      read_on_bank[b] = read_grant && (read_row[0] == b[0]);
+      read_on_bank[b] = read_request && (read_row[0] == b[0]) && !force_bank[b];
       drain_bank[b]   = pending_bank[b] && !read_on_bank[b];
     end
     drained = (drain_bank[0] ? oldest_in_bank[0] : '0) | (drain_bank[1] ? oldest_in_bank[1] : '0);
@@ -217,18 +207,84 @@ module rau_record_store
     end
   end
 
+  // ==========================================================================
+  // Forward from the write buffer
+  // ==========================================================================
+
+  // A read whose row is buffered, or arriving this cycle, takes the newest
+  // such write instead of the macro data. The buffered entry still drains in
+  // order. A row freed after a forwarded read can be written again before its
+  // old entry drains, so a later match picks the newest entry.
+  logic [BUFFER-1:0]    entry_match;
+  logic [BUFFER-1:0]    entry_newest;
+  logic                 write_match;
+  logic                 forward_match;
+  logic [RECORD_W-1:0]  match_record;
+  logic [CONTEXT_W-1:0] match_context;
+
+  always_comb begin
+    write_match = write_valid && write_row == read_row;
+    for (int i = 0; i < BUFFER; i++) begin
+      entry_match[i] = entry_valid[i] && entry_row[i] == read_row;
+    end
+    for (int i = 0; i < BUFFER; i++) begin
+      entry_newest[i] = entry_match[i];
+      for (int j = 0; j < BUFFER; j++) begin
+        if (j != i && entry_match[j] && entry_older[i][j]) begin
+          entry_newest[i] = 1'b0;
+        end
+      end
+    end
+    forward_match = write_match || |entry_match;
+  end
+
+  always_comb begin
+    match_record  = '0;
+    match_context = '0;
+    if (write_match) begin
+      match_record  = write_record;
+      match_context = write_context;
+    end else begin
+      for (int i = 0; i < BUFFER; i++) begin
+        if (entry_newest[i]) begin
+          match_record  = match_record | entry_record[i];
+          match_context = match_context | entry_context[i];
+        end
+      end
+    end
+  end
+
+  logic                 forward_hit;
+  logic [RECORD_W-1:0]  forward_record;
+  logic [CONTEXT_W-1:0] forward_context;
+  logic                 forward_clk;
+
+  rau_clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (read_grant && forward_match),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    forward_record  <= match_record;
+    forward_context <= match_context;
+  end
+
   // Read data
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_bank <= 1'b0;
+      read_bank   <= 1'b0;
+      forward_hit <= 1'b0;
     end else if (read_grant) begin
-      read_bank <= read_row[0];
+      read_bank   <= read_row[0];
+      forward_hit <= forward_match;
     end
   end
 
   always_comb begin
-    read_record  = bank_record[read_bank];
-    read_context = bank_context[read_bank];
+    read_record  = forward_hit ? forward_record : bank_record[read_bank];
+    read_context = forward_hit ? forward_context : bank_context[read_bank];
   end
 
 endmodule

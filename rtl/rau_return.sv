@@ -250,6 +250,11 @@ module rau_return
   logic [RECORD_W-1:0]  record;
   logic [CONTEXT_W-1:0] lane_context;
 
+  logic                 queued_request;
+  logic [ROW_W-1:0]     queued_row;
+  logic                 queued_error;
+  logic                 queued_new;
+  logic                 queued_response;
   logic                 walk_continue;
   logic                 request;
   logic [ROW_W-1:0]     request_row;
@@ -258,34 +263,40 @@ module rau_return
   logic                 request_response;
   logic                 grant;
 
+  // Queued read
+  always_comb begin
+    queued_request  = 1'b0;
+    queued_row      = head_id;
+    queued_error    = 1'b0;
+    queued_new      = 1'b0;
+    queued_response = 1'b0;
+    if (hold_valid) begin
+      queued_request = 1'b1;
+      queued_row     = hold_row;
+      queued_error   = hold_error;
+    end else if (head_valid) begin
+      queued_request  = pop_allowed;
+      queued_new      = 1'b1;
+      queued_response = 1'b1;
+    end else if (retire_found) begin
+      queued_request = 1'b1;
+      queued_row     = retire_id;
+      queued_error   = 1'b1;
+      queued_new     = 1'b1;
+    end
+  end
+
   // Next read
   // A record's prev link feeds the next read address in the same cycle, so
-  // one record a cycle is sustained. A blocked link is parked in hold_row.
+  // one record a cycle is sustained. The record steers only the last select,
+  // and a blocked link is parked in hold_row.
   always_comb begin
     walk_continue    = read_pending && !record[REC_FIRST];
-    request          = 1'b0;
-    request_row      = head_id;
-    request_error    = 1'b0;
-    request_new      = 1'b0;
-    request_response = 1'b0;
-    if (walk_continue) begin
-      request       = 1'b1;
-      request_row   = record[REC_PREV +: ROW_W];
-      request_error = read_error;
-    end else if (hold_valid) begin
-      request       = 1'b1;
-      request_row   = hold_row;
-      request_error = hold_error;
-    end else if (head_valid) begin
-      request          = pop_allowed;
-      request_new      = 1'b1;
-      request_response = 1'b1;
-    end else if (retire_found) begin
-      request       = 1'b1;
-      request_row   = retire_id;
-      request_error = 1'b1;
-      request_new   = 1'b1;
-    end
+    request          = walk_continue || queued_request;
+    request_row      = walk_continue ? record[REC_PREV +: ROW_W] : queued_row;
+    request_error    = walk_continue ? read_error : queued_error;
+    request_new      = !walk_continue && queued_new;
+    request_response = !walk_continue && queued_response;
   end
 
   always_comb begin

@@ -62,7 +62,6 @@ module rau_sort
 
   logic             s1_valid;
   logic             s1_load;
-  logic             s1_push;
   logic             s1_clk;
   ranked_t          s1;
 
@@ -81,15 +80,8 @@ module rau_sort
   logic [LANES*DATA_W-1:0]      permuted_data;
   logic [LANES*3-1:0]           permuted_lane;
 
-  logic             s2_valid;
-  logic             skid_valid;
-  logic             s2_drain;
-  logic             s2_load;
-  logic             skid_load;
-  logic             s2_clk;
-  logic             skid_clk;
+  logic             s2_ready;
   sorted_t          s2;
-  sorted_t          skid;
 
   // ==========================================================================
   // S1 ranks
@@ -142,15 +134,14 @@ module rau_sort
   end
 
   // S1 advances whenever the output skid is empty
-  assign s1_push       = s1_valid & ~skid_valid;
-  assign ingress_ready = ~s1_valid | ~skid_valid;
+  assign ingress_ready = ~s1_valid | s2_ready;
   assign s1_load       = ingress_valid & ingress_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= s1_load | (s1_valid & skid_valid);
+      s1_valid <= s1_load | (s1_valid & ~s2_ready);
     end
   end
 
@@ -208,50 +199,21 @@ module rau_sort
   end
 
   // Output register and skid
-  // The skid takes a beat that S1 pushes while the split holds S2, so the
-  // split's ready reaches no further than these flops.
-  assign s2_drain  = s2_valid & sorted_ready;
-  assign s2_load   = skid_valid ? s2_drain : (s1_push & (~s2_valid | s2_drain));
-  assign skid_load = ~skid_valid & s1_push & s2_valid & ~s2_drain;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s2_valid   <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      s2_valid   <= skid_valid | s1_push | (s2_valid & ~s2_drain);
-      skid_valid <= skid_valid ? ~s2_drain : skid_load;
-    end
-  end
-
-  rau_clock_gate u_s2_gate (
-    .clk         (clk),
-    .enable      (s2_load),
-    .test_enable (scan_en),
-    .gated_clk   (s2_clk)
+  rau_skid #(
+    .WIDTH ($bits(sorted_t))
+  ) u_s2 (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .in_valid  (s1_valid),
+    .in_ready  (s2_ready),
+    .in_data   (permuted),
+    .out_valid (sorted_valid),
+    .out_ready (sorted_ready),
+    .out_data  (s2)
   );
-
-  always_ff @(posedge s2_clk) begin
-    if (skid_valid) begin
-      s2 <= skid;
-    end else begin
-      s2 <= permuted;
-    end
-  end
-
-  rau_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid <= permuted;
-  end
 
   // Sorted beat to the split
-  assign sorted_valid  = s2_valid;
   assign sorted_op     = s2.op;
   assign sorted_tag    = s2.tag;
   assign sorted_beat   = s2.beat;

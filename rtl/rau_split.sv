@@ -117,16 +117,8 @@ module rau_split
   logic [LANES*DATA_W-1:0]      p2_scan_value;
 
   pass_t    result;
-  logic     p3_valid;
-  logic     skid_valid;
-  logic     p2_push;
-  logic     p3_drain;
-  logic     p3_load;
-  logic     skid_load;
-  logic     p3_clk;
-  logic     skid_clk;
+  logic     p3_ready;
   pass_t    p3;
-  pass_t    skid;
 
   // ==========================================================================
   // P1 boundaries
@@ -205,7 +197,7 @@ module rau_split
   end
 
   // A beat without active lanes is taken and dropped
-  assign p2_open      = ~p2_valid | ~skid_valid;
+  assign p2_open      = ~p2_valid | p3_ready;
   assign p1_last      = p1_count == p1.last_index;
   assign p1_emit      = p1_valid & p2_open;
   assign p1_release   = p1_emit & p1_last;
@@ -307,7 +299,7 @@ module rau_split
     if (rst) begin
       p2_valid <= 1'b0;
     end else begin
-      p2_valid <= p1_emit | (p2_valid & skid_valid);
+      p2_valid <= p1_emit | (p2_valid & ~p3_ready);
     end
   end
 
@@ -424,51 +416,21 @@ module rau_split
   end
 
   // Output register and skid
-  // The skid takes a pass that P2 pushes while the combine holds P3, so
-  // pass_ready reaches no further than these flops.
-  assign p2_push   = p2_valid & ~skid_valid;
-  assign p3_drain  = p3_valid & pass_ready;
-  assign p3_load   = skid_valid ? p3_drain : (p2_push & (~p3_valid | p3_drain));
-  assign skid_load = ~skid_valid & p2_push & p3_valid & ~p3_drain;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      p3_valid   <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      p3_valid   <= skid_valid | p2_push | (p3_valid & ~p3_drain);
-      skid_valid <= skid_valid ? ~p3_drain : skid_load;
-    end
-  end
-
-  rau_clock_gate u_p3_gate (
-    .clk         (clk),
-    .enable      (p3_load),
-    .test_enable (scan_en),
-    .gated_clk   (p3_clk)
+  rau_skid #(
+    .WIDTH ($bits(pass_t))
+  ) u_p3 (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .in_valid  (p2_valid),
+    .in_ready  (p3_ready),
+    .in_data   (result),
+    .out_valid (pass_valid),
+    .out_ready (pass_ready),
+    .out_data  (p3)
   );
-
-  always_ff @(posedge p3_clk) begin
-    if (skid_valid) begin
-      p3 <= skid;
-    end else begin
-      p3 <= result;
-    end
-  end
-
-  rau_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid <= result;
-  end
 
   // Pass to the combine
-  assign pass_valid       = p3_valid;
   assign pass_op          = p3.op;
   assign pass_tag         = p3.tag;
   assign pass_beat        = p3.beat;
