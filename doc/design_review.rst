@@ -40,8 +40,8 @@ marked planned. Table 1 lists the findings.
        assembled, so no id is freed and ``req_ready`` stays low.
      - serious
      - Context is written per pass at the record's row, so no row is
-       assembled. The walk waits only on the write buffer, which drains by
-       itself.
+       assembled. The walk takes a row that waits in the write buffer from
+       the buffer, and waits only while a full buffer drains.
      - ``rau_messages``, ``+test=multisector``, ``+test=table`` with
        responses out of order and rows and slots exhausted
    * - R3

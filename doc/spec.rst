@@ -289,9 +289,15 @@ entry's last row (section 3.2). Each pass writes one record and one context
 row and is later read once, so the two banks share the accesses evenly,
 whatever the mix of op sizes, and the walk of one op alternates banks.
 
-A write buffer of four entries, shared by both banks and drained in any order,
-holds writes that meet a read on their bank. Reads win while the buffer has
-room. When the buffer is full, a buffered write wins its bank.
+A write buffer of four entries, shared by both banks and drained oldest first
+within a bank, holds writes that meet a read on their bank. Reads win while
+the buffer has room. When the buffer is full, its oldest write wins its bank.
+A read is issued even when its row waits in the buffer. The row is compared
+with the buffered rows and the arriving write, and the newest match is
+registered beside the read, so the walk takes that copy in place of the
+macro's data in the next cycle. The compare ends at flops and stays out of
+the macro address path, which carries only the link from the previous record
+and registered buffer state.
 
 The response buffer slot is the write pointer. The bank is ``pointer[0]`` and
 the address is ``pointer[6:1]``. The op ids travel in a flop FIFO beside the
@@ -359,16 +365,16 @@ protocol between the RAU and the remote side (section 11).
    The pass that opens an entry does not read.
 5. Record and context writes. Each pass writes its record and context row in
    C4. The bank rules of section 4.1 decide between a write and a read.
-6. Return reads against pending writes. W2 waits while its row is in the
-   write buffer, or takes the data from it. All passes of an op have left C3
-   before the op issues, so the wait ends by itself. The response walk and the
-   retire walk share W2 in either order.
+6. Return reads against pending writes. A W2 read whose row is in the write
+   buffer takes the data from the buffer (section 4.1). A read waits only
+   while a full buffer gives its bank to the oldest write. The response walk
+   and the retire walk share W2 in either order.
 7. Response buffer. The E0 write always wins. A W1 read waits one cycle on a
    bank conflict, after which reads and writes alternate banks.
 8. Resources. A miss waits for a free entry and a free row, and a hit waits for
    a free row. Rows are freed only by the return and the retire walk, which
-   wait only on the write buffer, and the write buffer drains by itself. No
-   resource cycle can deadlock.
+   wait only for a full write buffer to drain, and the write buffer drains by
+   itself. No resource cycle can deadlock.
 
 6 Budgets
 =========
