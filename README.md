@@ -44,9 +44,11 @@ reach it.
 
 ## What is open
 
-The list of misses with their figures is `signoff/pending`. The main ones are
-timing closure after the clock tree, scan stitching, routing and the
-compliance report, IR drop, and the whole sign-off run. The `reg_clk` scan
+The list of misses with their figures is `signoff/pending`. Placed setup
+slack has not yet come within 55 ps of the period (run 05 gave -140.4 ps on
+the return walk's link-to-address loop, which a later commit shortens). The
+clock tree, scan stitching, routing, the compliance report, IR drop and the
+whole sign-off run have not been run. The `reg_clk` scan
 chain holds the whole register domain and cannot be within 20% of the `clk`
 chains (specification, section 9).
 
