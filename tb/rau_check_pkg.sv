@@ -129,6 +129,9 @@ package rau_check_pkg;
     bit           credit_hold;
     bit           response_hold;
     int           credit_budget;
+    int           answer_parity;
+    bit           newest_first;
+    int           response_window;
 
     // Link state
     bit           up;
@@ -148,6 +151,7 @@ package rau_check_pkg;
     // Totals
     longint       total_ops;
     longint       total_responses;
+    longint       prompt_responses;
 
     // Next drive values
     bit           drive_rsp_valid;
@@ -167,6 +171,9 @@ package rau_check_pkg;
       credit_hold     = 1'b0;
       response_hold   = 1'b0;
       credit_budget   = -1;
+      answer_parity   = -1;
+      newest_first    = 1'b0;
+      response_window = 0;
       up              = 1'b0;
       core_active     = 1'b0;
       down_cycle      = -100;
@@ -180,6 +187,7 @@ package rau_check_pkg;
       dropped         = 0;
       total_ops       = 0;
       total_responses = 0;
+      prompt_responses = 0;
       foreach (id_busy[i]) begin
         id_busy[i] = 1'b0;
       end
@@ -330,6 +338,7 @@ package rau_check_pkg;
     // Next cycle's inputs
     function void drive(input longint now);
       int due_index [$];
+      int first;
       int pick;
 
       drive_rsp_valid  = 1'b0;
@@ -355,19 +364,26 @@ package rau_check_pkg;
         stray_pending--;
         stray_since_up = 1'b1;
         dropped++;
-      end else if (slots > 0 && !response_hold && flights.size() > 0) begin
+      end else if (slots > 0 && !response_hold && flights.size() > 0
+                   && (response_window == 0 || 128 - slots < response_window)) begin
         pick = -1;
-        if (!out_of_order) begin
-          if (flights[0].due <= now) begin
-            pick = 0;
-          end
-        end else begin
-          foreach (flights[i]) begin
+        first = -1;
+        foreach (flights[i]) begin
+          if (answer_parity < 0 || flights[i].id[0] == answer_parity[0]) begin
+            if (first < 0) begin
+              first = i;
+            end
             if (flights[i].due <= now) begin
               due_index.push_back(i);
             end
           end
-          if (due_index.size() > 0) begin
+        end
+        if (due_index.size() > 0) begin
+          if (newest_first) begin
+            pick = due_index[due_index.size() - 1];
+          end else if (!out_of_order) begin
+            pick = (due_index[0] == first) ? first : -1;
+          end else begin
             pick = due_index[random.below(due_index.size())];
           end
         end
@@ -375,6 +391,9 @@ package rau_check_pkg;
           drive_rsp_valid = 1'b1;
           drive_rsp_id    = flights[pick].id;
           drive_rsp_data  = flights[pick].old_sector;
+          if (flights[pick].due == now) begin
+            prompt_responses++;
+          end
           id_busy[flights[pick].id] = 1'b0;
           flights.delete(pick);
           slots--;

@@ -1288,6 +1288,71 @@ module rau_tb;
     drain();
   endtask
 
+  // Responses that overtake the record writes of their own ops. Responses are
+  // withheld while single-pass ops take nearly every row. Then only ops of one
+  // id parity are answered, newest first, one cycle after they leave and at
+  // most four at a time, while fresh single-pass beats arrive at 40% of the
+  // rate. Answering one parity keeps the return reading the record bank that
+  // the fresh passes write, so their writes are still pending when their
+  // responses come back.
+  task automatic early_responses(input int rounds, input int length);
+    longint prompt_before;
+
+    register_write(REG_CONTROL, 32'd4);
+    configuration_settle();
+    drain();
+    shape           = SHAPE_SCATTER;
+    random_op       = 1'b1;
+    word_spread     = 8;
+    sparse_percent  = 0;
+    empty_percent   = 0;
+    warp_beats_min  = 4;
+    warp_beats_max  = 4;
+    remote.capacity       = 511;
+    remote.out_of_order   = 1'b1;
+    remote.round_trip_min = 1;
+    remote.round_trip_max = 1;
+
+    for (int round = 0; round < rounds; round++) begin
+
+      // Backlog, with 16 tags kept for fresh beats
+      set_tag_limit(TAGS - 16);
+      offer_percent        = 100;
+      remote.response_hold = 1'b1;
+      generating           = 1'b1;
+      wait_cycles(ROWS);
+
+      // One parity answered at once
+      set_tag_limit(TAGS);
+      offer_percent          = 40;
+      prompt_before          = remote.prompt_responses;
+      remote.answer_parity   = round % 2;
+      remote.newest_first    = 1'b1;
+      remote.response_window = 4;
+      remote.response_hold   = 1'b0;
+      wait_cycles(length);
+      $display("early responses round %0d: %0d answered in the cycle after their op", round,
+               remote.prompt_responses - prompt_before);
+      if (remote.prompt_responses - prompt_before < length / 8) begin
+        fail($sformatf("early responses round %0d: only %0d ops answered in the cycle after they left",
+                       round, remote.prompt_responses - prompt_before));
+      end
+
+      // Everything else
+      remote.answer_parity   = -1;
+      remote.newest_first    = 1'b0;
+      remote.response_window = 0;
+      drain();
+    end
+
+    offer_percent         = 100;
+    remote.capacity       = 192;
+    remote.round_trip_min = 150;
+    remote.round_trip_max = 480;
+    register_write(REG_CONTROL, 32'd16);
+    configuration_settle();
+  endtask
+
   // ==========================================================================
   // Tests
   // ==========================================================================
@@ -1500,6 +1565,9 @@ module rau_tb;
     fill_rows("single-record ops after churn", SHAPE_PAIR, 1200, 1);
     fill_rows("single-record ops after churn", SHAPE_PAIR, 900, 1);
     fill_rows("single-record ops after churn", SHAPE_PAIR, 1500, 1);
+
+    // Responses ahead of their record writes
+    early_responses(4, 800);
     drain();
     check_counters("table");
   endtask
