@@ -6,9 +6,9 @@ Run 05: placement with the retire id held
 =====
 
 ``make place`` at commit 757f1fd, which registers the retire walk's id, on 8
-threads. The pictures ``place.png`` and ``place_congestion.png`` in this
-folder are now from this run; the macro placement is that of run 04, and the
-estimated congestion again has no area in the top colours of its scale.
+threads. Its pictures were replaced in this folder by those of run 06; the macro
+placement was that of run 04, and the estimated congestion again had no area
+in the top colours of its scale.
 
 2 Result
 ========
@@ -47,7 +47,7 @@ macros of the bank.
 The walk reads one record a cycle by feeding each record's link straight
 into the next read's address. The check that the linked row is not waiting
 in the write buffer sat in that loop, in front of the bank arbitration. The
-fix, in work, takes the check out of the address path: the read is issued
+fix (commit 6ae0093, run 06) takes the check out of the address path: the read is issued
 in any case, and a row found in the write buffer is taken from the buffer's
 registered copy in the next cycle. Run 04's -97.8 ps had hidden this loop
 behind the retire walk, so the placed timing target (no worse than -55 ps)

@@ -71,3 +71,13 @@ exist.
      - not routed
      - 101,591 (9,342 taps)
      - 27,595 with macros
+   * - 06
+     - 6ae0093
+     - detailed placement
+     - -68.4
+     - -21,064
+     - -12.7
+     - not routed
+     - not routed
+     - 104,910 (9,386 taps)
+     - 27,999 with macros

@@ -27,14 +27,14 @@ Each figure names the run that gave it. Runs are described in `runs/`.
 | Response to first lane result | at most 7 cycles | 5 | bench `+test=latency`, 7770db9 |
 | Testbench coverage | 90% of lines and of branches | 100.0% of lines, 99.7% of branches | `signoff --only coverage`, 4d45c1b |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | `signoff --only mutants`, 4d45c1b |
-| Core clock, setup at SS with OCV | 1,111 ps, slack at least 0 | -140.4 ps WNS, -31.4 ns TNS after placement, before the clock tree and timing repair | run 05, 757f1fd |
-| Hold at FF | slack at least 0 | -12.8 ps before the clock tree; not run after it | run 05, 757f1fd |
-| Placed instances | about 50,000 | 110,947 (101,591 cells, 9,342 taps, 14 macros) | run 05, 757f1fd |
-| SRAM macros | 14 | 14 | run 05, 757f1fd |
-| Outline | height 1.3 x width, 50% utilization | 208.2 x 270.0 um, 49.9% | run 05, 757f1fd |
-| SLVT share | at most 35% of instances | 0% (LVT only so far) | run 05, 757f1fd |
+| Core clock, setup at SS with OCV | 1,111 ps, slack at least 0 | -68.4 ps WNS, -21.1 ns TNS after placement, before the clock tree and timing repair | run 06, 6ae0093 |
+| Hold at FF | slack at least 0 | -12.7 ps before the clock tree; not run after it | run 06, 6ae0093 |
+| Placed instances | about 50,000 | 114,310 (104,910 cells, 9,386 taps, 14 macros) | run 06, 6ae0093 |
+| SRAM macros | 14 | 14 | run 06, 6ae0093 |
+| Outline | height 1.3 x width, 50% utilization | 209.5 x 272.2 um, 50.0% | run 06, 6ae0093 |
+| SLVT share | at most 35% of instances | 0% (LVT only so far) | run 06, 6ae0093 |
 | Static IR drop | at most 3% per rail | not run | |
-| Scan | 32 chains, clock gating throughout | 17,249 scan flops and 170 clock gates placed, chains not stitched yet | run 05, 757f1fd |
+| Scan | 32 chains, clock gating throughout | 17,560 scan flops and 171 clock gates placed, chains not stitched yet | run 06, 6ae0093 |
 | Manufacturability rules | zero violations in the routed database | applied from the floorplan on; report not run | |
 
 `ENTRIES` is 16, the smallest accepted value, because even there the
@@ -45,8 +45,8 @@ reach it.
 ## What is open
 
 The list of misses with their figures is `signoff/pending`. Placed setup
-slack has not yet come within 55 ps of the period (run 05 gave -140.4 ps on
-the return walk's link-to-address loop, which a later commit shortens). The
+slack has not yet come within 55 ps of the period: run 06 gives -68.4 ps, on
+the select of the write buffer's forwarded copy in the return walk. The
 clock tree, scan stitching, routing, the compliance report, IR drop and the
 whole sign-off run have not been run. The `reg_clk` scan
 chain holds the whole register domain and cannot be within 20% of the `clk`
