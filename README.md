@@ -26,7 +26,7 @@ Each figure names the run that gave it. Runs are described in `runs/`.
 | Remote ops and responses | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench `+test=workload`, 7770db9 |
 | Response to first lane result | at most 7 cycles | 5 | bench `+test=latency`, 7770db9 |
 | Testbench coverage | 90% of lines and of branches | 100.0% of lines, 99.7% of branches | `signoff --only coverage`, 4d45c1b |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 20 of 20 | `signoff --only mutants`, 4d45c1b |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20; the survivor forwards a write arriving in the cycle its row is read, which legal traffic never produces | `signoff --only mutants`, c3523d8 |
 | Core clock, setup at SS with OCV | 1,111 ps, slack at least 0 | -68.4 ps WNS, -21.1 ns TNS after placement, before the clock tree and timing repair | run 06, 6ae0093 |
 | Hold at FF | slack at least 0 | -12.7 ps before the clock tree; not run after it | run 06, 6ae0093 |
 | Placed instances | about 50,000 | 114,310 (104,910 cells, 9,386 taps, 14 macros) | run 06, 6ae0093 |
