@@ -13,7 +13,9 @@
 -- Left out: sort and split (a pass arrives whole), word masks (one word per
 -- sector, each pass adds 1), record rows (a pass never waits for one), and
 -- the return side. Three entries or two words per sector ran past five
--- minutes.
+-- minutes. The fold history of the last four C3 folds and the C4 stage came
+-- into the RTL after this model: here a pass reads the store unless the
+-- previous C3 pass forwards, which is the older, stricter read-port load.
 
 const
   ENTRIES : 2;
