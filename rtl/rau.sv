@@ -60,7 +60,9 @@ module rau
 
   // North, scan
   input  logic                      scan_en,
-  input  logic [31:0]               scan_in,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]               scan_in,   // chains are stitched in layout
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]               scan_out
 );
 

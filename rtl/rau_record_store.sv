@@ -215,12 +215,19 @@ module rau_record_store
   // such write instead of the macro data. The buffered entry still drains in
   // order. A row freed after a forwarded read can be written again before its
   // old entry drains, so a later match picks the newest entry.
-  logic [BUFFER-1:0]    entry_match;
-  logic [BUFFER-1:0]    entry_newest;
-  logic                 write_match;
-  logic                 forward_match;
-  logic [RECORD_W-1:0]  match_record;
-  logic [CONTEXT_W-1:0] match_context;
+  //
+  // Only the entry that holds the copy is registered at the grant, and the
+  // copy is selected from the entry registers in the read-data cycle. A write
+  // that arrives with the read is held by the entry it allocates. The chosen
+  // entry keeps its data through the read-data cycle: a full buffer hands the
+  // new write its oldest entry, and a granted read is never on that entry's
+  // bank (force_bank), so the entry read is not the one reallocated; without
+  // a full buffer, only a free entry is allocated.
+  logic [BUFFER-1:0] entry_match;
+  logic [BUFFER-1:0] entry_newest;
+  logic              write_match;
+  logic              forward_match;
+  logic [BUFFER-1:0] forward_next;
 
   always_comb begin
     write_match = write_valid && write_row == read_row;
@@ -236,53 +243,46 @@ module rau_record_store
       end
     end
     forward_match = write_match || |entry_match;
+    forward_next  = write_match ? allocate : entry_newest;
   end
 
-  always_comb begin
-    match_record  = '0;
-    match_context = '0;
-    if (write_match) begin
-      match_record  = write_record;
-      match_context = write_context;
-    end else begin
-      for (int i = 0; i < BUFFER; i++) begin
-        if (entry_newest[i]) begin
-          match_record  = match_record | entry_record[i];
-          match_context = match_context | entry_context[i];
-        end
-      end
+`ifndef SYNTHESIS
+  // Simulation check of the argument above: the entry chosen for a forward
+  // is never reallocated at the grant, except by the write it forwards.
+  always_ff @(posedge clk) begin
+    if (!rst && read_grant && !write_match && |(entry_newest & allocate)) begin
+      $fatal(1, "rau_record_store: forwarded entry reallocated at its grant");
     end
   end
+`endif
 
   logic                 forward_hit;
+  logic [BUFFER-1:0]    forward_select;
   logic [RECORD_W-1:0]  forward_record;
   logic [CONTEXT_W-1:0] forward_context;
-  logic                 forward_clk;
-
-  rau_clock_gate u_forward_gate (
-    .clk         (clk),
-    .enable      (read_grant && forward_match),
-    .test_enable (scan_en),
-    .gated_clk   (forward_clk)
-  );
-
-  always_ff @(posedge forward_clk) begin
-    forward_record  <= match_record;
-    forward_context <= match_context;
-  end
 
   // Read data
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_bank   <= 1'b0;
-      forward_hit <= 1'b0;
+      read_bank      <= 1'b0;
+      forward_hit    <= 1'b0;
+      forward_select <= '0;
     end else if (read_grant) begin
-      read_bank   <= read_row[0];
-      forward_hit <= forward_match;
+      read_bank      <= read_row[0];
+      forward_hit    <= forward_match;
+      forward_select <= forward_next;
     end
   end
 
   always_comb begin
+    forward_record  = '0;
+    forward_context = '0;
+    for (int i = 0; i < BUFFER; i++) begin
+      if (forward_select[i]) begin
+        forward_record  = forward_record | entry_record[i];
+        forward_context = forward_context | entry_context[i];
+      end
+    end
     read_record  = forward_hit ? forward_record : bank_record[read_bank];
     read_context = forward_hit ? forward_context : bank_context[read_bank];
   end

@@ -81,3 +81,13 @@ exist.
      - not routed
      - 104,910 (9,386 taps)
      - 27,999 with macros
+   * - 07
+     - this commit
+     - detailed placement
+     - 1.8
+     - 0
+     - -8.4
+     - not routed
+     - not routed
+     - 102,285 (9,386 taps)
+     - 27,679 with macros

@@ -21,6 +21,12 @@ set_placement_padding -masters $padded_masters -left $padding_sites -right $padd
 global_placement -timing_driven -density $place_density
 
 # ============================================================================
+# Scan chains
+# ============================================================================
+
+source flow/lib/scan_chains.tcl
+
+# ============================================================================
 # Repair
 # ============================================================================
 
@@ -94,3 +100,4 @@ utl::teeFileEnd
 # ============================================================================
 
 write_db $build_dir/place.odb
+write_verilog $build_dir/place.v
