@@ -9,7 +9,7 @@ CONFIG    := signoff/$(BLOCK).toml
 SIGNOFF   := signoff run $(CONFIG)
 JOBS      := 8
 
-.PHONY: all ci lint check-function check-reset-x check-reset-x-fault check-early check-floorplan check-floorplan-fault model model-self-test model-faults signoff clean
+.PHONY: all ci lint check-function check-reset-x check-reset-x-fault check-early check-floorplan check-floorplan-fault check-scan-shift check-scan-shift-fault check-final-floorplan check-vt-mix check-compliance check-compliance-fault model model-self-test model-faults signoff clean
 
 all: place
 
@@ -22,7 +22,7 @@ include flow/flow.mk
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $(BLOCK) \
 	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	  rtl/models/*.sv
+	  rtl/models/*.sv tests/reset_x/ICGx2_ASAP7_75t_L.sv
 
 check-function:
 	$(SIGNOFF) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function
@@ -51,6 +51,58 @@ check-floorplan-fault: place
 	openroad -no_splash -exit -python tests/cases/check_floorplan_bad.py --odb $(FLOW_BUILD)/place.odb --out build/floorplan_fault/bad.odb
 	openroad -no_splash -exit -python tests/check_floorplan.py --odb build/floorplan_fault/bad.odb; test $$? -eq 1
 	@echo "planted floorplan faults detected, as expected"
+
+# ============================================================================
+# Routed block checks
+# ============================================================================
+
+check-scan-shift: final
+	python3 tests/scan_shift/run.py --netlist $(FLOW_BUILD)/final.v --chains-report $(FLOW_BUILD)/reports/scan_chains.txt
+
+# A bypassed scan flop in chain 12 must fail the check
+check-scan-shift-fault: final
+	mkdir -p build/scan_shift_fault
+	python3 tests/cases/scan_shift_break.py --netlist $(FLOW_BUILD)/final.v --out build/scan_shift_fault/final.v
+	python3 tests/scan_shift/run.py --netlist build/scan_shift_fault/final.v --chains-report $(FLOW_BUILD)/reports/scan_chains.txt --work build/scan_shift_fault/work | tee build/scan_shift_fault/run.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q '^SCAN SHIFT FAIL: chain 12 [^;]*$$' build/scan_shift_fault/run.log
+	@echo "bypassed scan flop detected, as expected"
+
+check-final-floorplan: final
+	openroad -no_splash -exit -python tests/check_floorplan.py --odb $(FLOW_BUILD)/final.odb
+
+check-compliance: final
+	openroad -no_splash -exit -python flow/compliance.py --odb $(FLOW_BUILD)/final.odb --build $(FLOW_BUILD)
+
+check-vt-mix: final
+	openroad -no_splash -exit -python tests/check_vt_mix.py --odb $(FLOW_BUILD)/final.odb --build $(FLOW_BUILD)
+
+# One planted violation of each rule and an SLVT excess must all fail
+check-compliance-fault: final
+	mkdir -p build/compliance_fault
+	openroad -no_splash -exit -python tests/cases/compliance_bad.py --odb $(FLOW_BUILD)/final.odb --out build/compliance_fault/bad.odb
+	openroad -no_splash -exit -python flow/compliance.py --odb build/compliance_fault/bad.odb --build $(FLOW_BUILD) --report build/compliance_fault/compliance.txt; test $$? -eq 1
+	for rule in "1 clock trunk layers" "2 cell padding" "3 reserved M7 tracks"; do \
+	  grep -Eq "^$$rule +[0-9]+ +[a-z]+ +[1-9][0-9]*$$" build/compliance_fault/compliance.txt || { echo "$$rule: planted violation not found"; exit 1; }; \
+	done
+	openroad -no_splash -exit -python tests/check_vt_mix.py --odb build/compliance_fault/bad.odb --build $(FLOW_BUILD) --report build/compliance_fault/vt_mix.txt; test $$? -eq 1
+	@echo "planted compliance faults detected, as expected"
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The block is flat, so no timing across a hierarchy is run
+SIGNOFF_SCRIPTS := check-scan-shift check-scan-shift-fault check-reset-x check-final-floorplan check-vt-mix check-compliance check-compliance-fault
+
+# Every check runs, and the last line counts the failures
+signoff: final views
+	@failed=0; \
+	$(SIGNOFF) -j $(JOBS) --record --out build/signoff/$(BLOCK) || failed=$$((failed + 1)); \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "signoff: $$failed failed"; \
+	test $$failed -eq 0
 
 # ============================================================================
 # Models

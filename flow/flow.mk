@@ -31,7 +31,12 @@ SYNTH_KEY     := $(call flow_hash,$(wildcard rtl/*.sv) flow/lib/synth.tcl $(FLOW
 SCAN_KEY      := $(call flow_chain,$(SYNTH_KEY),flow/lib/scan.tcl $(FLOW_OPEN))
 RULES_KEY     := $(call flow_hash,flow/rules.tcl $(FLOW_COMMON))
 FLOORPLAN_KEY := $(call flow_chain,$(SCAN_KEY) $(RULES_KEY),flow/lib/floorplan.tcl flow/$(BLOCK)/floorplan.tcl $(FLOW_OPEN) $(FLOW_SDC))
-PLACE_KEY     := $(call flow_chain,$(FLOORPLAN_KEY),flow/lib/place.tcl flow/lib/image.tcl $(FLOW_OPEN) $(FLOW_SDC))
+PLACE_KEY     := $(call flow_chain,$(FLOORPLAN_KEY),flow/lib/place.tcl flow/lib/scan_chains.tcl flow/lib/image.tcl $(FLOW_OPEN) $(FLOW_SDC))
+CLOCK_KEY     := $(call flow_chain,$(PLACE_KEY),flow/lib/clock.tcl flow/lib/clock_balance.tcl flow/$(BLOCK)/clock.tcl $(FLOW_OPEN) $(FLOW_SDC))
+ROUTE_KEY     := $(call flow_chain,$(CLOCK_KEY),flow/lib/route.tcl flow/$(BLOCK)/route.tcl)
+DROUTE_KEY    := $(call flow_chain,$(ROUTE_KEY),flow/lib/droute.tcl)
+ECO_KEY       := $(call flow_chain,$(DROUTE_KEY),flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl)
+FINAL_KEY     := $(call flow_chain,$(ECO_KEY),flow/lib/final.tcl flow/lib/gds.py)
 
 # Run one stage into its log, and show the tail when it fails
 define flow_run
@@ -46,13 +51,18 @@ endef
 # Stages
 # ============================================================================
 
-.PHONY: synth scan rules floorplan place flow-clean
+.PHONY: synth scan rules floorplan place clock route droute eco final flow-clean
 
 synth:     $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
 scan:      $(FLOW_STAMPS)/scan.$(SCAN_KEY)
 rules:     $(FLOW_STAMPS)/rules.$(RULES_KEY)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
 place:     $(FLOW_STAMPS)/place.$(PLACE_KEY)
+clock:     $(FLOW_STAMPS)/clock.$(CLOCK_KEY)
+route:     $(FLOW_STAMPS)/route.$(ROUTE_KEY)
+droute:    $(FLOW_STAMPS)/droute.$(DROUTE_KEY)
+eco:       $(FLOW_STAMPS)/eco.$(ECO_KEY)
+final:     $(FLOW_STAMPS)/final.$(FINAL_KEY)
 
 $(FLOW_STAMPS)/synth.$(SYNTH_KEY):
 	$(call flow_run,synth,$(FLOW_YOSYS) flow/lib/synth.tcl)
@@ -70,5 +80,34 @@ $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY): $(FLOW_STAMPS)/scan.$(SCAN_KEY) $(FLO
 $(FLOW_STAMPS)/place.$(PLACE_KEY): $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
 	$(call flow_run,place,sh -c '$(FLOW_OPENROAD) flow/lib/place.tcl && STAGE=place QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/lib/image.tcl')
 
+$(FLOW_STAMPS)/clock.$(CLOCK_KEY): $(FLOW_STAMPS)/place.$(PLACE_KEY)
+	$(call flow_run,clock,$(FLOW_OPENROAD) flow/lib/clock.tcl)
+
+$(FLOW_STAMPS)/route.$(ROUTE_KEY): $(FLOW_STAMPS)/clock.$(CLOCK_KEY)
+	$(call flow_run,route,sh -c '$(FLOW_OPENROAD) flow/lib/route.tcl && STAGE=route QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/lib/image.tcl')
+
+$(FLOW_STAMPS)/droute.$(DROUTE_KEY): $(FLOW_STAMPS)/route.$(ROUTE_KEY)
+	$(call flow_run,droute,$(FLOW_OPENROAD) flow/lib/droute.tcl)
+
+$(FLOW_STAMPS)/eco.$(ECO_KEY): $(FLOW_STAMPS)/droute.$(DROUTE_KEY)
+	$(call flow_run,eco,$(FLOW_OPENROAD) flow/lib/eco.tcl)
+
+# The database, DEF, netlist and GDS of the routed block
+$(FLOW_STAMPS)/final.$(FINAL_KEY): $(FLOW_STAMPS)/eco.$(ECO_KEY)
+	$(call flow_run,final,sh -c '$(FLOW_OPENROAD) flow/lib/final.tcl && $$PYTHON_EXE flow/lib/gds.py && STAGE=final QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/lib/image.tcl')
+
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+.PHONY: views
+
+VIEWS_KEY := $(call flow_chain,$(FINAL_KEY),flow/lib/views.tcl)
+
+views: $(FLOW_STAMPS)/views.$(VIEWS_KEY)
+
+$(FLOW_STAMPS)/views.$(VIEWS_KEY): $(FLOW_STAMPS)/final.$(FINAL_KEY)
+	$(call flow_run,views,sh -c 'for corner in slow fast; do CORNER=$$corner $(FLOW_OPENROAD) flow/lib/views.tcl || exit 1; done && cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/$(BLOCK).gds')

@@ -1,0 +1,209 @@
+# ----------------------------------------------------------------------------
+# clock.tcl
+# Clock tree, timing repair and hold repair
+# ----------------------------------------------------------------------------
+
+source flow/lib/open.tcl
+source $build_dir/kit/rules.tcl
+source flow/$design/clock.tcl
+
+read_db $build_dir/place.odb
+read_checked_sdc $sdc_func
+source $kit_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# Trunk nets, which clock no register directly, stay on the trunk layers
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ============================================================================
+# Tree
+# ============================================================================
+
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -balance_levels \
+  -repair_clock_nets
+
+# Spread of the clock arrival at flops, clock gates and SRAMs
+proc report_sink_latency {file} {
+  foreach group {flops gates macros} {
+    set arrivals($group) {}
+  }
+  foreach pin [get_pins -hierarchical {*/CLK */clk */rclk */wclk}] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[get_property $pin is_register_clock] || [string match ICG* $master]} {
+      switch -glob $master {
+        ICG*    { set group gates }
+        fake*   { set group macros }
+        default { set group flops }
+      }
+      lappend arrivals($group) [get_property $pin arrival_max_rise]
+    }
+  }
+  set stream [open $file w]
+  puts $stream [format "%-8s %7s %8s %8s %8s %8s %8s" sinks count min p10 mean p90 max]
+  foreach group {flops gates macros} {
+    set sorted [lsort -real $arrivals($group)]
+    set count [llength $sorted]
+    if {$count == 0} continue
+    set total [tcl::mathop::+ {*}$sorted]
+    puts $stream [format "%-8s %7d %8.1f %8.1f %8.1f %8.1f %8.1f" $group $count [lindex $sorted 0] \
+      [lindex $sorted [expr {$count / 10}]] [expr {$total / $count}] [lindex $sorted [expr {$count * 9 / 10}]] [lindex $sorted end]]
+  }
+  close $stream
+}
+
+# Registers reached from input ports and reaching output ports through
+# combinational cells only
+proc port_path_registers {ports} {
+  set block [ord::get_db_block]
+  set registers {}
+  set seen [dict create]
+  set pending {}
+  foreach port $ports {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {[$bterm getNet] ne "NULL"} {
+      lappend pending [list [$bterm getNet] [$bterm getIoType]]
+    }
+  }
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net direction
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen "$direction [$net getId]"]} continue
+    dict set seen "$direction [$net getId]" 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {$direction eq "INPUT" && ![$iterm isInputSignal]} continue
+      if {$direction eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+      if {[$master isSequential] || [$master isBlock]} {
+        lappend registers [$inst getName]
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getNet] eq "NULL" || [$other getSigType] in {POWER GROUND}} continue
+        if {($direction eq "INPUT" && [$other isOutputSignal]) || ($direction eq "OUTPUT" && [$other isInputSignal])} {
+          lappend pending [list [$other getNet] $direction]
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Registers on port paths against the mean arrival of their clock's
+# registers, late arrivals at the slow corner and early ones at the fast
+proc report_port_registers {file} {
+  global port_register_ports
+  set stream [open $file w]
+  puts $stream [format "%-8s %-6s %9s %8s %8s %8s %8s" clock corner registers mean bar early late]
+  dict for {clock patterns} $port_register_ports {
+    set period [get_property [get_clocks $clock] period]
+    set bar [expr {max(0.05 * $period, 30.0)}]
+    set ports [get_ports $patterns]
+    set clock_pins {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_register_clock"] {
+      lappend clock_pins $pin
+    }
+    set port_cells [port_path_registers [get_ports $patterns]]
+    set port_cells [lsort -unique $port_cells]
+    foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+      set total 0.0
+      set arrival [dict create]
+      foreach pin $clock_pins {
+        set value [get_property $pin $property]
+        dict set arrival [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $value
+        set total [expr {$total + $value}]
+      }
+      set mean [expr {$total / [llength $clock_pins]}]
+      set early 0
+      set late 0
+      set counted 0
+      foreach cell $port_cells {
+        if {![dict exists $arrival $cell]} continue
+        incr counted
+        set offset [expr {[dict get $arrival $cell] - $mean}]
+        if {$offset < -$bar} { incr early }
+        if {$offset > $bar} { incr late }
+      }
+      puts $stream [format "%-8s %-6s %9d %8.1f %8.1f %8d %8d" $clock $corner $counted $mean $bar $early $late]
+    }
+  }
+  close $stream
+}
+
+# ============================================================================
+# Propagated clocks
+# ============================================================================
+
+# The port budgets follow the mean clock arrival once the tree stands
+set ::clock_tree_built 1
+read_checked_sdc $sdc_func
+estimate_parasitics -placement
+report_sink_latency $report_dir/clock_sinks_built.txt
+
+# ============================================================================
+# Balance
+# ============================================================================
+
+source flow/lib/clock_balance.tcl
+estimate_parasitics -placement
+report_clock_skew > $report_dir/clock_skew.txt
+report_clock_latency > $report_dir/clock_latency.txt
+report_sink_latency $report_dir/clock_sinks.txt
+report_checks -scenes slow -path_delay max -digits 1 > $report_dir/clock_pre_repair_setup.txt
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
+detailed_placement
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check_supplies
+estimate_parasitics -placement
+check_constraints clock
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+report_checks -scenes slow -path_delay max -sort_by_slack -group_path_count 50 -format end > $report_dir/clock_endpoints.txt
+report_checks -scenes slow -path_delay max -sort_by_slack -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report_dir/clock_paths.txt
+report_checks -scenes fast -path_delay min -sort_by_slack -group_path_count 5 -digits 1 > $report_dir/clock_hold.txt
+report_clock_skew > $report_dir/clock_skew_final.txt
+report_sink_latency $report_dir/clock_sinks_final.txt
+report_port_registers $report_dir/clock_port_registers.txt
+
+set stream [open $report_dir/clock_summary.txt w]
+puts $stream [format "%-24s %10.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $stream [format "%-24s %10.1f ps" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $stream [format "%-24s %10.1f ps" "worst hold slack" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $stream
+utl::teeFileBegin $report_dir/clock_area.txt
+report_design_area
+utl::teeFileEnd
+
+write_db $build_dir/clock.odb

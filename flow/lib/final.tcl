@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------------
+# final.tcl
+# Fill, final reports and the routed database
+# ----------------------------------------------------------------------------
+
+source flow/lib/open.tcl
+source $build_dir/kit/rules.tcl
+source flow/$design/route.tcl
+
+read_db $build_dir/eco.odb
+set ::clock_tree_built 1
+read_checked_sdc $sdc_func
+source $kit_dir/setRC.tcl
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# Database, DEF and netlist
+# ============================================================================
+
+# The database and DEF are written before extraction, which drops the
+# router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+report_checks -scenes slow -path_delay max -sort_by_slack -group_path_count 50 -format end > $report_dir/final_endpoints.txt
+report_checks -scenes slow -path_delay max -sort_by_slack -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report_dir/final_paths.txt
+report_checks -scenes fast -path_delay min -sort_by_slack -group_path_count 5 -digits 1 > $report_dir/final_hold.txt
+
+set stream [open $report_dir/final_summary.txt w]
+puts $stream [format "%-24s %10.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $stream [format "%-24s %10.1f ps" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $stream [format "%-24s %10.1f ps" "worst hold slack" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $stream
+
+# ============================================================================
+# Views for the stream-out
+# ============================================================================
+
+set flavours {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} {
+    dict set flavours $flavour 1
+  }
+}
+set stream [open $build_dir/final_views.txt w]
+puts $stream "lef $tech_lef"
+foreach flavour [lsort [dict keys $flavours]] {
+  puts $stream "lef $kit_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef"
+  puts $stream "gds $kit_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds"
+}
+foreach lef $macro_lefs {
+  puts $stream "lef $lef"
+}
+close $stream

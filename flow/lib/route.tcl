@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# route.tcl
+# Global routing with timing repair
+# ----------------------------------------------------------------------------
+
+source flow/lib/open.tcl
+source $build_dir/kit/rules.tcl
+source flow/$design/clock.tcl
+source flow/$design/route.tcl
+
+read_db $build_dir/clock.odb
+set ::clock_tree_built 1
+read_checked_sdc $sdc_func
+source $kit_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Trunk nets, which clock no register directly, stay on the trunk layers
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route \
+  -congestion_iterations 100 \
+  -congestion_report_file $report_dir/route_congestion.rpt \
+  -verbose
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+estimate_parasitics -global_routing
+report_checks -scenes slow -path_delay max -digits 1 > $report_dir/route_pre_repair_setup.txt
+
+# Moved and added cells get their routes again at the end
+global_route -start_incremental
+set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_final.rpt
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check_supplies
+estimate_parasitics -global_routing
+check_constraints route
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+report_checks -scenes slow -path_delay max -sort_by_slack -group_path_count 50 -format end > $report_dir/route_endpoints.txt
+report_checks -scenes slow -path_delay max -sort_by_slack -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report_dir/route_paths.txt
+report_checks -scenes fast -path_delay min -sort_by_slack -group_path_count 5 -digits 1 > $report_dir/route_hold.txt
+
+set stream [open $report_dir/route_summary.txt w]
+puts $stream [format "%-24s %10.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $stream [format "%-24s %10.1f ps" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $stream [format "%-24s %10.1f ps" "worst hold slack" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $stream
+utl::teeFileBegin $report_dir/route_area.txt
+report_design_area
+utl::teeFileEnd
+
+write_db $build_dir/route.odb
