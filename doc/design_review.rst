@@ -120,10 +120,13 @@ marked planned. Table 1 lists the findings.
        a hand-built trunk are not balanced, so port-register skew can exceed
        the 55 ps limit.
      - serious
-     - The M6 and M7 trunk ends at tap buffers, and clock tree synthesis
-       balances everything below, gated branches included. The pin registers
-       of one port share one gate.
-     - Post-CTS timing, not run yet (planned)
+     - Clock tree synthesis builds the tree, with the nets above the leaf
+       level on M6 and M7. Early gated branches and early groups of ungated
+       sinks then get buffers ahead of them until their mean arrival is
+       within 10 ps of a common target. The pin registers of one port share
+       one gate.
+     - Run 09, the clock stage's port-register report at both corners, and
+       the sign-off check ``clocks``
    * - R11
      - About 15,000 flops at 32 entries do not fit the 7,500 um2 of cells
        first estimated, and hold buffers, port buffers and the clock tree add

@@ -556,27 +556,31 @@ The outline is derived from area. Table 11 gives the macro area.
    =====================  =====  ===============  ==========  ==========
 
 Utilization is the standard-cell area after scan replacement plus the macro
-area, over the core area, at the floorplan. The floorplan run of the
-16-entry netlist measures 13,913.2 um2 of standard cells after scan
-replacement, against the 10,500 um2 first estimated. At the starting
-utilization of 50% the core is (13,913.2 + 13,177.6) / 0.5, about 54,180 um2.
-With the height 1.3 times the width and a core margin of 2.16 um, the die
-comes to 208.224 um by 270.000 um on the site and row grid. Table 12 gives
-the outline that the flow reports.
+area, over the core area, at the floorplan. The outline is fixed at RTL
+freeze (section 12). The frozen 16-entry netlist measures 14,009.8 um2 of
+standard cells after scan replacement. At the starting utilization of 50% the
+core is (14,009.8 + 13,177.6) / 0.5, about 54,375 um2. With the height 1.3
+times the width and a core margin of 2.16 um on each side, the die width w
+solves (w - 4.32)(1.3 w - 4.32) = 54,375 um2, which gives w = 208.49 um. The
+width is rounded up to the 0.432 um grid of sites and M5 tracks, and the
+height 1.3 w to the 2.16 um grid of rows and M4 tracks. Table 12 gives the
+outline that the flow reports.
 
-.. table:: Table 12. Outline at 16 entries
+.. table:: Table 12. Outline at RTL freeze
 
    ==========================  ======================
    Figure                      Value
    ==========================  ======================
-   Cell area after scan        13,913.2 um2
+   Cell area after scan        14,009.8 um2
    Macro area                  13,177.6 um2
-   Core area                   54,173.2 um2
-   Die                         208.224 x 270.000 um
-   Utilization                 50.0%
+   Die                         208.656 x 272.160 um
+   Die area                    56,787.8 um2
+   Core                        204.336 x 267.840 um
+   Core area                   54,729.4 um2
+   Utilization                 49.7%
    ==========================  ======================
 
-The outline is recomputed from the netlist at RTL freeze and fixed there.
+The height is 1.3044 times the width, the nearest that the two grids allow.
 
 8.2 Regions
 -----------
@@ -646,12 +650,18 @@ drop must stay within 3% on each rail. For the analysis each 64x256 and
 8.5 Clock structure
 -------------------
 
-The ``clk`` pin is at the middle of the south edge. A trunk on M7 runs north
-through the centre with branches on M6 and ends at tap buffers. Clock tree
-synthesis builds and balances the tree below the taps, gated branches included,
-so that gated and free-running port registers meet the 55 ps bound of section
-6.1. The SRAM clock pins hang on the register tree. The ``reg_clk`` tree is
-small and stays in the south region.
+The ``clk`` pin is at the middle of the south edge. Clock tree synthesis
+builds the tree from there, with the nets above the leaf level routed on M6
+and M7 only (section 8.6). Nearly every flop sits behind one of the 170 clock
+gates, and the tree builder balances each gated branch on its own, so whole
+branches arrive up to 170 ps apart. After the tree is built, a chain of
+buffers goes in ahead of each early clock gate, and ahead of each early group
+of ungated sinks, until its mean arrival is within 10 ps of the arrival that
+90% of the sinks reached. Port registers, gated or free-running, then meet the
+55 ps bound of section 6.1. The SRAM clock pins stay in the tree and are
+balanced with the flops in the same way. Hanging them on the ungated leaves
+after the tree was tried and left out, because those leaves lie 100 to 200 um
+from most SRAMs. The ``reg_clk`` tree is small and stays in the south region.
 
 8.6 Manufacturability rules
 ---------------------------
@@ -683,10 +693,11 @@ instances, where timing needs it.
 
 Full scan uses 32 chains, and no chain mixes clocks. Chains 0 to 30 run on
 ``clk`` and hold about 550 flops each, within 20% of one another. Chain 31 runs
-on ``reg_clk`` and holds the whole register domain, a few hundred flops. Scan
+on ``reg_clk`` and holds the whole register domain, 68 flops. Scan
 flops replace plain ones after synthesis by a project script, because the
-ASAP7 scan flop has only an inverted output, and the same script stitches the
-chains. In the RTL ``scan_in`` is unused and ``scan_out`` is tied low.
+ASAP7 scan flop has only an inverted output. A second script stitches the
+chains by location after global placement, each chain running south in the
+west half of its stripe and back north in the east half. In the RTL ``scan_in`` is unused and ``scan_out`` is tied low.
 
 Chain 31 deviates from the rule that all chain lengths lie within 20% of one
 another. It could reach the length of the ``clk`` chains only with flops added
@@ -810,3 +821,34 @@ runs, each selected by ``+test``.
 The four-state reset check (``tests/reset_x``) runs a short Icarus simulation
 from reset and fails when any control output is unknown after reset. A planted
 fault, kept as a patch among the test cases, must make it fail.
+
+11.4 Scripts of the project at sign-off
+---------------------------------------
+
+Beside the sign-off command, ``make signoff`` runs these scripts on the routed
+block. The block is flat, so no timing across a hierarchy is run.
+
+.. table:: Table 18. Scripts at sign-off
+
+   ==============================  ==============================================
+   Script                          Check
+   ==============================  ==============================================
+   ``tests/scan_shift/run.py``     Shifts a pattern through every chain of the
+                                   final netlist with ``scan_en`` high and checks
+                                   each chain's length and polarity
+   ``tests/reset_x/run.py``        No control output is unknown after reset
+   ``tests/check_floorplan.py``    Utilization, outline, macros, pins, chains and
+                                   layers of the routed database
+   ``tests/check_vt_mix.py``       SLVT on at most 35% of the instances
+   ``flow/compliance.py``          Violations of each manufacturability rule in
+                                   the routed database
+   ==============================  ==============================================
+
+Each script is seen to fail on a planted fault kept in ``tests/cases``.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit a811784. From then on an RTL change needs a
+reason from a report, a review finding or a failing test. The outline of
+section 8.1 (208.656 x 272.160 um, 56,787.8 um2) is fixed with it.

@@ -82,7 +82,7 @@ exist.
      - 104,910 (9,386 taps)
      - 27,999 with macros
    * - 07
-     - this commit
+     - a811784
      - detailed placement
      - 1.8
      - 0

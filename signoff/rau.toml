@@ -52,3 +52,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Outline fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_width_um"
+min    = 208.6
+max    = 208.7
+
+[[goal]]
+figure = "die_height_um"
+min    = 272.1
+max    = 272.2

@@ -153,6 +153,12 @@ report_sink_latency $report_dir/clock_sinks_built.txt
 # ============================================================================
 
 source flow/lib/clock_balance.tcl
+
+# ============================================================================
+# Scan order
+# ============================================================================
+
+source flow/lib/scan_order.tcl
 estimate_parasitics -placement
 report_clock_skew > $report_dir/clock_skew.txt
 report_clock_latency > $report_dir/clock_latency.txt
@@ -172,7 +178,10 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# A hold repair that runs out of buffers leaves its misses to the reports
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+  utl::warn FLW 67 "hold repair stopped: $message"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -18,8 +18,16 @@ set_dont_use $dont_use_cells
 # Global route
 # ============================================================================
 
-# Trunk nets, which clock no register directly, stay on the trunk layers
+# Trunk nets, which clock no register directly, stay on the trunk layers.
+# The tree builder gives them double spacing, which the trunk layers could
+# not carry beside the 256-bit vectors and the reserved M7 tracks, so the
+# clock nets route at the normal rule.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -46,5 +46,5 @@ set port_register_ports {
 
 # Margins in ps
 set setup_margin        10
-set hold_margin         15
+set hold_margin         5
 set hold_buffer_percent 20
