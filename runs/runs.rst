@@ -3,10 +3,11 @@ Run table
 =========
 
 Every run that decided something has a record beside this table. Slacks are
-at the slow corner with 5% OCV and 33 ps of uncertainty, before the clock
-tree (ideal clocks); hold is at the fast corner, also before the tree. No run
-has reached global or detailed routing yet, so overflow and DRC counts do not
-exist.
+at the slow corner with 5% OCV and 33 ps of uncertainty; hold is at the fast
+corner. Up to run 07 they are before the clock tree (ideal clocks), from run
+08 on with the tree propagated, at the placement's parasitic estimate. No run
+has completed global or detailed routing yet, so overflow and DRC counts do
+not exist.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -91,3 +92,33 @@ exist.
      - not routed
      - 102,285 (9,386 taps)
      - 27,679 with macros
+   * - 08
+     - a780842
+     - clock tree, stopped in hold repair
+     - -0.4
+     - not reached
+     - -60.0
+     - not routed
+     - not routed
+     - no database
+     - 
+   * - 09
+     - 71bed6d
+     - clock tree, setup and hold repair
+     - -5.5
+     - -5.5
+     - -10.1
+     - not routed
+     - not routed
+     - 117,041 (9,386 taps)
+     - 29,020 with macros
+   * - 10
+     - 71bed6d
+     - global route, stopped with overflow
+     - 
+     - 
+     - 
+     - 2,007 (first pass)
+     - not routed
+     - 
+     - 

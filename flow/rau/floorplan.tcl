@@ -92,6 +92,17 @@ set response_x [expr {$core_x1 - $response_width}]
 put_macro [lindex $response 0] $response_x [expr {$core_y1 - $response_height}] R0
 put_macro [lindex $response 1] $response_x $core_y0 R0
 
+# Pin escape keep-outs
+# The operand store and the response buffer bring about 140 and 520 pins out
+# on their west edges. Global routing overflowed in the strip beside those
+# edges (run 10), so no cell is placed within 6.48 um of them.
+set pin_escape 6.48
+foreach inst [concat $operand $response] {
+  set box [$inst getBBox]
+  set escape [expr {round($pin_escape * $units)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $escape}] [$box yMin] [$box xMin] [$box yMax]
+}
+
 # ============================================================================
 # Rows and taps
 # ============================================================================
@@ -195,7 +206,9 @@ place_edge_pins {reg_rst_n reg_clk clk rst_n} south [expr {$middle - 3}] [expr {
 set reg_pins [list reg_req reg_we {*}[bits reg_addr 0 10] {*}[bits reg_wdata 0 32] reg_ack {*}[bits reg_rdata 0 32]]
 place_edge_pins $reg_pins south [expr {$middle - 3 - 0.3 * [llength $reg_pins]}] [expr {$middle - 4}] $pin_layers_end
 
-# North edge, scan chains in order with the enable at the middle
+# North edge, scan chains in order with the enable at the middle, between
+# the record store and the response buffer, so that no scan net starts above
+# a macro
 set scan_pins {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$chain == $scan_chains / 2} {
@@ -203,7 +216,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   lappend scan_pins "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"
 }
-place_edge_pins $scan_pins north [expr {$core_x0 + 10}] [expr {$core_x1 - 10}] $pin_layers_end
+place_edge_pins $scan_pins north [expr {$record_x + $record_width + $macro_halo}] [expr {$response_x - $macro_halo}] $pin_layers_end
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -12,45 +12,52 @@ times on the chip.
 
 ![placed rau](runs/place.png)
 
-The block is **not signed off**. It has been taken through placement; clock
-tree, routing, the whole sign-off run and the compliance report from a routed
-database have not been run yet.
+The block is **not signed off**. It has been taken through placement and the
+clock tree with timing and hold repair; global routing has not converged yet,
+so there is no routed database, no GDS and no whole sign-off run. The RTL is
+frozen at commit a811784 with the outline 208.656 x 272.160 um (56,787.8 um2),
+derived in the specification, section 8.1.
 
 ## Targets and results
 
 Each figure names the run that gave it. Runs are described in `runs/`.
+Timing is at the placement's parasitic estimate until routing converges.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| Beat rate, single-sector workload | 1,000 per 1,000 cycles | 1,000 (both phases) | bench `+test=workload`, 7770db9 |
-| Remote ops and responses | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench `+test=workload`, 7770db9 |
-| Response to first lane result | at most 7 cycles | 5 | bench `+test=latency`, 7770db9 |
-| Testbench coverage | 90% of lines and of branches | 100.0% of lines, 99.7% of branches | `signoff --only coverage`, 4d45c1b |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20; the survivor forwards a write arriving in the cycle its row is read, which legal traffic never produces | `signoff --only mutants`, c3523d8 |
-| Core clock, setup at SS with OCV | 1,111 ps, slack at least 0 | -68.4 ps WNS, -21.1 ns TNS after placement, before the clock tree and timing repair | run 06, 6ae0093 |
-| Hold at FF | slack at least 0 | -12.7 ps before the clock tree; not run after it | run 06, 6ae0093 |
-| Placed instances | about 50,000 | 114,310 (104,910 cells, 9,386 taps, 14 macros) | run 06, 6ae0093 |
-| SRAM macros | 14 | 14 | run 06, 6ae0093 |
-| Outline | height 1.3 x width, 50% utilization | 209.5 x 272.2 um, 50.0% | run 06, 6ae0093 |
-| SLVT share | at most 35% of instances | 0% (LVT only so far) | run 06, 6ae0093 |
+| Beat rate, single-sector workload | 1,000 per 1,000 cycles | 1,000 (both phases) | bench `+test=workload`, 71bed6d |
+| Remote ops and responses | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench `+test=workload`, 71bed6d |
+| Response to first lane result | at most 7 cycles | 5 | bench `+test=latency`, 71bed6d |
+| Testbench coverage | 90% of lines and of branches | 100.0% of lines, 99.7% of branches | `signoff --only coverage`, 71bed6d |
+| Mutants caught | all | 100% of the draw, 100% of control mutants | `signoff --only mutants`, 71bed6d |
+| Testbench on the synthesized netlist | every run passes | 12 of 12 runs pass | `signoff --only gatesim`, a811784 |
+| Core clock, setup at SS with OCV | 1,111 ps, slack at least 0 | +1.8 ps after placement (ideal clock); -5.5 ps after the clock tree and repair | runs 07 and 09, a811784 and 71bed6d |
+| Hold at FF | slack at least 0 | -10.1 ps after the clock tree and 12,871 hold buffers | run 09, 71bed6d |
+| Port registers against the mean clock arrival | within 55 ps at both corners | 1,511 of 1,511 within | run 09, 71bed6d |
+| Placed instances | about 50,000 | 111,685 after placement (102,285 cells, 9,386 taps, 14 macros); 126,441 after the clock tree (117,041 cells) | runs 07 and 09 |
+| SRAM macros | 14 | 14 | run 07, a811784 |
+| Outline | height 1.3 x width, 50% utilization | 208.656 x 272.160 um, 49.7% at the floorplan | run 07, a811784 |
+| SLVT share | at most 35% of instances | 0% (LVT only) | run 09, 71bed6d |
+| Scan | 32 chains, clock gating throughout | 32 chains (31 of 554 to 555 flops on `clk`, one of 68 on `reg_clk`), 170 clock gates | run 09, 71bed6d |
 | Static IR drop | at most 3% per rail | not run | |
-| Scan | 32 chains, clock gating throughout | 17,560 scan flops and 171 clock gates placed, chains not stitched yet | run 06, 6ae0093 |
-| Manufacturability rules | zero violations in the routed database | applied from the floorplan on; report not run | |
+| Manufacturability rules | zero violations in the routed database | applied from the floorplan on; the report needs a routed database | |
 
 `ENTRIES` is 16, the smallest accepted value, because even there the
-synthesized netlist holds 101,069 cells (run 01). The excess over the estimate
+synthesized netlist holds 101,756 cells (run 07). The excess over the estimate
 of 50,000 placed instances is stated in run 01; the design was not cut to
 reach it.
 
 ## What is open
 
-The list of misses with their figures is `signoff/pending`. Placed setup
-slack has not yet come within 55 ps of the period: run 06 gives -68.4 ps, on
-the select of the write buffer's forwarded copy in the return walk. The
-clock tree, scan stitching, routing, the compliance report, IR drop and the
-whole sign-off run have not been run. The `reg_clk` scan
-chain holds the whole register domain and cannot be within 20% of the `clk`
-chains (specification, section 9).
+The list of misses with their figures is `signoff/pending`. Global routing
+does not converge on the run 09 database: the router is still removing
+overflow after tens of minutes, and the estimated congestion is highest in
+the pin channels west of the SRAM columns. Detailed routing, fill, the GDS,
+the compliance report, IR drop, power and the whole sign-off run therefore
+have not been run. After the clock tree, setup misses by 5.5 ps on the enable
+of the combine stage's main clock gate and hold by 10.1 ps on one shift path.
+The `reg_clk` scan chain holds the whole register domain and cannot be within
+20% of the `clk` chains (specification, section 9).
 
 ## Layout of the repository
 
@@ -90,7 +97,9 @@ hour, most of it in timing-driven global placement, which is longer than the
 
 | target | does |
 |---|---|
-| `make synth`, `scan`, `floorplan`, `place` | flow stages; each is redone only when its inputs' content changes |
+| `make synth`, `scan`, `floorplan`, `place`, `clock`, `route`, `droute`, `eco`, `final` | flow stages; each is redone only when its inputs' content changes; `final` writes the routed database, DEF, netlist and GDS |
+| `make views` | hand-off views: LEF abstract, Liberty and SPEF at the slow and fast corners, netlist, SDC and GDS |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/rau.toml --record` and the project's own scripts: scan shift simulation through every chain, four-state reset simulation, utilization and outline, Vt mix and the compliance report, each script with its planted fault; the block is flat, so no timing across a hierarchy is run. Neither this nor `make views` has run to its end yet |
 | `make model` | both Murphi models (outside CI) |
 | `make model-faults` | planted model faults, each must give a counterexample |
 | `make lint` | Verilator lint of the RTL |
