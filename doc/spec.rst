@@ -634,7 +634,13 @@ each edge.
 
 The west edge has about 5,620 M4 tracks and 4,220 M6 tracks, and the span
 between the response buffers on the east edge has about 3,670 and 2,750, so
-no edge is short of tracks.
+no edge is short of tracks. The scan pins stand on the north edge between
+the record store and the response buffer, so that no scan net starts above
+a macro, where only M6 runs horizontally.
+
+No cell is placed within 6.48 um of the pin edges of the operand store and
+the response buffer, which bring about 140 and 520 pins out on their west
+edges. Without that strip, global routing overflowed beside those edges.
 
 8.4 Power grid
 --------------

@@ -122,3 +122,13 @@ not exist.
      - not routed
      - 
      - 
+   * - 11
+     - this commit
+     - detailed placement
+     - 3.4
+     - 0
+     - -7.1
+     - not routed
+     - not routed
+     - 102,058 (8,622 taps)
+     - 

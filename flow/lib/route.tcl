@@ -47,7 +47,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 global_route \
-  -congestion_iterations 100 \
+  -congestion_iterations 30 \
   -congestion_report_file $report_dir/route_congestion.rpt \
   -verbose
 

@@ -92,17 +92,6 @@ set response_x [expr {$core_x1 - $response_width}]
 put_macro [lindex $response 0] $response_x [expr {$core_y1 - $response_height}] R0
 put_macro [lindex $response 1] $response_x $core_y0 R0
 
-# Pin escape keep-outs
-# The operand store and the response buffer bring about 140 and 520 pins out
-# on their west edges. Global routing overflowed in the strip beside those
-# edges (run 10), so no cell is placed within 6.48 um of them.
-set pin_escape 6.48
-foreach inst [concat $operand $response] {
-  set box [$inst getBBox]
-  set escape [expr {round($pin_escape * $units)}]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $escape}] [$box yMin] [$box xMin] [$box yMax]
-}
-
 # ============================================================================
 # Rows and taps
 # ============================================================================
@@ -113,6 +102,38 @@ tapcell \
   -endcap_master $tap_cell \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
+
+# ============================================================================
+# Pin escape keep-outs
+# ============================================================================
+
+# The operand store and the response buffer bring about 140 and 520 pins out
+# on their west edges. Global routing overflowed in the strip beside those
+# edges (run 10), so no cell is placed within 6.48 um of them. Taps and row
+# ends inside the strip go, since no cell there needs them.
+set pin_escape 6.48
+set escape [expr {round($pin_escape * $units)}]
+set strips {}
+foreach inst [concat $operand $response] {
+  set box [$inst getBBox]
+  set strip [list [expr {[$box xMin] - $escape}] [$box yMin] [$box xMin] [$box yMax]]
+  odb::dbBlockage_create $block {*}$strip
+  lappend strips $strip
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  foreach strip $strips {
+    lassign $strip x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+utl::info FLW 43 "$removed taps and row ends removed from the pin escape strips"
 
 # ============================================================================
 # Pins
