@@ -5,9 +5,9 @@ Run table
 Every run that decided something has a record beside this table. Slacks are
 at the slow corner with 5% OCV and 33 ps of uncertainty; hold is at the fast
 corner. Up to run 07 they are before the clock tree (ideal clocks), from run
-08 on with the tree propagated, at the placement's parasitic estimate. No run
-has completed global or detailed routing yet, so overflow and DRC counts do
-not exist.
+08 on with the tree propagated, at the placement's parasitic estimate. Run 11
+is the first to complete global routing; detailed routing counts come with
+the first routed database.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -123,7 +123,7 @@ not exist.
      - 
      - 
    * - 11
-     - this commit
+     - 71ba539
      - detailed placement
      - 3.4
      - 0
@@ -131,4 +131,14 @@ not exist.
      - not routed
      - not routed
      - 102,058 (8,622 taps)
-     - 
+     - 27,625 with macros
+   * - 11
+     - 71ba539
+     - global route and repair
+     - -31.5
+     - -500
+     - 5.0
+     - 0
+     - detailed routing running
+     - 115,117 after the clock tree (8,622 taps)
+     - 28,850 with macros after the clock tree

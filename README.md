@@ -12,16 +12,18 @@ times on the chip.
 
 ![placed rau](runs/place.png)
 
-The block is **not signed off**. It has been taken through placement and the
-clock tree with timing and hold repair; global routing has not converged yet,
-so there is no routed database, no GDS and no whole sign-off run. The RTL is
+The block is **not signed off**. It has been taken through placement, the
+clock tree and global routing without overflow, each with timing and hold
+repair (run 11). Detailed routing has not finished, so there is no routed
+database, no GDS and no whole sign-off run yet. The RTL is
 frozen at commit a811784 with the outline 208.656 x 272.160 um (56,787.8 um2),
 derived in the specification, section 8.1.
 
 ## Targets and results
 
 Each figure names the run that gave it. Runs are described in `runs/`.
-Timing is at the placement's parasitic estimate until routing converges.
+Timing after placement and the clock tree is at the placement's parasitic
+estimate, and after global routing at the global route's.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -31,14 +33,15 @@ Timing is at the placement's parasitic estimate until routing converges.
 | Testbench coverage | 90% of lines and of branches | 100.0% of lines, 99.7% of branches | `signoff --only coverage`, 71bed6d |
 | Mutants caught | all | 100% of the draw, 100% of control mutants | `signoff --only mutants`, 71bed6d |
 | Testbench on the synthesized netlist | every run passes | 12 of 12 runs pass | `signoff --only gatesim`, a811784 |
-| Core clock, setup at SS with OCV | 1,111 ps, slack at least 0 | +1.8 ps after placement (ideal clock); -5.5 ps after the clock tree and repair | runs 07 and 09, a811784 and 71bed6d |
-| Hold at FF | slack at least 0 | -10.1 ps after the clock tree and 12,871 hold buffers | run 09, 71bed6d |
-| Port registers against the mean clock arrival | within 55 ps at both corners | 1,511 of 1,511 within | run 09, 71bed6d |
-| Placed instances | about 50,000 | 111,685 after placement (102,285 cells, 9,386 taps, 14 macros); 126,441 after the clock tree (117,041 cells) | runs 07 and 09 |
+| Core clock, setup at SS with OCV | 1,111 ps, slack at least 0 | +3.4 ps after placement (ideal clock); -1.6 ps after the clock tree; -31.5 ps (TNS -500 ps, 16 endpoints) after global routing | run 11, 71ba539 |
+| Hold at FF | slack at least 0 | +5.0 ps after global routing, with 11,483 hold buffers | run 11, 71ba539 |
+| Port registers against the mean clock arrival | within 55 ps at both corners | 1,511 of 1,511 within after the clock tree | run 11, 71ba539 |
+| Global routing | no overflow | 0 | run 11, 71ba539 |
+| Placed instances | about 50,000 | 110,694 after placement (102,058 cells, 8,622 taps, 14 macros); 123,753 after the clock tree (115,117 cells) | run 11, 71ba539 |
 | SRAM macros | 14 | 14 | run 07, a811784 |
-| Outline | height 1.3 x width, 50% utilization | 208.656 x 272.160 um, 49.7% at the floorplan | run 07, a811784 |
-| SLVT share | at most 35% of instances | 0% (LVT only) | run 09, 71bed6d |
-| Scan | 32 chains, clock gating throughout | 32 chains (31 of 554 to 555 flops on `clk`, one of 68 on `reg_clk`), 170 clock gates | run 09, 71bed6d |
+| Outline | height 1.3 x width, 50% utilization | 208.656 x 272.160 um, 49.7% at the floorplan | run 11, 71ba539 |
+| SLVT share | at most 35% of instances | 0% (LVT only) after the clock tree | run 11, 71ba539 |
+| Scan | 32 chains, clock gating throughout | 32 chains (31 of 554 to 555 flops on `clk`, one of 68 on `reg_clk`), 170 clock gates | run 11, 71ba539 |
 | Static IR drop | at most 3% per rail | not run | |
 | Manufacturability rules | zero violations in the routed database | applied from the floorplan on; the report needs a routed database | |
 
@@ -49,15 +52,16 @@ reach it.
 
 ## What is open
 
-The list of misses with their figures is `signoff/pending`. Global routing
-does not converge on the run 09 database: the router is still removing
-overflow after tens of minutes, and the estimated congestion is highest in
-the pin channels west of the SRAM columns. Detailed routing, fill, the GDS,
-the compliance report, IR drop, power and the whole sign-off run therefore
-have not been run. After the clock tree, setup misses by 5.5 ps on the enable
-of the combine stage's main clock gate and hold by 10.1 ps on one shift path.
-The `reg_clk` scan chain holds the whole register domain and cannot be within
-20% of the `clk` chains (specification, section 9).
+The list of misses with their figures is `signoff/pending`. Detailed
+routing of the run 11 database was started and has not finished, so fill,
+the GDS, the change order stage, the compliance report, IR drop, power, the
+scan shift simulation of the final netlist and the whole sign-off run have
+not been run. After global routing, setup misses by 31.5 ps on 16 endpoints:
+the first sort registers, whose clock arrives 139 ps early once the trunks
+are routed, and the enable of the ingress pin registers' clock gate. The
+`reg_clk` scan chain holds the whole register domain and cannot be within
+20% of the `clk` chains (specification, section 9). The block holds more
+than twice the estimated 50,000 instances at the smallest `ENTRIES`.
 
 ## Layout of the repository
 
