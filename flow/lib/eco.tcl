@@ -7,6 +7,8 @@ source flow/lib/open.tcl
 source $build_dir/kit/rules.tcl
 source flow/$design/route.tcl
 
+read_db $build_dir/droute.odb
+
 # The SLVT twins of the cells, for threshold swaps
 set base_vt_list $vt_list
 set vt_list {SL}
@@ -15,10 +17,10 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
 }
+# Read after the database, so that the masters join it
 read_lef $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set vt_list $base_vt_list
 
-read_db $build_dir/droute.odb
 set ::clock_tree_built 1
 read_checked_sdc $sdc_func
 source $kit_dir/setRC.tcl

@@ -8,8 +8,8 @@
 # ============================================================================
 
 # LVT cells on the worst setup paths take their SLVT twin, which has the
-# same footprint and pins, so the routing stands as it is. Each round reads
-# the extracted parasitics again and swaps the cells of up to 200 paths.
+# same footprint and pins, so the routing stands as it is. Each round swaps
+# the data-path cells of up to 200 failing paths and times them again.
 set eco_slack_margin 5
 set eco_rounds       6
 set eco_paths        200
@@ -28,7 +28,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       set cell [get_cells -of_objects $pin]
       set inst [sta::sta_to_db_inst $cell]
       set master [[$inst getMaster] getName]
-      if {[string match *_ASAP7_75t_L $master] && ![[$inst getMaster] isSequential]} {
+      if {![string match *_ASAP7_75t_L $master] || [[$inst getMaster] isSequential]} continue
+
+      # A path starts with its clock's tree, whose cells keep their threshold
+      set clock_cell 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock_cell 1
+        }
+      }
+      if {!$clock_cell} {
         dict set cells [$inst getName] [list $cell $master]
       }
     }
