@@ -78,7 +78,21 @@ arrivals. The other is the enable of the ingress pin registers' clock gate
 input delay. Detailed routing started from this database, and the change
 order stage on the routed database swaps cells on failing paths to SLVT.
 
-4 Not checked
+4 Detailed routing
+==================
+
+Detailed routing of this database (``make droute``, 8 threads, up to 64
+passes) finished its first pass in 46 minutes with 33,616 violations, at a
+peak of 38.6 GB, and was in its second pass when the session ended, so no
+routed database was written.
+
+::
+
+   Completing 100% with 33616 violations.
+   [INFO DRT-0267] cpu time = 05:50:54, elapsed time = 00:46:26, memory = 36921.24 (MB), peak = 38642.46 (MB)
+
+5 Not checked
 =============
 
 The branch balance has not been repeated at the global route's parasitics.
+Detailed routing did not finish, so nothing after it was run.

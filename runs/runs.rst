@@ -139,6 +139,6 @@ the first routed database.
      - -500
      - 5.0
      - 0
-     - detailed routing running
+     - 33,616 after the first detailed pass, not finished
      - 115,117 after the clock tree (8,622 taps)
      - 28,850 with macros after the clock tree

@@ -53,7 +53,8 @@ reach it.
 ## What is open
 
 The list of misses with their figures is `signoff/pending`. Detailed
-routing of the run 11 database was started and has not finished, so fill,
+routing of the run 11 database was started, ended its first pass with
+33,616 violations after 46 minutes at 38.6 GB, and has not finished, so fill,
 the GDS, the change order stage, the compliance report, IR drop, power, the
 scan shift simulation of the final netlist and the whole sign-off run have
 not been run. After global routing, setup misses by 31.5 ps on 16 endpoints:
