@@ -35,7 +35,7 @@ PLACE_KEY     := $(call flow_chain,$(FLOORPLAN_KEY),flow/lib/place.tcl flow/lib/
 CLOCK_KEY     := $(call flow_chain,$(PLACE_KEY),flow/lib/clock.tcl flow/lib/clock_balance.tcl flow/lib/scan_order.tcl flow/$(BLOCK)/clock.tcl $(FLOW_OPEN) $(FLOW_SDC))
 ROUTE_KEY     := $(call flow_chain,$(CLOCK_KEY),flow/lib/route.tcl flow/$(BLOCK)/route.tcl)
 DROUTE_KEY    := $(call flow_chain,$(ROUTE_KEY),flow/lib/droute.tcl)
-ECO_KEY       := $(call flow_chain,$(DROUTE_KEY),flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl)
+ECO_KEY       := $(call flow_chain,$(DROUTE_KEY),flow/lib/eco.tcl flow/lib/extract.tcl flow/$(BLOCK)/eco.tcl)
 FINAL_KEY     := $(call flow_chain,$(ECO_KEY),flow/lib/final.tcl flow/lib/gds.py)
 
 # Run one stage into its log, and show the tail when it fails
@@ -90,7 +90,7 @@ $(FLOW_STAMPS)/droute.$(DROUTE_KEY): $(FLOW_STAMPS)/route.$(ROUTE_KEY)
 	$(call flow_run,droute,$(FLOW_OPENROAD) flow/lib/droute.tcl)
 
 $(FLOW_STAMPS)/eco.$(ECO_KEY): $(FLOW_STAMPS)/droute.$(DROUTE_KEY)
-	$(call flow_run,eco,$(FLOW_OPENROAD) flow/lib/eco.tcl)
+	$(call flow_run,eco,sh -c 'STAGE=droute $(FLOW_OPENROAD) flow/lib/extract.tcl && $(FLOW_OPENROAD) flow/lib/eco.tcl')
 
 # The database, DEF, netlist and GDS of the routed block
 $(FLOW_STAMPS)/final.$(FINAL_KEY): $(FLOW_STAMPS)/eco.$(ECO_KEY)

@@ -24,9 +24,34 @@ set vt_list $base_vt_list
 set ::clock_tree_built 1
 read_checked_sdc $sdc_func
 source $kit_dir/setRC.tcl
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 
-# The block's own changes, each with its reason
+# Parasitics of the routed database, extracted in a session of their own
+# (flow/lib/extract.tcl), since extraction drops the router's patches
+read_spef $build_dir/droute.spef
+
+# The block's own changes, each with its reason. A change that routes nets
+# again sets eco_rerouted.
+set eco_rerouted 0
 source flow/$design/eco.tcl
 
 write_db $build_dir/eco.odb
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+# Rerouted nets are extracted again, after the database is written
+if {$eco_rerouted} {
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+}
+report_checks -scenes slow -path_delay max -sort_by_slack -group_path_count 50 -format end > $report_dir/eco_endpoints.txt
+report_checks -scenes fast -path_delay min -sort_by_slack -group_path_count 5 -digits 1 > $report_dir/eco_hold.txt
+set stream [open $report_dir/eco_summary.txt w]
+puts $stream [format "%-24s %10.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $stream [format "%-24s %10.1f ps" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $stream [format "%-24s %10.1f ps" "worst hold slack" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $stream [format "%-24s %10d" "cells swapped to SLVT" $swapped]
+puts $stream [format "%-24s %10d" "hold buffers added" $hold_buffers]
+puts $stream [format "%-24s %10d" "hold misses left" [dict size $hold_skipped]]
+puts $stream [format "%-24s %10s" "nets routed again" [expr {$eco_rerouted ? "yes" : "no"}]]
+close $stream

@@ -21,7 +21,27 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
-read_sdc $sdc_func
+
+# write_timing_model counts an input's driving cell into every arc from it,
+# the clock port's too, so the views are written from copies of the
+# constraints without set_driving_cell: the top drives the block's pins with
+# its own cells.
+set sdc_copy_dir $view_dir/sdc_in
+file mkdir $sdc_copy_dir
+foreach sdc_file [glob [file dirname $sdc_func]/*.sdc] {
+  set in [open $sdc_file]
+  set text [read $in]
+  close $in
+  set dropped [regsub -all -line {^\s*set_driving_cell\M.*$} $text \
+                 "# set_driving_cell left out of the hand-off views" text]
+  set out [open $sdc_copy_dir/[file tail $sdc_file] w]
+  puts -nonewline $out $text
+  close $out
+  if {$dropped > 0} {
+    utl::info FLW 90 "[file tail $sdc_file]: $dropped set_driving_cell line(s) left out of the views"
+  }
+}
+read_sdc $sdc_copy_dir/[file tail $sdc_func]
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 
 # ============================================================================

@@ -52,3 +52,126 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   utl::info FLW 81 "swap round $round: $swapped cells swapped to SLVT so far"
 }
+
+# ============================================================================
+# Hold repair after detailed routing
+# ============================================================================
+
+# Runs only where the routed parasitics leave a hold miss at the fast
+# corner. The resizer's own hold repair times new buffers at its estimate,
+# which sees none of the misses of the extracted wires, and the timer
+# crashes on a path search once incremental global routing has started. So
+# every failing endpoint is read first, then gets a chain of buffers of its
+# own, as many as its miss needs and its setup slack allows. New buffers are
+# placed with every other cell locked, the nets of new cells lose their
+# wires, and the router routes them again.
+set eco_hold_cell      BUFx2_ASAP7_75t_L
+set eco_hold_fast_ps   8
+set eco_hold_slow_ps   20
+set eco_hold_margin    2
+set eco_hold_setup_min 10
+set eco_hold_endpoints 5000
+set hold_master [[ord::get_db] findMaster $eco_hold_cell]
+set hold_in  A
+set hold_out Y
+
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::info FLW 82 [format "worst hold slack after the swaps %.1f ps" $worst_hold]
+set hold_buffers 0
+set hold_skipped {}
+if {$worst_hold < 0} {
+  # Every failing endpoint, with the buffers it needs, before any edit. The
+  # path ends are read out before the next timing query, which frees them.
+  set failing {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_hold_endpoints \
+                      -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    lappend failing [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+  }
+  set candidates {}
+  foreach entry $failing {
+    lassign $entry pin_name hold
+    if {[llength [get_ports -quiet $pin_name]]} {
+      dict set hold_skipped $pin_name port
+      continue
+    }
+    set pin [get_pins $pin_name]
+    set count [expr {int(ceil((-$hold + $eco_hold_margin) / double($eco_hold_fast_ps)))}]
+    set setup [sta::time_sta_ui [get_property $pin slack_max]]
+    if {$setup < $count * $eco_hold_slow_ps + $eco_hold_setup_min} {
+      dict set hold_skipped $pin_name $setup
+      continue
+    }
+    lappend candidates [list [sta::sta_to_db_pin $pin] $count]
+  }
+
+  set locations [dict create]
+  foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+
+  foreach candidate $candidates {
+    lassign $candidate iterm count
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    # Each buffer goes between the endpoint and the net that drives it now
+    for {set k 0} {$k < $count} {incr k} {
+      set net [$iterm getNet]
+      incr hold_buffers
+      set buffer [odb::dbInst_create $block $hold_master eco_hold_$hold_buffers]
+      set buffered [odb::dbNet_create $block eco_hold_net_$hold_buffers]
+      $iterm disconnect
+      $iterm connect $buffered
+      [$buffer findITerm $hold_in] connect $net
+      [$buffer findITerm $hold_out] connect $buffered
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  utl::info FLW 86 [format "hold repair: %d endpoints, %d buffers" [llength $candidates] $hold_buffers]
+  dict for {pin setup} $hold_skipped {
+    if {$setup eq "port"} {
+      utl::warn FLW 87 "$pin: hold miss left at a port"
+    } else {
+      utl::warn FLW 87 [format "%s: hold miss left, setup slack %.1f ps" $pin $setup]
+    }
+  }
+
+  # Only new cells move in legalization
+  set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $locations [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets of new cells are routed again
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $locations [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 84 "hold repair: [dict size $touched] nets routed again"
+  global_connect
+  global_route -end_incremental
+  detailed_route -droute_end_iter $route_passes -verbose 1 \
+    -output_drc $report_dir/eco_route_violations.rpt
+  set eco_rerouted 1
+}
