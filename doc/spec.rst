@@ -694,6 +694,27 @@ Signals route on M1 to M7, and M8 and M9 carry power only.
 LVT is the main threshold voltage. SLVT is used on at most 35% of the
 instances, where timing needs it.
 
+8.8 Change orders after routing
+-------------------------------
+
+The last setup and hold misses are fixed on the routed database by a scripted
+stage (``flow/lib/eco.tcl`` with ``flow/rau/eco.tcl``), so that the fixes are
+rebuilt from committed files:
+
+1. The routed database is extracted in a session of its own, since
+   extraction drops the detailed router's patches, and the stage reads the
+   SPEF.
+2. Setup: the LVT data-path cells of up to 200 failing paths take their SLVT
+   twin, which has the same footprint and pins, so no wire changes. Clock
+   tree cells keep their threshold. The stage repeats this up to six times
+   while the worst setup slack is under 5 ps.
+3. Hold: where a fast-corner hold miss remains, each failing register input
+   gets a chain of BUFx2 sized to its miss, provided its setup slack covers
+   the chain's slow-corner delay. The new cells are legalized with every
+   other cell locked, only their nets lose their wires, and the router routes
+   those nets again. A miss at a port, or one without the setup slack, is
+   left and reported.
+
 9 Test
 ======
 

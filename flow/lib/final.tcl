@@ -8,6 +8,8 @@ source $build_dir/kit/rules.tcl
 source flow/$design/route.tcl
 
 read_db $build_dir/eco.odb
+source flow/lib/flavours.tcl
+read_db_flavour_libs $corners
 set ::clock_tree_built 1
 read_checked_sdc $sdc_func
 source $kit_dir/setRC.tcl
@@ -16,7 +18,22 @@ source $kit_dir/setRC.tcl
 # Fill
 # ============================================================================
 
-filler_placement $fill_cells
+# Cells swapped to another threshold after routing need fill of their own
+# implant beside them: each fill cell's twins in the database join the list
+set fill_masters $fill_cells
+foreach cell $fill_cells {
+  regsub {_L$} $cell {} stem
+  foreach master [[ord::get_db] getLibs] {
+    foreach twin [$master getMasters] {
+      set name [$twin getName]
+      if {[string match ${stem}_* $name] && [lsearch -exact $fill_masters $name] < 0} {
+        lappend fill_masters $name
+      }
+    }
+  }
+}
+utl::info FLW 91 "fill cells: $fill_masters"
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
@@ -49,15 +66,9 @@ close $stream
 # Views for the stream-out
 # ============================================================================
 
-set flavours {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} {
-    dict set flavours $flavour 1
-  }
-}
 set stream [open $build_dir/final_views.txt w]
 puts $stream "lef $tech_lef"
-foreach flavour [lsort [dict keys $flavours]] {
+foreach flavour [db_flavours] {
   puts $stream "lef $kit_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef"
   puts $stream "gds $kit_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds"
 }

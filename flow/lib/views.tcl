@@ -20,6 +20,8 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 read_db $build_dir/final.odb
+source flow/lib/flavours.tcl
+read_db_flavour_libs {}
 set ::clock_tree_built 1
 
 # write_timing_model counts an input's driving cell into every arc from it,

@@ -65,6 +65,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # own, as many as its miss needs and its setup slack allows. New buffers are
 # placed with every other cell locked, the nets of new cells lose their
 # wires, and the router routes them again.
+# Off for run 11: on its routed database, the detailed route that follows
+# 113 buffers on 101 endpoints walked every tile in each pass (28 minutes a
+# pass at 8 threads, 43 GB), and its first pass left 776 violations, so the
+# repair could not finish within a session. The misses are reported instead.
+set eco_hold_repair    0
 set eco_hold_cell      BUFx2_ASAP7_75t_L
 set eco_hold_fast_ps   8
 set eco_hold_slow_ps   20
@@ -79,7 +84,15 @@ set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 utl::info FLW 82 [format "worst hold slack after the swaps %.1f ps" $worst_hold]
 set hold_buffers 0
 set hold_skipped {}
-if {$worst_hold < 0} {
+if {$worst_hold < 0 && !$eco_hold_repair} {
+  foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_hold_endpoints \
+                      -endpoint_path_count 1 -slack_max 0] {
+    dict set hold_skipped [get_full_name [$path_end pin]] off
+  }
+  report_checks -scenes fast -path_delay min -sort_by_slack -slack_max 0 \
+    -group_path_count 5000 -format end > $report_dir/eco_hold_misses.txt
+  utl::warn FLW 88 "hold repair is off; failing endpoints in $report_dir/eco_hold_misses.txt"
+} elseif {$worst_hold < 0} {
   # Every failing endpoint, with the buffers it needs, before any edit. The
   # path ends are read out before the next timing query, which frees them.
   set failing {}
