@@ -692,7 +692,8 @@ Signals route on M1 to M7, and M8 and M9 carry power only.
 -------------------------
 
 LVT is the main threshold voltage. SLVT is used on at most 35% of the
-instances, where timing needs it.
+instances, where setup needs it, and RVT on short paths that miss hold after
+routing (section 8.8).
 
 8.8 Change orders after routing
 -------------------------------
@@ -708,12 +709,22 @@ rebuilt from committed files:
    twin, which has the same footprint and pins, so no wire changes. Clock
    tree cells keep their threshold. The stage repeats this up to six times
    while the worst setup slack is under 5 ps.
-3. Hold: where a fast-corner hold miss remains, each failing register input
-   gets a chain of BUFx2 sized to its miss, provided its setup slack covers
-   the chain's slow-corner delay. The new cells are legalized with every
-   other cell locked, only their nets lose their wires, and the router routes
-   those nets again. A miss at a port, or one without the setup slack, is
-   left and reported.
+3. Hold by threshold: the LVT cells of each failing hold path, the
+   launching register included, take their RVT twin, which is slower and has
+   the same footprint, where the setup slack at the cell's output is at
+   least 25 ps. Clock tree cells and the capturing register keep theirs. Up
+   to four rounds; step 2 then runs again for any setup miss that the slower
+   cells made, and swaps only LVT cells, so no RVT cell goes back.
+4. Hold by buffers (off): each remaining failing register input would get a
+   chain of BUFx2 sized to its miss, placed with every other cell locked,
+   and only the new cells' nets would be routed again. It is off because the
+   detailed route that follows walks every tile in each pass (28 minutes a
+   pass on run 11) and did not converge within a session. Remaining misses
+   are reported in ``eco_hold_misses.txt``.
+
+A hold miss on a path from a register's output straight to the next
+register's scan input has no cell to swap but the launching register, and
+can remain after step 3.
 
 9 Test
 ======

@@ -8,17 +8,20 @@ source $build_dir/kit/rules.tcl
 source flow/$design/route.tcl
 
 read_db $build_dir/droute.odb
+set eco_flavours {SL R}
 
-# The SLVT twins of the cells, for threshold swaps
+# The SLVT twins of the cells, for setup swaps, and the RVT twins, for hold
+# swaps; the LEFs are read after the database, so that the masters join it
 set base_vt_list $vt_list
-set vt_list {SL}
-foreach corner $corners {
-  foreach lib [cell_libs $corner] {
-    read_liberty -corner $corner $lib
+foreach flavour $eco_flavours {
+  set vt_list [list $flavour]
+  foreach corner $corners {
+    foreach lib [cell_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
+  read_lef $kit_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-# Read after the database, so that the masters join it
-read_lef $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set vt_list $base_vt_list
 
 set ::clock_tree_built 1
@@ -51,6 +54,7 @@ puts $stream [format "%-24s %10.1f ps" "worst setup slack" [sta::time_sta_ui [st
 puts $stream [format "%-24s %10.1f ps" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $stream [format "%-24s %10.1f ps" "worst hold slack" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $stream [format "%-24s %10d" "cells swapped to SLVT" $swapped]
+puts $stream [format "%-24s %10d" "cells swapped to RVT" $hold_vt_swapped]
 puts $stream [format "%-24s %10d" "hold buffers added" $hold_buffers]
 puts $stream [format "%-24s %10d" "hold misses left" [dict size $hold_skipped]]
 puts $stream [format "%-24s %10s" "nets routed again" [expr {$eco_rerouted ? "yes" : "no"}]]

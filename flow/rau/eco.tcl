@@ -16,41 +16,118 @@ set eco_paths        200
 
 set block [ord::get_db_block]
 set swapped 0
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  utl::info FLW 80 [format "swap round %d: worst setup slack %.1f ps" $round $worst]
-  if {$worst >= $eco_slack_margin} break
 
-  set cells {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_paths -endpoint_path_count 1 \
-                      -slack_max $eco_slack_margin -sort_by_slack] {
-    foreach pin [[$path_end path] pins] {
-      set cell [get_cells -of_objects $pin]
-      set inst [sta::sta_to_db_inst $cell]
-      set master [[$inst getMaster] getName]
-      if {![string match *_ASAP7_75t_L $master] || [[$inst getMaster] isSequential]} continue
+# One pass of setup swaps, up to eco_rounds rounds; it runs again after the
+# hold swaps, which can slow a shared cell. RVT cells are not LVT, so a
+# cell swapped for hold is never swapped back.
+proc eco_setup_swaps {} {
+  global eco_rounds eco_slack_margin eco_paths swapped
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    utl::info FLW 80 [format "swap round %d: worst setup slack %.1f ps" $round $worst]
+    if {$worst >= $eco_slack_margin} break
 
-      # A path starts with its clock's tree, whose cells keep their threshold
-      set clock_cell 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          set clock_cell 1
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_paths -endpoint_path_count 1 \
+                        -slack_max $eco_slack_margin -sort_by_slack] {
+      foreach pin [[$path_end path] pins] {
+        set cell [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_L $master] || [[$inst getMaster] isSequential]} continue
+
+        # A path starts with its clock's tree, whose cells keep their threshold
+        set clock_cell 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clock_cell 1
+          }
+        }
+        if {!$clock_cell} {
+          dict set cells [$inst getName] [list $cell $master]
         }
       }
-      if {!$clock_cell} {
-        dict set cells [$inst getName] [list $cell $master]
+    }
+    if {[dict size $cells] == 0} break
+
+    dict for {name entry} $cells {
+      lassign $entry cell master
+      regsub {_L$} $master _SL twin
+      replace_cell $cell $twin
+      incr swapped
+    }
+    utl::info FLW 81 "swap round $round: $swapped cells swapped to SLVT so far"
+  }
+}
+eco_setup_swaps
+
+# ============================================================================
+# Threshold swap on failing hold paths
+# ============================================================================
+
+# Most hold misses of the routed block are a few ps at the SRAM write data
+# and the scan inputs. An LVT cell on such a path, the launching register
+# included, takes its RVT twin, which is slower and has the same footprint
+# and pins, so no wire changes. A cell is swapped only where the setup slack
+# at its output covers the slower cell; clock tree cells and the capturing
+# register keep their threshold. Up to four rounds.
+set eco_hold_vt_rounds    4
+set eco_hold_vt_setup_min 25
+set eco_hold_vt_paths     2000
+
+set hold_vt_swapped 0
+for {set round 1} {$round <= $eco_hold_vt_rounds} {incr round} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  utl::info FLW 93 [format "hold swap round %d: worst hold slack %.1f ps" $round $worst]
+  if {$worst >= 0} break
+
+  # Cell names of the failing paths, read out before the next timing query
+  set path_cells {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_hold_vt_paths \
+                      -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    set capture [get_full_name [get_cells -of_objects [$path_end pin]]]
+    foreach pin [[$path_end path] pins] {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {$cell ne $capture && ![dict exists $path_cells $cell]} {
+        dict set path_cells $cell 1
       }
     }
   }
-  if {[dict size $cells] == 0} break
 
-  dict for {name entry} $cells {
-    lassign $entry cell master
-    regsub {_L$} $master _SL twin
-    replace_cell $cell $twin
-    incr swapped
+  set cells {}
+  foreach name [dict keys $path_cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set master [$inst getMaster]
+    if {![string match *_ASAP7_75t_L [$master getName]]} continue
+    set clock_cell 0
+    set setup 1e9
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock_cell 1
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slack [sta::time_sta_ui [get_property $pin slack_max]]
+      if {$slack < $setup} {
+        set setup $slack
+      }
+    }
+    if {!$clock_cell && $setup >= $eco_hold_vt_setup_min} {
+      lappend cells $name [$master getName]
+    }
   }
-  utl::info FLW 81 "swap round $round: $swapped cells swapped to SLVT so far"
+  if {[llength $cells] == 0} break
+
+  foreach {name master} $cells {
+    regsub {_L$} $master _R twin
+    replace_cell [get_cells $name] $twin
+    incr hold_vt_swapped
+  }
+  utl::info FLW 94 "hold swap round $round: $hold_vt_swapped cells swapped to RVT so far"
+}
+if {$hold_vt_swapped > 0} {
+  eco_setup_swaps
 }
 
 # ============================================================================
@@ -81,7 +158,7 @@ set hold_in  A
 set hold_out Y
 
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-utl::info FLW 82 [format "worst hold slack after the swaps %.1f ps" $worst_hold]
+utl::info FLW 82 [format "worst hold slack after the threshold swaps %.1f ps" $worst_hold]
 set hold_buffers 0
 set hold_skipped {}
 if {$worst_hold < 0 && !$eco_hold_repair} {
