@@ -438,7 +438,11 @@ for master in {inst.getMaster().getName(): inst.getMaster() for inst in insts}.v
     signals = sum(1 for mterm in master.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND"))
     if signals >= 5 or master.getName().startswith(("SDF", "ICG")):
         needed.add(master.getName())
-missing = sorted(needed - padded)
+# The change order stage swaps placed cells to their SLVT or RVT twin, which
+# has the same footprint: such a cell was placed, and padded, as its LVT twin
+def placed_as(name):
+    return re.sub(r"_ASAP7_75t_(SL|R)$", "_ASAP7_75t_L", name)
+missing = sorted(name for name in needed if placed_as(name) not in padded)
 check("padding", padded and sites == "1" and applied and not missing,
       f"{len(padded)} padded masters, {sites} site each side, "
       f"{'applied' if applied else 'not applied'} in flow/lib/place.tcl, {len(missing)} used masters missing {' '.join(missing[:5])}")
