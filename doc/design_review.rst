@@ -198,7 +198,8 @@ marked planned. Table 1 lists the findings.
      - moderate
      - Two plain flops in series follow the synchronizer, so a single flop
        samples it.
-     - ``+test=resets``, clock-domain crossing check at sign-off (planned)
+     - ``+test=resets``, the sign-off crossing check on run 11's final
+       netlist (reset scheme, clean)
    * - S7
      - The workload's combining phase, warps on a rotating set of sectors.
        C2 reads for the rotated sectors and I2 reads for each op used the

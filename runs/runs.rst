@@ -6,8 +6,9 @@ Every run that decided something has a record beside this table. Slacks are
 at the slow corner with 5% OCV and 33 ps of uncertainty; hold is at the fast
 corner. Up to run 07 they are before the clock tree (ideal clocks), from run
 08 on with the tree propagated, at the placement's parasitic estimate. Run 11
-is the first to complete global routing; detailed routing counts come with
-the first routed database.
+is the first to complete global and detailed routing; its routed rows are
+the sign-off run's figures (extracted parasitics, each mode and corner in a
+session of its own), where hold is the worst of all corners.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
@@ -142,3 +143,23 @@ the first routed database.
      - 33,616 after the first detailed pass, not finished
      - 115,117 after the clock tree (8,622 taps)
      - 28,850 with macros after the clock tree
+   * - 11
+     - de9e7fe
+     - detailed route, change orders, fill, GDS, whole sign-off run
+     - met
+     - 0
+     - -32.8 (SS), -26.5 (FF)
+     - 0
+     - 0 router violations; DRC 293 markers in 2 rules
+     - 116,520 (8,622 taps)
+     - 
+   * - 11
+     - 541c781
+     - RVT hold swaps on the same routed database, timing only
+     - met
+     - 0
+     - -14.7 (SS), -21.1 (FF)
+     - 0
+     - not run
+     - 
+     - 

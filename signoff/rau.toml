@@ -6,10 +6,14 @@
 include = "signoff/rau.limits.toml"
 design  = "design.json"
 
+# The build folder; -D build=FOLDER judges another build of the same flow
+[vars]
+build = "build/rau"
+
 [files]
-synth = "build/rau/synth.v"
-odb   = "build/rau/final.odb"
-gds   = "build/rau/final.gds"
+synth = "$build/synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -10,40 +10,48 @@ have seen had the lanes run one at a time. The block is flat (level `rau`),
 built on ASAP7 for 900 MHz with 14 kit SRAM macros, and is carried twelve
 times on the chip.
 
-![placed rau](runs/place.png)
+![routed rau](runs/final_small.png)
 
-The block is **not signed off**. It has been taken through placement, the
-clock tree and global routing without overflow, each with timing and hold
-repair (run 11). Detailed routing has not finished, so there is no routed
-database, no GDS and no whole sign-off run yet. The RTL is
-frozen at commit a811784 with the outline 208.656 x 272.160 um (56,787.8 um2),
-derived in the specification, section 8.1.
+The block is **not signed off**. Run 11 has been taken through placement,
+the clock tree, global and detailed routing (no violations), the change order
+stage, fill and the GDS, and the whole sign-off run was started on it
+(`signoff run --record`, flow of commit de9e7fe). When this was written its
+routing check was still running, so its verdict and its record in
+`runs/signoff.csv` were not in. So far setup is met at every corner in both
+modes, and the misses are hold at a few endpoints, slew, port-register skew
+at 9 endpoints, IR drop 0.5 points over its limit, two M6 and V7 design rules
+at the power grid's via stacks, the RTL-to-netlist comparison and the clock
+trunk layer rule. Each stands in `signoff/pending` with its figure. The RTL
+is frozen at commit a811784 with the outline 208.656 x 272.160 um
+(56,787.8 um2), derived in the specification, section 8.1.
 
 ## Targets and results
 
-Each figure names the run that gave it. Runs are described in `runs/`.
-Timing after placement and the clock tree is at the placement's parasitic
-estimate, and after global routing at the global route's.
+Each figure names the run that gave it. Runs are described in `runs/`; the
+routed figures are from the sign-off run of run 11 at commit de9e7fe unless
+another commit is named.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| Beat rate, single-sector workload | 1,000 per 1,000 cycles | 1,000 (both phases) | bench `+test=workload`, 71bed6d |
-| Remote ops and responses | 1,000 per 1,000 cycles | 1,000 and 1,000 | bench `+test=workload`, 71bed6d |
-| Response to first lane result | at most 7 cycles | 5 | bench `+test=latency`, 71bed6d |
-| Testbench coverage | 90% of lines and of branches | 100.0% of lines, 99.7% of branches | `signoff --only coverage`, 71bed6d |
-| Mutants caught | all | 100% of the draw, 100% of control mutants | `signoff --only mutants`, 71bed6d |
-| Testbench on the synthesized netlist | every run passes | 12 of 12 runs pass | `signoff --only gatesim`, a811784 |
-| Core clock, setup at SS with OCV | 1,111 ps, slack at least 0 | +3.4 ps after placement (ideal clock); -1.6 ps after the clock tree; -31.5 ps (TNS -500 ps, 16 endpoints) after global routing | run 11, 71ba539 |
-| Hold at FF | slack at least 0 | +5.0 ps after global routing, with 11,483 hold buffers | run 11, 71ba539 |
-| Port registers against the mean clock arrival | within 55 ps at both corners | 1,511 of 1,511 within after the clock tree | run 11, 71ba539 |
-| Global routing | no overflow | 0 | run 11, 71ba539 |
-| Placed instances | about 50,000 | 110,694 after placement (102,058 cells, 8,622 taps, 14 macros); 123,753 after the clock tree (115,117 cells) | run 11, 71ba539 |
-| SRAM macros | 14 | 14 | run 07, a811784 |
-| Outline | height 1.3 x width, 50% utilization | 208.656 x 272.160 um, 49.7% at the floorplan | run 11, 71ba539 |
-| SLVT share | at most 35% of instances | 0% (LVT only) after the clock tree | run 11, 71ba539 |
-| Scan | 32 chains, clock gating throughout | 32 chains (31 of 554 to 555 flops on `clk`, one of 68 on `reg_clk`), 170 clock gates | run 11, 71ba539 |
-| Static IR drop | at most 3% per rail | not run | |
-| Manufacturability rules | zero violations in the routed database | applied from the floorplan on; the report needs a routed database | |
+| Beat rate, single-sector workload | 1,000 per 1,000 cycles | 1,000 (both phases) | sign-off bench, de9e7fe |
+| Remote ops and responses | 1,000 per 1,000 cycles | 1,000 and 1,000 | sign-off bench, de9e7fe |
+| Response to first lane result | at most 7 cycles | 5 | sign-off bench, de9e7fe |
+| Testbench coverage | 90% of lines and of branches | passes (3 of 3 items); 100.0% of lines, 99.7% of branches at 71bed6d | sign-off `coverage`, de9e7fe |
+| Mutants caught | all | passes (2 of 2 items); 100% of the draw and of control mutants at 71bed6d | sign-off `mutants`, de9e7fe |
+| Testbench on the netlists | every run passes | synthesized and final netlist: all runs pass (`gatesim`, 24 items) | run 11, de9e7fe |
+| Core clock, setup at SS with 5% OCV | 1,111 ps, slack at least 0 | met at SS, TT and FF in both modes | run 11, de9e7fe |
+| Hold, every corner | slack at least 0 | 36 endpoints miss at FF (worst -26.5 ps), 7 at SS (-32.8 ps), 6 at TT; with the RVT hold swaps of 541c781, 6 at FF (-21.1 ps), 5 at SS, 3 at TT | run 11, de9e7fe; 541c781 |
+| Port registers against the mean clock arrival | within 55 ps at both corners | after the tree 1,511 of 1,511 within; after routing 9 of 1,571 over at SS (worst 65.6 ps) and 1 at TT | run 11, de9e7fe |
+| Routing | no overflow, no router violation | global 0 overflow; detailed 0 violations after 8 passes; sign-off `routing` still running when this was written | run 11, de9e7fe |
+| DRC, LVS | no violation | DRC: 255 markers of M6.W.2 and 38 of V7.M7.EN.1 on 118 of 588 windows; LVS: clean | run 11, de9e7fe |
+| Static IR drop | at most 3% per rail | VDD 3.51%, VSS 3.27%, at the operand store SRAMs | run 11, de9e7fe |
+| Power | reported | 106.4 mW at TT over the bench's workload (sum of the power check's instance list: internal 77.2, switching 27.2, leakage 2.0; SRAMs 46.4 with their stated power) | run 11, de9e7fe |
+| Placed instances | about 50,000 | 125,156 placed after routing (116,520 standard cells, 8,622 taps, 14 macros), fill aside | run 11, de9e7fe |
+| SRAM macros | 14 | 14 | run 11 |
+| Outline | height 1.3 x width, 50% utilization | 208.656 x 272.160 um; 49.4% of the core after routing, repair buffers left out (final floorplan check) | run 11, de9e7fe |
+| SLVT share | at most 35% of instances | 0.42% (491 of 116,520 standard cells) | run 11, de9e7fe |
+| Scan | 32 chains, clock gating throughout | 32 chains (31 of 554 to 555 flops on `clk`, one of 68 on `reg_clk`), 170 clock gates; scan shift simulation of the final netlist passes through every chain | run 11, de9e7fe |
+| Manufacturability rules | zero violations in the routed database | rule 1 (clock trunks on M6-M7): 274 of 611 trunk nets; rule 2 (padding): 0 of 28,652 cells; rule 3 (reserved M7 tracks): 0 of 8,195 shapes | run 11, de9e7fe |
 
 `ENTRIES` is 16, the smallest accepted value, because even there the
 synthesized netlist holds 101,756 cells (run 07). The excess over the estimate
@@ -52,17 +60,31 @@ reach it.
 
 ## What is open
 
-The list of misses with their figures is `signoff/pending`. Detailed
-routing of the run 11 database was started, ended its first pass with
-33,616 violations after 46 minutes at 38.6 GB, and has not finished, so fill,
-the GDS, the change order stage, the compliance report, IR drop, power, the
-scan shift simulation of the final netlist and the whole sign-off run have
-not been run. After global routing, setup misses by 31.5 ps on 16 endpoints:
-the first sort registers, whose clock arrives 139 ps early once the trunks
-are routed, and the enable of the ingress pin registers' clock gate. The
-`reg_clk` scan chain holds the whole register domain and cannot be within
-20% of the `clk` chains (specification, section 9). The block holds more
-than twice the estimated 50,000 instances at the smallest `ENTRIES`.
+The list of misses with their figures is `signoff/pending`, and
+`runs/11_route.rst` gives the causes found so far.
+
+- Hold: 36 endpoints at FF, 7 at SS and 6 at TT, in both modes, by up to 32.8 ps, mostly scan inputs and SRAM write data. The change order stage's buffer repair needs a detailed route that walks every tile (28 minutes a pass) and was turned off; its RVT hold swaps (commit 541c781, judged on timing only) leave 6 at FF. The worst, a scan input fed straight from `scan_in[20]`, needs a buffer.
+- Slew: 24 data pins exceed the 320 ps limit at SS (worst 346.3 ps at a
+  scan input), and 584 of 17,258 clock pins exceed 60 ps at TT (worst
+  104.9 ps). After routing, 9 of 1,571 port registers lie more than 55.6 ps
+  from the mean clock arrival at SS (worst 65.6 ps).
+- IR drop: 3.51% on VDD and 3.27% on VSS at the operand store SRAMs,
+  against 3%.
+- RTL against the final netlist: 386 RTL registers have no partner, among
+  them replicated reset-tree stages that synthesis merged, so 7,352 register
+  next states, 6 outputs and 706 macro inputs are not shown equal. The
+  synthesized and final netlists are equal, and the bench passes on both.
+- DRC: the power grid's via stacks from M5 to M8 leave M6 and M7 pads as
+  tall as the 1.6 um M8 straps; M6.W.2 (at most 640 nm) and V7.M7.EN.1 fail
+  there. The grid must be rebuilt, which reruns the flow from the floorplan.
+- Manufacturability rule 1: 274 of the 611 clock trunk nets have segments
+  below M6 longer than the 0.6 um pin-access allowance; the cause has not
+  been analysed.
+- The `reg_clk` scan chain holds the whole register domain and cannot be
+  within 20% of the `clk` chains (specification, section 9).
+- The block holds more than twice the estimated 50,000 instances at the
+  smallest `ENTRIES`.
+- CI takes about an hour, against the 20 minutes it aims at.
 
 ## Layout of the repository
 
@@ -104,7 +126,7 @@ hour, most of it in timing-driven global placement, which is longer than the
 |---|---|
 | `make synth`, `scan`, `floorplan`, `place`, `clock`, `route`, `droute`, `eco`, `final` | flow stages; each is redone only when its inputs' content changes; `final` writes the routed database, DEF, netlist and GDS |
 | `make views` | hand-off views: LEF abstract, Liberty and SPEF at the slow and fast corners, netlist, SDC and GDS |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/rau.toml --record` and the project's own scripts: scan shift simulation through every chain, four-state reset simulation, utilization and outline, Vt mix and the compliance report, each script with its planted fault; the block is flat, so no timing across a hierarchy is run. Neither this nor `make views` has run to its end yet |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/rau.toml --record` and the project's own scripts: scan shift simulation through every chain, four-state reset simulation, utilization and outline, Vt mix and the compliance report, each script with its planted fault; the block is flat, so no timing across a hierarchy is run. Run 11's final database went through each of these steps, run one by one |
 | `make model` | both Murphi models (outside CI) |
 | `make model-faults` | planted model faults, each must give a counterexample |
 | `make lint` | Verilator lint of the RTL |
