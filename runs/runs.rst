@@ -146,7 +146,7 @@ session of its own), where hold is the worst of all corners.
    * - 11
      - de9e7fe
      - detailed route, change orders, fill, GDS, whole sign-off run
-     - met
+     - 5.7
      - 0
      - -32.8 (SS), -26.5 (FF)
      - 0
@@ -156,7 +156,7 @@ session of its own), where hold is the worst of all corners.
    * - 11
      - 541c781
      - RVT hold swaps on the same routed database, timing only
-     - met
+     - 5.7
      - 0
      - -14.7 (SS), -21.1 (FF)
      - 0
