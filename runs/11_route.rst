@@ -138,7 +138,8 @@ database of section 5. The project's own scripts ran on the same database.
    ===============================  ===========================================
    Item                             Result
    ===============================  ===========================================
-   Setup, both modes                +5.7 ps SS, +106.0 TT, +153.6 FF
+   Setup, functional mode           +5.7 ps SS, +106.0 TT, +153.6 FF
+   Setup, shift mode                +598.5 ps SS, +741.5 TT, +815.5 FF
    Hold, FF                         36 endpoints miss, worst -26.5 ps
    Hold, SS and TT                  7 (worst -32.8 ps) and 6 endpoints miss
    Port registers, mean arrival     9 of 1,571 over 55.6 ps at SS (65.6 ps)

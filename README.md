@@ -39,7 +39,7 @@ another commit is named.
 | Testbench coverage | 90% of lines and of branches | passes (3 of 3 items); 100.0% of lines, 99.7% of branches at 71bed6d | sign-off `coverage`, de9e7fe |
 | Mutants caught | all | passes (2 of 2 items); 100% of the draw and of control mutants at 71bed6d | sign-off `mutants`, de9e7fe |
 | Testbench on the netlists | every run passes | synthesized and final netlist: all runs pass (`gatesim`, 24 items) | run 11, de9e7fe |
-| Core clock, setup at SS with 5% OCV | 1,111 ps, slack at least 0 | +5.7 ps at SS, +106.0 ps at TT, +153.6 ps at FF, the same in both modes | run 11, de9e7fe |
+| Core clock, setup at SS with 5% OCV | 1,111 ps, slack at least 0 | functional mode +5.7 ps at SS, +106.0 ps at TT, +153.6 ps at FF; shift mode +598.5, +741.5 and +815.5 ps | run 11, de9e7fe |
 | Hold, every corner | slack at least 0 | 36 endpoints miss at FF (worst -26.5 ps), 7 at SS (-32.8 ps), 6 at TT; with the RVT hold swaps of 541c781, 6 at FF (-21.1 ps), 5 at SS, 3 at TT | run 11, de9e7fe; 541c781 |
 | Port registers against the mean clock arrival | within 55 ps at both corners | after the tree 1,511 of 1,511 within; after routing 9 of 1,571 over at SS (worst 65.6 ps) and 1 at TT | run 11, de9e7fe |
 | Routing | no overflow, no router violation | global 0 overflow; detailed 0 violations after 8 passes; sign-off `routing` still running when this was written | run 11, de9e7fe |
