@@ -129,9 +129,11 @@ whose only further change counts the misses in ``eco_summary.txt``.
 ==========
 
 The whole sign-off run (``signoff run signoff/rau.toml -j 8 --record``,
-commit de9e7fe for the flow, with the crossing and unread-input entries of
-commit 24dd8eb added to the configuration while it ran) judged the final
-database of section 5. The project's own scripts ran on the same database.
+flow of commit de9e7fe; 1 h 55 min) judged the final database of section 5;
+its verdict is SIGNOFF FAIL and its figures are in ``runs/signoff.csv``. It
+found 146 crossings and 40 unread inputs without an entry; the entries of
+commit 24dd8eb were added while it ran, and ``--only structure,crossings``
+then passed. The project's own scripts ran on the same database.
 
 .. table:: Table 4. Sign-off of run 11 (commit de9e7fe)
 
@@ -145,12 +147,13 @@ database of section 5. The project's own scripts ran on the same database.
    Port registers, mean arrival     9 of 1,571 over 55.6 ps at SS (65.6 ps)
    Clock pin slew, TT               584 of 17,258 pins over 60 ps (104.9 ps)
    Data slew                        24 pins over 320 ps at SS (346.3 ps)
-   Routing                          still running at landing
+   Routing                          0 router violations; wire 1,063,791 um
    DRC (118 of 588 windows)         M6.W.2 255 markers, V7.M7.EN.1 38
    LVS                              clean
    IR drop                          VDD 3.51%, VSS 3.27% (limit 3%)
-   Power                            106.4 mW at TT (power/instances.tsv)
+   Power                            128.0 mW at TT (SRAMs 68.0)
    Structure, crossings             clean with the entries of 24dd8eb
+                                    (separate run)
    Equivalence, synthesized-final   equal
    RTL against the final netlist    6 outputs, 7,352 registers, 706 macro
                                     inputs not shown equal

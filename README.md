@@ -14,16 +14,18 @@ times on the chip.
 
 The block is **not signed off**. Run 11 has been taken through placement,
 the clock tree, global and detailed routing (no violations), the change order
-stage, fill and the GDS, and the whole sign-off run was started on it
-(`signoff run --record`, flow of commit de9e7fe). When this was written its
-routing check was still running, so its verdict and its record in
-`runs/signoff.csv` were not in. So far setup is met at every corner in both
-modes, and the misses are hold at a few endpoints, slew, port-register skew
-at 9 endpoints, IR drop 0.5 points over its limit, two M6 and V7 design rules
-at the power grid's via stacks, the RTL-to-netlist comparison and the clock
-trunk layer rule. Each stands in `signoff/pending` with its figure. The RTL
-is frozen at commit a811784 with the outline 208.656 x 272.160 um
-(56,787.8 um2), derived in the specification, section 8.1.
+stage, fill and the GDS, and the whole sign-off run has been made on it
+(`signoff run --record`, flow of commit de9e7fe; figures in
+`runs/signoff.csv`). Its verdict is SIGNOFF FAIL: setup is met at every
+corner in both modes, and the misses are hold at a few endpoints, slew,
+port-register skew at 9 endpoints, IR drop 0.5 points over its limit, two M6
+and V7 design rules at the power grid's via stacks, the RTL-to-netlist
+comparison and the clock trunk layer rule, each in `signoff/pending` with its
+figure. The same run found 146 crossings and 40 unread inputs without an
+entry; the entries were added while it ran (commit 24dd8eb), and
+`signoff run --only structure,crossings` then passed. The RTL is frozen at
+commit a811784 with the outline 208.656 x 272.160 um (56,787.8 um2), derived
+in the specification, section 8.1.
 
 ## Targets and results
 
@@ -36,16 +38,16 @@ another commit is named.
 | Beat rate, single-sector workload | 1,000 per 1,000 cycles | 1,000 (both phases) | sign-off bench, de9e7fe |
 | Remote ops and responses | 1,000 per 1,000 cycles | 1,000 and 1,000 | sign-off bench, de9e7fe |
 | Response to first lane result | at most 7 cycles | 5 | sign-off bench, de9e7fe |
-| Testbench coverage | 90% of lines and of branches | passes (3 of 3 items); 100.0% of lines, 99.7% of branches at 71bed6d | sign-off `coverage`, de9e7fe |
-| Mutants caught | all | passes (2 of 2 items); 100% of the draw and of control mutants at 71bed6d | sign-off `mutants`, de9e7fe |
+| Testbench coverage | 90% of lines and of branches | 100.0% of lines, 99.7% of branches | sign-off `coverage`, de9e7fe |
+| Mutants caught | all | 100% of the draw, 100% of control mutants | sign-off `mutants`, de9e7fe |
 | Testbench on the netlists | every run passes | synthesized and final netlist: all runs pass (`gatesim`, 24 items) | run 11, de9e7fe |
 | Core clock, setup at SS with 5% OCV | 1,111 ps, slack at least 0 | functional mode +5.7 ps at SS, +106.0 ps at TT, +153.6 ps at FF; shift mode +598.5, +741.5 and +815.5 ps | run 11, de9e7fe |
 | Hold, every corner | slack at least 0 | 36 endpoints miss at FF (worst -26.5 ps), 7 at SS (-32.8 ps), 6 at TT; with the RVT hold swaps of 541c781, 6 at FF (-21.1 ps), 5 at SS, 3 at TT | run 11, de9e7fe; 541c781 |
 | Port registers against the mean clock arrival | within 55 ps at both corners | after the tree 1,511 of 1,511 within; after routing 9 of 1,571 over at SS (worst 65.6 ps) and 1 at TT | run 11, de9e7fe |
-| Routing | no overflow, no router violation | global 0 overflow; detailed 0 violations after 8 passes; sign-off `routing` still running when this was written | run 11, de9e7fe |
+| Routing | no overflow, no router violation | global 0 overflow; detailed 0 violations after 8 passes; sign-off `routing`: 0 router violations, 1,063,791 um of wire, 1,286,575 vias | run 11, de9e7fe |
 | DRC, LVS | no violation | DRC: 255 markers of M6.W.2 and 38 of V7.M7.EN.1 on 118 of 588 windows; LVS: clean | run 11, de9e7fe |
 | Static IR drop | at most 3% per rail | VDD 3.51%, VSS 3.27%, at the operand store SRAMs | run 11, de9e7fe |
-| Power | reported | 106.4 mW at TT over the bench's workload (sum of the power check's instance list: internal 77.2, switching 27.2, leakage 2.0; SRAMs 46.4 with their stated power) | run 11, de9e7fe |
+| Power | reported | 128.0 mW at TT over the bench's workload: SRAMs 68.0 (with their stated power), sequential 22.1, combinational 27.6, clock 10.3; leakage 1.9 | run 11, de9e7fe |
 | Placed instances | about 50,000 | 125,156 placed after routing (116,520 standard cells, 8,622 taps, 14 macros), fill aside | run 11, de9e7fe |
 | SRAM macros | 14 | 14 | run 11 |
 | Outline | height 1.3 x width, 50% utilization | 208.656 x 272.160 um; 49.4% of the core after routing, repair buffers left out (final floorplan check) | run 11, de9e7fe |
