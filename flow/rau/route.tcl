@@ -3,8 +3,12 @@
 # Routing and fill settings of rau
 # ----------------------------------------------------------------------------
 
-# Global routing capacity left for the detailed router, by layer
-set route_adjustments {M2 0.30 M3 0.25 M4 0.25 M5 0.20 M6 0.10 M7 0.10}
+# Global routing capacity left for the detailed router, by layer. Run 13's
+# first detailed pass found 40,513 violations, most of them M2 end-of-line
+# keep-out at pin access, while the global route used M2 to 35%, M3 to 44%,
+# M4 to 19% and M6 to 10% of their capacity: M2 and M3 keep more room for
+# pin access, and the global route moves wires up to M4 and M5.
+set route_adjustments {M2 0.50 M3 0.40 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
 
 # Detailed routing stops after this many passes
 set route_passes 64
