@@ -759,6 +759,22 @@ decks still apply.
 The same script reports the violations of each rule from the routed database.
 Signals route on M1 to M7, and M8 and M9 carry power only.
 
+Rule 1 is met by construction in the flow. The global route gives the trunk
+nets M6 and M7 only, but the detailed router follows the guides only in its
+first pass and at a cost, not as a bound: on run 13 it left 476 of 827 trunk
+nets with segments of 0.6 to 8 um on M2 to M5 between neighbouring clock
+cells. So the trunk is detail-routed first and alone (``make trunk``,
+``flow/lib/trunk.py``): the other signal nets are held without guides, M2
+to M5 are blocked except for a window around each pin of a trunk net,
+0.6 um across in x and y (0.1 um past a longer pin), and the router, in
+at most three passes, connects the trunk on M6 and M7 through via stacks
+in the windows. Each trunk net whose wiring keeps to the rule and is named
+in none of the router's remaining violations is then written into the
+global route's database as a special net with the same shapes, which
+detailed routing routes around and does not move, and gets its wire back
+after detailed routing. A trunk net that the first route could not keep to
+the rule is listed in ``trunk.txt`` and left to detailed routing.
+
 8.7 Threshold voltage mix
 -------------------------
 

@@ -14,6 +14,8 @@ import odb
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BLOCK = "rau"
+sys.path.insert(0, os.path.join(ROOT, "flow"))
+from clock_network import ClockNetwork  # noqa: E402
 
 # Below the trunk layers only pin access is allowed: via stacks and segments
 # up to this centreline length in um. A longer segment leaves the global
@@ -135,63 +137,15 @@ def via_boxes(via, x, y, layer):
 # Rule 1: clock trunk layers
 # ============================================================================
 
-buffer_master = re.compile(r"^(BUF|INV|CKINV|HB)")
-
-
-def is_sink(inst):
-    master = inst.getMaster()
-    return master.isBlock() or master.isSequential() or master.getName().startswith(("ICG", "SDF", "DFF", "DHL", "DLL"))
-
-
-# Walk the clock network from the clock ports through buffers, inverters
-# and clock gates. A trunk net drives a buffer, inverter or clock gate, so it
-# lies above the leaf buffers. A mixed net, which drives such a cell and a
-# register or macro as well, is a trunk net too, although the global router
-# takes it as a leaf; the clock structure has to avoid them.
-clock_nets = []
-trunk_nets = []
-gated_trunks = 0
-mixed_nets = 0
-stopped = set()
-seen = set()
-pending = []
-for port in ("clk", "reg_clk"):
-    bterm = block.findBTerm(port)
-    if bterm is None or bterm.getNet() is None:
-        problems.append(f"clock port {port} missing or unconnected")
-    else:
-        pending.append((bterm.getNet(), False))
-while pending:
-    net, gated = pending.pop()
-    if net.getId() in seen:
-        continue
-    seen.add(net.getId())
-    clock_nets.append(net)
-    sinks = 0
-    cells = 0
-    for iterm in net.getITerms():
-        if not iterm.isInputSignal():
-            continue
-        inst = iterm.getInst()
-        name = inst.getMaster().getName()
-        if name.startswith("ICG"):
-            cells += 1
-            below = inst.findITerm("GCLK")
-        elif is_sink(inst):
-            sinks += 1
-            below = None
-        elif buffer_master.match(name):
-            cells += 1
-            below = next((term for term in inst.getITerms() if term.isOutputSignal()), None)
-        else:
-            stopped.add(name)
-            below = None
-        if below is not None and below.getNet() is not None:
-            pending.append((below.getNet(), gated or name.startswith("ICG")))
-    if cells > 0 or sinks == 0:
-        trunk_nets.append(net)
-        gated_trunks += gated
-        mixed_nets += cells > 0 and sinks > 0
+# The clock network and its trunk nets, by the definition that the flow
+# routes them by (flow/clock_network.py)
+network = ClockNetwork(block)
+problems += network.problems
+clock_nets = network.clock_nets
+trunk_nets = network.trunk_nets
+gated_trunks = network.gated_trunks
+mixed_nets = network.mixed_nets
+stopped = network.stopped
 
 levels = [tech.findLayer(name).getRoutingLevel() for name in trunk_layers if tech.findLayer(name) is not None]
 if len(levels) != len(trunk_layers) or not levels:

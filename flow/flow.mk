@@ -35,8 +35,9 @@ FLOORPLAN_KEY := $(call flow_chain,$(SCAN_KEY) $(RULES_KEY),flow/lib/floorplan.t
 PLACE_KEY     := $(call flow_chain,$(FLOORPLAN_KEY) $(PLACE_MODE),flow/lib/place.tcl flow/lib/scan_chains.tcl flow/lib/image.tcl $(FLOW_OPEN) $(FLOW_SDC))
 CLOCK_KEY     := $(call flow_chain,$(PLACE_KEY),flow/lib/clock.tcl flow/lib/clock_trunk.tcl flow/lib/scan_order.tcl flow/$(BLOCK)/clock.tcl $(FLOW_OPEN) $(FLOW_SDC))
 ROUTE_KEY     := $(call flow_chain,$(CLOCK_KEY),flow/lib/route.tcl flow/$(BLOCK)/route.tcl)
-DROUTE_KEY    := $(call flow_chain,$(ROUTE_KEY),flow/lib/droute.tcl)
-ECO_KEY       := $(call flow_chain,$(DROUTE_KEY),flow/lib/eco.tcl flow/lib/extract.tcl flow/$(BLOCK)/eco.tcl)
+TRUNK_KEY     := $(call flow_chain,$(ROUTE_KEY),flow/lib/trunk.py)
+DROUTE_KEY    := $(call flow_chain,$(TRUNK_KEY),flow/lib/droute.tcl)
+ECO_KEY       := $(call flow_chain,$(DROUTE_KEY),flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/timing.tcl flow/$(BLOCK)/eco.tcl)
 FINAL_KEY     := $(call flow_chain,$(ECO_KEY),flow/lib/final.tcl flow/lib/flavours.tcl flow/lib/timing.tcl flow/lib/gds.py)
 
 # Run one stage into its log, and show the tail when it fails
@@ -52,7 +53,7 @@ endef
 # Stages
 # ============================================================================
 
-.PHONY: synth scan rules floorplan place clock route droute eco final flow-clean
+.PHONY: synth scan rules floorplan place clock route trunk droute eco final flow-clean
 
 synth:     $(FLOW_STAMPS)/synth.$(SYNTH_KEY)
 scan:      $(FLOW_STAMPS)/scan.$(SCAN_KEY)
@@ -61,6 +62,7 @@ floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_KEY)
 place:     $(FLOW_STAMPS)/place.$(PLACE_KEY)
 clock:     $(FLOW_STAMPS)/clock.$(CLOCK_KEY)
 route:     $(FLOW_STAMPS)/route.$(ROUTE_KEY)
+trunk:     $(FLOW_STAMPS)/trunk.$(TRUNK_KEY)
 droute:    $(FLOW_STAMPS)/droute.$(DROUTE_KEY)
 eco:       $(FLOW_STAMPS)/eco.$(ECO_KEY)
 final:     $(FLOW_STAMPS)/final.$(FINAL_KEY)
@@ -87,8 +89,15 @@ $(FLOW_STAMPS)/clock.$(CLOCK_KEY): $(FLOW_STAMPS)/place.$(PLACE_KEY)
 $(FLOW_STAMPS)/route.$(ROUTE_KEY): $(FLOW_STAMPS)/clock.$(CLOCK_KEY)
 	$(call flow_run,route,sh -c '$(FLOW_OPENROAD) flow/lib/route.tcl && STAGE=route QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/lib/image.tcl')
 
-$(FLOW_STAMPS)/droute.$(DROUTE_KEY): $(FLOW_STAMPS)/route.$(ROUTE_KEY)
-	$(call flow_run,droute,$(FLOW_OPENROAD) flow/lib/droute.tcl)
+# The clock trunk is routed first and alone, then held while the other nets
+# are routed, and given back its wires after them
+FLOW_TRUNK := $(FLOW_OPENROAD) -python flow/lib/trunk.py --block $(BLOCK) --build $(FLOW_BUILD) --rules $(FLOW_BUILD)/kit/rules.tcl --threads $(FLOW_THREADS)
+
+$(FLOW_STAMPS)/trunk.$(TRUNK_KEY): $(FLOW_STAMPS)/route.$(ROUTE_KEY)
+	$(call flow_run,trunk,$(FLOW_TRUNK) route)
+
+$(FLOW_STAMPS)/droute.$(DROUTE_KEY): $(FLOW_STAMPS)/trunk.$(TRUNK_KEY)
+	$(call flow_run,droute,sh -c '$(FLOW_OPENROAD) flow/lib/droute.tcl && $(FLOW_TRUNK) restore')
 
 $(FLOW_STAMPS)/eco.$(ECO_KEY): $(FLOW_STAMPS)/droute.$(DROUTE_KEY)
 	$(call flow_run,eco,sh -c 'STAGE=droute $(FLOW_OPENROAD) flow/lib/extract.tcl && $(FLOW_OPENROAD) flow/lib/eco.tcl')

@@ -7,7 +7,8 @@ source flow/lib/open.tcl
 source $build_dir/kit/rules.tcl
 source flow/$design/route.tcl
 
-read_db $build_dir/route.odb
+# The clock trunk nets come routed and held as special nets (flow/lib/trunk.py)
+read_db $build_dir/trunk.odb
 set ::clock_tree_built 1
 read_checked_sdc $sdc_func
 source $kit_dir/setRC.tcl

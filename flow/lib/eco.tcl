@@ -24,13 +24,17 @@ foreach flavour $eco_flavours {
 }
 set vt_list $base_vt_list
 
+# Parasitics of the routed database, extracted in a session of their own
+# (flow/lib/extract.tcl), since extraction drops the router's patches. As in
+# the timing sessions (flow/lib/timing.tcl), each corner reads them, and
+# before the constraints as well as after them, so that at_mean_arrival
+# measures the routed clock and set_load reaches the net models.
+source flow/lib/timing.tcl
+source $kit_dir/setRC.tcl
+read_corner_parasitics $build_dir/droute.spef
 set ::clock_tree_built 1
 read_checked_sdc $sdc_func
-source $kit_dir/setRC.tcl
-
-# Parasitics of the routed database, extracted in a session of their own
-# (flow/lib/extract.tcl), since extraction drops the router's patches
-read_spef $build_dir/droute.spef
+read_corner_parasitics $build_dir/droute.spef
 
 # The block's own changes, each with its reason. A change that routes nets
 # again sets eco_rerouted.

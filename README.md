@@ -134,7 +134,7 @@ targets:
 
 | target | does |
 |---|---|
-| `make synth`, `scan`, `floorplan`, `place`, `clock`, `route`, `droute`, `eco`, `final` | flow stages; each is redone only when its inputs' content changes; `final` writes the routed database, DEF, netlist and GDS |
+| `make synth`, `scan`, `floorplan`, `place`, `clock`, `route`, `trunk`, `droute`, `eco`, `final` | flow stages; each is redone only when its inputs' content changes; `trunk` detail-routes the clock trunk alone on M6 and M7 and holds it through `droute`; `final` writes the routed database, DEF, netlist and GDS |
 | `make views` | hand-off views from the final database: GDS, LEF abstract with the reserved M7 tracks open, Liberty of both modes at SS and FF, SPEF at SS and FF, netlists with and without supplies, stand-alone SDC of each mode, compliance report |
 | `make views-check` | each view read back by its consumer (OpenROAD, KLayout, OpenSTA) and the models' port timing compared with the block's; `views-check-fault` plants a renamed pin |
 | `make ir-place` | static IR drop estimate of the placed grid with a flat toggle rate, for judging the grid before routing |
