@@ -96,8 +96,21 @@ set_placement_padding -masters $padded_masters -left $padding_sites -right $padd
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $hold_cells
+# Ports that the block gives more hold margin have their minimum input delay
+# lowered by it for this repair; the constraints are read again after it
+foreach {ports reference} $port_hold_ports {
+  foreach name [list $ports $reference] {
+    if {![info exists ::$name]} {
+      utl::error FLW 125 "the constraints set no $name for the port hold margin"
+    }
+  }
+  set_input_delay {*}[set ::$reference] -min [expr {-$port_hold_margin}] [set ::$ports]
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
+if {[llength $port_hold_ports]} {
+  read_checked_sdc $sdc_func
+}
 
 detailed_placement
 check_placement -verbose
