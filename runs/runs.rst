@@ -233,3 +233,13 @@ session of its own), where hold is the worst of all corners.
      - 0 router violations; DRC not run; rule 1: 476 of 827 trunk nets
      - 
      - 
+   * - 13
+     - ab9b1ff
+     - sign-off run on the final database (``13_signoff.rst``)
+     - 5.0
+     - 0
+     - -5.0
+     - 0
+     - 0 DRC violations; LVS clean; rule 1: 476 of 827 trunk nets
+     - 
+     - 15,262 without macros

@@ -12,59 +12,56 @@ times on the chip.
 
 ![routed rau](runs/final_small.png)
 
-The block is **not signed off**. Run 11 has been taken through placement,
-the clock tree, global and detailed routing (no violations), the change order
-stage, fill and the GDS, and the whole sign-off run has been made on it
-(`signoff run --record`, flow of commit de9e7fe; figures in
-`runs/signoff.csv`). Its verdict is SIGNOFF FAIL: setup is met at every
-corner in both modes, and the misses are hold at a few endpoints, slew,
-port-register skew at 9 endpoints, IR drop 0.5 points over its limit, two M6
-and V7 design rules at the power grid's via stacks, the RTL-to-netlist
-comparison and the clock trunk layer rule, each in `signoff/pending` with its
-figure. The same run found 146 crossings and 40 unread inputs without an
-entry; the entries were added while it ran (commit 24dd8eb), and
-`signoff run --only structure,crossings` then passed. The RTL is frozen at
-commit a811784 with the outline 208.656 x 272.160 um (56,787.8 um2), derived
-in the specification, section 8.1.
+The block is **not signed off**. The latest whole sign-off run is on run 13
+(flow of commit ab9b1ff, the redesigned clock structure and power grid of
+the specification, sections 8.4 and 8.5, reviewed in
+`doc/design_review.rst`, rows C1 to C8): `runs/13_signoff.rst`. Its verdict
+is SIGNOFF FAIL, and everything passes but three items: hold at 2 of 36,623
+endpoints (a scan input straight to its chain's first register, -5.0 ps at
+FF), the RTL-to-netlist check (run 13 carries the RTL before the fix at the
+cause of commit 16c1658) and rule 1 of the compliance report (476 of 827
+trunk nets with short hops below M6). Setup, slew, clock slew, port-register
+skew, DRC, LVS and IR drop all pass. Each open item is in `signoff/pending`
+with its figure. The RTL is frozen at commit a811784 with the outline
+208.656 x 272.160 um (56,787.8 um2), derived in the specification, section
+8.1, and changed after freeze only for the RTL-to-netlist report
+(specification, section 12).
 
-Since run 11 the clock structure and the power grid have been redesigned
-(specification, sections 8.4 and 8.5, reviewed in `doc/design_review.rst`,
-rows C1 to C8), and the RTL was changed after freeze for the RTL-to-netlist
-report (specification, section 12; the check proves every register of the new
-synthesized netlist). Runs 12 to 14 took the new structure through the clock
-stage and global routing (`runs/12_clock.rst`, `runs/13_hold.rst`): mean flop
-arrival at SS 395 ps against 528, 1,955 hold buffers against 11,076, every
-port register within 55.6 ps of the mean at SS and FF, no cell without a load,
-and no overflow. No whole sign-off run has been made on them yet, so the
-table below still gives run 11's routed figures.
+Since run 13 the clock trunk is routed first and alone on M6 and M7 and
+held through detailed routing (commit 9b37844), the scan inputs get more
+hold margin at global routing (commit ef1cd2e), and the global route leaves
+more of M2 and M3 to pin access (commit 42cdecb). Run 15 is the first run of
+them; no sign-off run has been made on it yet.
 
 ## Targets and results
 
 Each figure names the run that gave it. Runs are described in `runs/`; the
-routed figures are from the sign-off run of run 11 at commit de9e7fe unless
-another commit is named.
+routed figures are from the sign-off run of run 13 at commit ab9b1ff unless
+another run is named.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| Beat rate, single-sector workload | 1,000 per 1,000 cycles | 1,000 (both phases) | sign-off bench, de9e7fe |
-| Remote ops and responses | 1,000 per 1,000 cycles | 1,000 and 1,000 | sign-off bench, de9e7fe |
-| Response to first lane result | at most 7 cycles | 5 | sign-off bench, de9e7fe |
-| Testbench coverage | 90% of lines and of branches | 100.0% of lines, 99.7% of branches | sign-off `coverage`, de9e7fe |
-| Mutants caught | all | 100% of the draw, 100% of control mutants | sign-off `mutants`, de9e7fe |
-| Testbench on the netlists | every run passes | synthesized and final netlist: all runs pass (`gatesim`, 24 items) | run 11, de9e7fe |
-| Core clock, setup at SS with 5% OCV | 1,111 ps, slack at least 0 | functional mode +5.7 ps at SS, +106.0 ps at TT, +153.6 ps at FF; shift mode +598.5, +741.5 and +815.5 ps | run 11, de9e7fe |
-| Hold, every corner | slack at least 0 | 36 endpoints miss at FF (worst -26.5 ps), 7 at SS (-32.8 ps), 6 at TT; with the RVT hold swaps of 541c781, 6 at FF (-21.1 ps), 5 at SS, 3 at TT | run 11, de9e7fe; 541c781 |
-| Port registers against the mean clock arrival | within 55 ps at both corners | after the tree 1,511 of 1,511 within; after routing 9 of 1,571 over at SS (worst 65.6 ps) and 1 at TT | run 11, de9e7fe |
-| Routing | no overflow, no router violation | global 0 overflow; detailed 0 violations after 8 passes; sign-off `routing`: 0 router violations, 1,063,791 um of wire, 1,286,575 vias | run 11, de9e7fe |
-| DRC, LVS | no violation | DRC: 255 markers of M6.W.2 and 38 of V7.M7.EN.1 on 118 of 588 windows; LVS: clean | run 11, de9e7fe |
-| Static IR drop | at most 3% per rail | VDD 3.51%, VSS 3.27%, at the operand store SRAMs | run 11, de9e7fe |
-| Power | reported | 128.0 mW at TT over the bench's workload: SRAMs 68.0 (with their stated power), sequential 22.1, combinational 27.6, clock 10.3; leakage 1.9 | run 11, de9e7fe |
-| Placed instances | about 50,000 | 125,156 placed after routing (116,520 standard cells, 8,622 taps, 14 macros), fill aside | run 11, de9e7fe |
-| SRAM macros | 14 | 14 | run 11 |
-| Outline | height 1.3 x width, 50% utilization | 208.656 x 272.160 um; 49.4% of the core after routing, repair buffers left out (final floorplan check) | run 11, de9e7fe |
+| Beat rate, single-sector workload | 1,000 per 1,000 cycles | 1,000 (both phases) | sign-off bench, run 13, ab9b1ff |
+| Remote ops and responses | 1,000 per 1,000 cycles | 1,000 and 1,000 | sign-off bench, run 13, ab9b1ff |
+| Response to first lane result | at most 7 cycles | 5 | sign-off bench, run 13, ab9b1ff |
+| Testbench coverage | 90% of lines and of branches | 100.0% of lines, 99.7% of branches (the RTL of 16c1658: the same) | sign-off `coverage`, run 13, ab9b1ff |
+| Mutants caught | all | 100% of the draw, 100% of control mutants (30/30 and 20/20 on the RTL of 16c1658) | sign-off `mutants`, run 13, ab9b1ff |
+| Testbench on the netlists | every run passes | synthesized and final netlist: all runs pass (`gatesim`, 24 items) | run 13, ab9b1ff |
+| Core clock, setup at SS with 5% OCV | 1,111 ps, slack at least 0 | functional mode +5.0 ps at SS, +91.7 ps at TT, +139.0 ps at FF; shift mode +708.5, +809.2 and +867.3 ps | run 13, ab9b1ff |
+| Hold, every corner | slack at least 0 | 2 of 36,623 endpoints miss at FF (worst -5.0 ps, `scan_in[22]` to its chain's first register) and at TT (-0.9 ps); +2.4 ps at SS | run 13, ab9b1ff |
+| Port registers against the mean clock arrival | within 55 ps at both corners | 0 of 1,567 over; worst 31.6 ps at SS, 24.6 at TT, 21.0 at FF | run 13, ab9b1ff |
+| Clock | insertion and slew | mean arrival 348.1 ps at SS, 261.6 at TT, 212.6 at FF; clock pin slew 56.4 ps worst at TT (limit 60), 0 of 17,258 over | run 13, ab9b1ff |
+| Data slew and capacitance | within the limits | 317.5 ps worst at SS (limit 320), 0 pins over; capacitance 0 over | run 13, ab9b1ff |
+| Routing | no overflow, no router violation | global 0 overflow; detailed 0 violations after 8 passes; sign-off `routing`: 0 violations, 1,048,577 um of wire, 1,222,612 vias | run 13, ab9b1ff |
+| DRC, LVS | no violation | DRC: 0 violations (258 rules, 118 of 588 windows); LVS: clean | run 13, ab9b1ff |
+| Static IR drop | at most 3% per rail | VDD 2.82% (19.7 mV), VSS 2.19% (15.3 mV), at the operand store SRAMs | run 13, ab9b1ff |
+| Power | reported | 126.0 mW at TT over the bench's workload: SRAMs 67.9 (with their stated power), sequential 21.9, combinational 25.0, clock 11.1; leakage 1.9 | run 13, ab9b1ff |
+| Placed instances | about 50,000 | 116,069 placed at the clock stage (logic 83,397, flops 17,258, clock gates 334, clock buffers 2,327, hold buffers 1,955, other repair buffers 264, port buffers 1,631, taps 8,622, macros 14, others 299) | run 14, b65d1c7 |
+| SRAM macros | 14 | 14 | run 13 |
+| Outline | height 1.3 x width, 50% utilization | 208.656 x 272.160 um (56,788 um2, within the goal of 56,700 to 56,880) | run 13, ab9b1ff |
 | SLVT share | at most 35% of instances | 0.42% (491 of 116,520 standard cells) | run 11, de9e7fe |
-| Scan | 32 chains, clock gating throughout | 32 chains (31 of 554 to 555 flops on `clk`, one of 68 on `reg_clk`), 170 clock gates; scan shift simulation of the final netlist passes through every chain | run 11, de9e7fe |
-| Manufacturability rules | zero violations in the routed database | rule 1 (clock trunks on M6-M7): 274 of 611 trunk nets; rule 2 (padding): 0 of 28,652 cells; rule 3 (reserved M7 tracks): 0 of 8,195 shapes | run 11, de9e7fe |
+| Scan | 32 chains, clock gating throughout | 32 chains (31 of 554 to 555 flops on `clk`, one of 68 on `reg_clk`), 170 clock gates in the RTL (334 clones after placement); scan shift simulation of the final netlist passes through every chain | run 11, de9e7fe |
+| Manufacturability rules | zero violations in the routed database | rule 1 (clock trunks on M6-M7): 476 of 827 trunk nets; rule 2 (padding): 0 of 28,816 cells; rule 3 (reserved M7 tracks): 0 of 14,595 shapes | run 13, ab9b1ff (detailed route) |
 
 `ENTRIES` is 16, the smallest accepted value, because even there the
 synthesized netlist holds 101,756 cells (run 07). The excess over the estimate
@@ -74,22 +71,17 @@ reach it.
 ## What is open
 
 The list of misses with their figures is `signoff/pending`, from the whole
-sign-off run of run 11; `runs/11_route.rst` gives their causes. Work since
-then, judged before detailed routing or on one routed database without a
-sign-off run, stands against each:
+sign-off run of run 13; `runs/13_signoff.rst` gives their causes. Work since
+then stands against each:
 
-- Hold: 36 endpoints at FF, 7 at SS and 6 at TT on run 11, by up to 32.8 ps, mostly scan inputs and SRAM write data. The new clock structure and the kit's delay cells for hold repair take the clock stage from 11,076 to 1,955 hold buffers (run 14), with hold met at the flow's estimate; the flow's port timing is being aligned with sign-off's (several corners in one session pick another reference register for the mean clock arrival).
-- Slew: 24 data pins over 320 ps at SS and 584 clock pins over 60 ps at TT on run 11. Repair now works to 20% below the limits after stitching and at global routing, and no gate drives registers directly; not yet measured by sign-off.
-- Port-register skew: 9 of 1,571 over 55.6 ps after routing on run 11. On runs 12 to 14 every port register lies within it at SS and FF after the clock stage; not yet measured after routing.
-- IR drop: 3.51% (VDD) and 3.27% (VSS) on run 11. The rebuilt grid lowers the flow's estimate at placement from 3.97% to 2.79% on VDD (run 12); sign-off has not measured it.
-- RTL against the final netlist: fixed at the cause (specification, section 12); the check proves every register of the new synthesized netlist, and a whole run has to confirm it on the final netlist.
-- DRC at the grid's via stacks (M6.W.2, V7.M7.EN.1): the grid is rebuilt with one strap layer per via layer; the kit's deck, run on a drawn 22 x 22 um patch of it, found only the auxiliary classes that a stock block has; not yet run on a routed block.
-- Manufacturability rule 1: the H-tree's long nets now route on M6 and M7, and the report counts every net that drives a clock cell (no mixed nets were found). On run 13's detail-routed database 476 of 827 trunk nets still have segments of 0.6 to 3.1 um below M6, all short hops between neighbouring clock cells (tree builder's root buffers, gates to their root buffers, taps); `runs/13_hold.rst`.
+- Hold: 2 of 36,623 endpoints on run 13, both a scan input straight to its chain's first register (-5.0 ps at FF, -0.9 ps at TT). The hold repair at global routing gives the scan inputs 15 ps more margin (commit ef1cd2e); not yet run to sign-off. Run 13's change order stage, which read its parasitics once for all corners, saw -14.1 ps on the same path; it now reads them for each corner, as sign-off does (commit 9b37844).
+- RTL against the final netlist: run 13 carries the RTL before the fix at the cause (specification, section 12); the check proves every register of the new synthesized netlist, and a whole run has to confirm it on the final netlist.
+- Manufacturability rule 1: on run 13's detail-routed database 476 of 827 trunk nets have segments of 0.6 to 8 um below M6, short hops between neighbouring clock cells, because the detailed router follows the global route's layers only at a cost. The trunk is now routed first and alone on M6 and M7 and held through detailed routing (specification, section 8.6, commit 9b37844); run 15 is its first run.
 - The `reg_clk` scan chain holds the whole register domain and cannot be
   within 20% of the `clk` chains (specification, section 9).
 - The block holds more than twice the estimated 50,000 instances at the
   smallest `ENTRIES`.
-- Run time: detailed routing takes about 2.5 hours at 41.5 GB on 8 threads (run 13). From the stage times of runs 12 and 13 and run 11's sign-off run, `make signoff` would take about 6.5 hours, over the 5 it aims at.
+- Run time: detailed routing takes about 2.5 hours at 41.5 GB on 8 threads (run 13), and the sign-off run 104 minutes; `make signoff` takes about 6.5 hours, over the 5 it aims at. The trunk stage adds a detailed route of the trunk alone; each pass of the detailed router costs about the same over this die whatever the number of nets.
 
 ## Layout of the repository
 
