@@ -238,15 +238,16 @@ marked planned. Table 1 lists the findings.
        from 385.9 to 406.2 ps (10th to 90th percentile) and every port
        register within the bound at SS and FF.
      - clock stage report ``clock_port_registers.txt`` of run 12; sign-off
-       port skew after routing (planned)
+       port skew after routing on run 13: 0 of 1,567 port registers over,
+       worst 31.6 ps at SS
    * - C2
      - A tap net with 40 ICG clock pins (2.07 fF each) has an 152 ps slew at
        SS, and one with 110 pins reaches the 320 ps Liberty limit. The plan
        set no bound.
      - moderate
      - At most 16 loads a tap buffer (C1).
-     - clock stage slew repair and the sign-off clock slew check on run 12
-       (planned)
+     - clock stage slew repair; the sign-off clock slew check on run 13:
+       56.4 ps worst at TT, 0 of 17,258 clock pins over 60 ps
    * - C3
      - Every trunk cell's pins are on M1 and the ``clk`` pin on M5, so no
        trunk net can stay on M6 and M7 alone, and the plan did not say what
@@ -256,8 +257,12 @@ marked planned. Table 1 lists the findings.
        0.6 um, one global routing cell. The root buffer stands 6 um from the
        pin, so that its net leaves the pin's routing cell on the trunk
        layers.
-     - compliance report of run 12 (planned); its planted long segment on a
-       trunk net fails it
+     - compliance report of run 13's detailed route: 476 of 827 trunk nets
+       fail, on segments of 0.6 to 8 um that the detailed router laid below
+       M6 between neighbouring clock cells, so the allowance alone does not
+       meet the rule; the trunk is now routed first and alone (section 8.6),
+       first run 15. The report's planted long segment on a trunk net fails
+       it (``make check-compliance-fault``)
    * - C4
      - A net that drives a tree buffer and a register is a leaf to the
        router, which routes it on any layer, but it lies above a leaf buffer
@@ -266,7 +271,8 @@ marked planned. Table 1 lists the findings.
      - Such mixed nets count as trunk nets in the report, which gives their
        number. The structure keeps sinks off the taps, and the tree builder's
        BUFx8 at each gate output keeps them off the gate nets.
-     - compliance report of run 12 (planned)
+     - compliance report of run 13's detailed route: 0 mixed nets of 827
+       trunk nets
    * - C5
      - The taps of the two east regions fall 7.7 um inside the response
        buffers, and each context bank covers a branch point of the second or
@@ -285,17 +291,20 @@ marked planned. Table 1 lists the findings.
      - The aim is stated as about 400 ps at SS from the structure (section
        8.5), and section 6.1 takes 20 ps for the derate. The trial gave a
        mean of 394.6 ps.
-     - clock stage report ``clock_sinks_final.txt`` of run 12
+     - clock stage report ``clock_sinks_final.txt`` of run 12; sign-off
+       mean arrival on run 13: 348.1 ps at SS
    * - C7
      - An ICGx1 clone driving 24 flops directly gives 192 ps of clock slew at
        TT, against the 60 ps limit.
      - minor
      - Every gate and driver output gets the tree builder's BUFx8, so no
        gate drives registers directly.
-     - sign-off clock slew check on run 12 (planned)
+     - sign-off clock slew check on run 13: 0 of 17,258 clock pins over
+       60 ps at TT
    * - C8
      - Table 15 left out the M3 and M4 pads of the rail stacks and the SRAMs'
        M4 pins, so "every via joins two straps" was wrong for them.
      - minor
      - Rows for both added, and the statement limited to M5 and above.
-     - sign-off power grid and DRC checks on run 12 (planned)
+     - sign-off ``grid``, ``drc`` and ``ir`` checks on run 13: grid passes,
+       0 DRC violations, drop 2.82% on VDD and 2.19% on VSS
