@@ -92,6 +92,36 @@ from 9 over to none (worst 65.6 to 31.6 ps), DRC from 293 markers at the
 grid's via stacks to none, IR drop from 3.51% and 3.27% to 2.82% and 2.19%,
 mean clock arrival at SS from 528 to 348 ps.
 
+The project's own scripts
+=========================
+
+Run on run 13's final database from its clone (``make check-vt-mix
+check-final-floorplan check-compliance check-scan-shift``):
+
+- Vt mix: pass, SLVT 549 of 108,519 standard cells (0.51%), RVT 7.
+- Final floorplan and outline: pass; 1,674 of 1,674 ports on their edges
+  and layers, ``clk`` 0.4% of the south edge from its middle, signals on
+  M2 to M7, 17,254 scan flops in 32 chains.
+- Scan shift simulation of the final netlist: pass, 32 of 32 chains (31 of
+  554 to 555 flops on ``clk``, one of 68 on ``reg_clk``), 811 shift cycles.
+- Compliance report: rule 1 fails on 476 of 827 trunk nets; rules 2 and 3
+  pass (0 of 28,816 cells, 0 of 14,595 M7 shapes).
+
+Flow against sign-off
+=====================
+
+The flow's own routed timing (``flow/lib/timing.tcl``, one session for each
+mode and corner, the SPEF read before and after the constraints, the clock
+gates' views without the CLK-to-GCLK condition) was run on run 13's final
+database with the current scripts (commit 85907ee), after extracting it
+with ``flow/lib/extract.tcl``, and ``flow/timing_table.py`` set it against
+this sign-off run: ``13_timing_table.txt``. All twelve figures, setup and
+hold of both modes at SS, TT and FF, equal sign-off's to 0.1 ps. Run 13's
+own change order stage, which read its SPEF once for all corners after the
+constraints, saw -14.1 ps at FF on the path where sign-off sees -5.0 ps; it
+now reads the parasitics for each corner, before and after the
+constraints, as the timing sessions do (commit 9b37844), not yet run.
+
 Not met by run 13
 =================
 

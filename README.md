@@ -52,6 +52,7 @@ another run is named.
 | Port registers against the mean clock arrival | within 55 ps at both corners | 0 of 1,567 over; worst 31.6 ps at SS, 24.6 at TT, 21.0 at FF | run 13, ab9b1ff |
 | Clock | insertion and slew | mean arrival 348.1 ps at SS, 261.6 at TT, 212.6 at FF; clock pin slew 56.4 ps worst at TT (limit 60), 0 of 17,258 over | run 13, ab9b1ff |
 | Data slew and capacitance | within the limits | 317.5 ps worst at SS (limit 320), 0 pins over; capacitance 0 over | run 13, ab9b1ff |
+| Flow timing against sign-off | flow within sign-off's figures | setup and hold of both modes at SS, TT and FF equal to 0.1 ps (`runs/13_timing_table.txt`) | run 13's database, flow timing of 85907ee |
 | Routing | no overflow, no router violation | global 0 overflow; detailed 0 violations after 8 passes; sign-off `routing`: 0 violations, 1,048,577 um of wire, 1,222,612 vias | run 13, ab9b1ff |
 | DRC, LVS | no violation | DRC: 0 violations (258 rules, 118 of 588 windows); LVS: clean | run 13, ab9b1ff |
 | Static IR drop | at most 3% per rail | VDD 2.82% (19.7 mV), VSS 2.19% (15.3 mV), at the operand store SRAMs | run 13, ab9b1ff |
@@ -59,8 +60,8 @@ another run is named.
 | Placed instances | about 50,000 | 116,069 placed at the clock stage (logic 83,397, flops 17,258, clock gates 334, clock buffers 2,327, hold buffers 1,955, other repair buffers 264, port buffers 1,631, taps 8,622, macros 14, others 299) | run 14, b65d1c7 |
 | SRAM macros | 14 | 14 | run 13 |
 | Outline | height 1.3 x width, 50% utilization | 208.656 x 272.160 um (56,788 um2, within the goal of 56,700 to 56,880) | run 13, ab9b1ff |
-| SLVT share | at most 35% of instances | 0.42% (491 of 116,520 standard cells) | run 11, de9e7fe |
-| Scan | 32 chains, clock gating throughout | 32 chains (31 of 554 to 555 flops on `clk`, one of 68 on `reg_clk`), 170 clock gates in the RTL (334 clones after placement); scan shift simulation of the final netlist passes through every chain | run 11, de9e7fe |
+| SLVT share | at most 35% of instances | 0.51% (549 of 108,519 standard cells) | run 13, ab9b1ff |
+| Scan | 32 chains, clock gating throughout | 32 chains (31 of 554 to 555 flops on `clk`, one of 68 on `reg_clk`), 170 clock gates in the RTL (334 clones after placement); scan shift simulation of the final netlist passes through every chain | run 13, ab9b1ff |
 | Manufacturability rules | zero violations in the routed database | rule 1 (clock trunks on M6-M7): 476 of 827 trunk nets; rule 2 (padding): 0 of 28,816 cells; rule 3 (reserved M7 tracks): 0 of 14,595 shapes | run 13, ab9b1ff (detailed route) |
 
 `ENTRIES` is 16, the smallest accepted value, because even there the
@@ -121,8 +122,9 @@ weights of global placement (`PLACE_MODE=quick`), which took 26 of the flow's
 35 minutes of placement; the rest of the stage (port buffers, electrical
 repair, legalization) and every check it feeds are the same. CI therefore
 catches constraint, floorplan, supply and scan faults but gives no timing
-figure, which comes from the flow's own timing-driven placement. Other
-targets:
+figure, which comes from the flow's own timing-driven placement. `.ci/run`
+took 1,129 s (about 19 minutes) at commit 1f6070a, against 65 minutes with
+the timing-driven placement. Other targets:
 
 | target | does |
 |---|---|
