@@ -15,8 +15,11 @@ Its ports and protocols are given in the RAU interface specification, and its
 design in the remote atomic combining unit specification.
 
 The block is not signed off. Every figure in this datasheet names the run
-that gave it. Today they are those of run 11 (flow of commit de9e7fe), whose
-sign-off verdict was SIGNOFF FAIL, and the release run will replace them.
+that gave it. Today they are those of run 13 (flow of commit ab9b1ff), whose
+sign-off verdict was SIGNOFF FAIL on hold at two scan-input endpoints, the
+RTL check of its older RTL and the clock trunk layer rule, and the release
+run will replace them. Where a figure is still run 11's (flow of commit
+de9e7fe), it says so.
 
 2 Hand-off views
 ================
@@ -57,6 +60,17 @@ same parasitics. The stand-alone SDC files contain plain commands and numbers
 only, in ps and fF. Their port delays count from a reference pin, the
 register nearest each clock's mean arrival over both corners, and the header
 of each file gives that mean at SS and FF.
+
+The views were written from run 13's routed database and read back there
+(``make views`` and ``make views-check`` steps, scripts of commit 259e46a):
+every read-back passed, and the largest difference between a model's port
+timing and the block's own, with every derate at 1, is -2.0 ps (latest
+arrival of ``reg_rdata[20]``, functional mode at SS), against a limit of
+5 ps. A model has one clock-to-output arc for an output's earliest and latest
+arrival alike, so its earliest arrival can be later than the block's, by up
+to 38.2 ps (``rop_valid``, SS); a top that checks hold on the block's
+outputs should take the block's own figure or its SPEF. What the read-back
+leaves out is listed at the end of its report.
 
 3 Outline and placement
 =======================
@@ -141,26 +155,28 @@ the chip's grid and the block's grid add. The specification (section 8.4)
 gives the block 2.5% from its M9 pins, which leaves the chip 0.5% from its
 bumps to those pins. Table 4 gives the block's figures.
 
-.. table:: Table 4. IR drop and power (run 11, commit de9e7fe)
+.. table:: Table 4. IR drop and power (run 13, commit ab9b1ff)
 
    ===================================  =====================================
    Figure                               Value
    ===================================  =====================================
-   Static IR drop, VDD                  3.51% (block share 2.5%)
-   Static IR drop, VSS                  3.27% (block share 2.5%)
-   Power at TT, bench workload          128.0 mW
-   of which SRAMs                       68.0 mW (the macros' stated power)
-   of which sequential                  22.1 mW
-   of which combinational               27.6 mW
-   of which clock                       10.3 mW
+   Static IR drop, VDD                  2.82%, 19.7 mV (block share 2.5%)
+   Static IR drop, VSS                  2.19%, 15.3 mV (block share 2.5%)
+   Power at TT, bench workload          126.0 mW
+   of which SRAMs                       67.9 mW (the macros' stated power)
+   of which sequential                  21.9 mW
+   of which combinational               25.0 mW
+   of which clock                       11.1 mW
    of which leakage                     1.9 mW
-   Twelve copies at TT                  1,536 mW
+   Twelve copies at TT                  1,512 mW
    ===================================  =====================================
 
-The drop of run 11 exceeds the block's share and the whole limit, at the
-operand store SRAMs. It is a listed miss of the block's sign-off, and the
-power grid is being rebuilt for the release run. The power is that of the
-testbench's sustained workload, one single-sector beat a cycle.
+Both drops lie within the 3% limit, which sign-off judges from ideal supplies
+on the M9 pins. The VDD drop, at the operand store SRAM of bank 1, is 0.32
+points over the block's own share of 2.5%, so with it the chip keeps 0.18%
+from its bumps to the block's pins on VDD rather than 0.5%; the VSS drop, at
+the operand store SRAM of bank 0, is within the share. The power is that of
+the testbench's sustained workload, one single-sector beat a cycle.
 
 6 Reserved M7 tracks
 ====================
@@ -178,7 +194,8 @@ router would otherwise hold the 0.072 um spacing of wide metal from them and
 find the tracks blocked. The read-back checks that every opening is free, that
 every M7 shape of the block lies inside the strips, and that no shape wider
 than a wire lies closer to a reserved wire than its spacing. The compliance
-report of run 11 found 0 of 8,195 M7 shapes on a reserved track.
+report of run 13 found 0 of 14,595 M7 shapes on a reserved track, and the
+read-back of run 13's abstract found all 815 openings free.
 
 7 Clocks
 ========
@@ -200,20 +217,21 @@ must therefore be clocked at the arrival at the block's clock pin plus the
 block's insertion delay, and the chip's tree balances them against that sum.
 Table 6 gives the insertion delay of ``clk``.
 
-.. table:: Table 6. Insertion delay of clk (run 11, after the clock tree)
+.. table:: Table 6. Insertion delay (run 13, routed, sign-off's figures)
 
-   ======================================  ==========  ==========
-   Figure                                  SS          FF
-   ======================================  ==========  ==========
-   Mean arrival at the registers           524.8 ps    278.1 ps
-   Flops, 10th to 90th percentile          514.8 to    not
-                                           535.2 ps    recorded
-   ======================================  ==========  ==========
+   ======================================  ==========  ==========  ==========
+   Figure                                  SS          TT          FF
+   ======================================  ==========  ==========  ==========
+   Mean arrival of ``clk``                 348.1 ps    261.6 ps    212.6 ps
+   Port register farthest from the mean    31.6 ps     24.6 ps     21.0 ps
+   Mean arrival of ``reg_clk``             74.1 ps     54.4 ps     43.0 ps
+   ======================================  ==========  ==========  ==========
 
-These figures were measured after the clock tree and before routing. After
-routing, 9 of the 1,571 port registers lay more than 55.6 ps from the mean at
-SS (worst 65.6 ps, ``req_ready``) and 1 at TT. The insertion delay of
-``reg_clk`` was not recorded for run 11. Each Liberty model gives both clocks'
+Every one of the 1,567 ``clk`` port registers and the 48 ``reg_clk`` port
+registers lies within the bound of 55.6 ps at each corner, and the worst
+clock pin slew is 56.4 ps at TT against 60 ps. After the clock tree and
+before routing the flow measured the flops from 385.8 to 406.1 ps (10th to
+90th percentile) at SS (run 14, commit b65d1c7). Each Liberty model gives both clocks'
 insertion delay at its corner as the clock pins' ``min_clock_tree_path`` and
 ``max_clock_tree_path``, and each stand-alone SDC gives the mean arrival at
 both corners in its header.
@@ -255,7 +273,7 @@ section 5, gives the full rules.
 ======
 
 Full scan uses 32 chains from ``scan_in[i]`` to ``scan_out[i]``, and
-``scan_en`` high shifts every chain and opens every clock gate. In run 11,
+``scan_en`` high shifts every chain and opens every clock gate. In run 13,
 chains 0 to 30 run on ``clk`` with 554 or 555 flops each, and chain 31 runs on
 ``reg_clk`` with 68 flops, the whole register domain. Both clocks shift at
 100 MHz (10 ns), and the scan ports have half that period outside the block.
@@ -305,18 +323,20 @@ Table 4 is the macros' stated figure.
 12 Open items
 =============
 
-The sign-off of run 11 failed, and each miss stands in the pending list of the
+The sign-off of run 13 failed, and each miss stands in the pending list of the
 block's sign-off configuration. Table 8 lists those that concern integration.
 
-.. table:: Table 8. Open items that concern integration (run 11)
+.. table:: Table 8. Open items that concern integration (run 13)
 
    ===============================  ==============================================
    Item                             Figure
    ===============================  ==============================================
-   Hold                             36 endpoints miss at FF, worst -26.5 ps,
-                                    mostly scan inputs and SRAM write data
-   Port registers, mean arrival     9 of 1,571 over 55.6 ps at SS (65.6 ps)
-   Static IR drop                   VDD 3.51%, VSS 3.27%
-   DRC at the power grid's via      M6.W.2 255 markers, V7.M7.EN.1 38 markers
-   stacks
+   Hold                             2 of 36,623 endpoints miss at FF (worst
+                                    -5.0 ps) and TT (-0.9 ps): ``scan_in[22]``
+                                    straight to its chain's first register
+   Clock trunk layer rule           476 of 827 trunk nets with segments below
+                                    M6; the block's own wiring, no effect on
+                                    the chip's routing over it
+   Static IR drop, VDD              2.82%, within the 3% limit and 0.32 points
+                                    over the block's 2.5% share
    ===============================  ==============================================
