@@ -123,13 +123,13 @@ def wire_patches(wire):
 # A wire as a list of the encoder's steps, so that it can be written again in
 # another database. Junctions are numbered as in the source wire, and mapped
 # to the new numbers as the copy is written.
-def wire_steps(wire):
+def wire_steps(wire, name=None):
     raw_rect = 14
     operands = [index for index in range(wire.length()) if wire.getOpcode(index) & 0x1F == raw_rect]
     steps = []
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
-    name = wire.getNet().getName()
+    name = name or wire.getNet().getName()
     point = None
     while True:
         opcode = decoder.next()
@@ -418,22 +418,41 @@ def restore():
     design.readDb(f"{args.build}/droute.odb")
     block = design.getBlock()
     restored = 0
+    copied = 0
+    source_block = None
     for net in block.getNets():
         holder_id = odb.dbIntProperty.find(net, HOLDER)
         if holder_id is None:
             continue
         holder = odb.dbWire.getWire(block, holder_id.getValue())
-        if holder is None or holder.getNet() is not None:
-            fail(148, f"{net.getName()}: its trunk wire is missing or taken")
+        steps = None
+        if holder is None or not holder.isValid() or holder.getNet() is not None or holder.length() == 0:
+            # Detailed routing did not keep the copy: it is taken again from
+            # the trunk stage's database
+            if source_block is None:
+                source = odb.dbDatabase.create()
+                odb.read_db(source, f"{args.build}/trunk.odb")
+                source_block = source.getChip().getBlock()
+            source_net = source_block.findNet(net.getName())
+            source_id = None if source_net is None else odb.dbIntProperty.find(source_net, HOLDER)
+            if source_id is None:
+                fail(148, f"{net.getName()}: its trunk wire is missing in both databases")
+            steps = wire_steps(odb.dbWire.getWire(source_block, source_id.getValue()), net.getName())
         for special in list(net.getSWires()):
             odb.dbSWire.destroy(special)
         net.clearSpecial()
         if net.getWire() is not None:
             fail(149, f"{net.getName()}: routed again while held")
-        holder.attach(net)
+        if steps is None:
+            holder.attach(net)
+        else:
+            write_wire(net, steps, source_block)
+            copied += 1
         odb.dbProperty.destroy(holder_id)
         restored += 1
-    info(150, f"{restored} trunk nets have their wires back")
+    if restored == 0:
+        fail(153, "no held trunk net found")
+    info(150, f"{restored} trunk nets have their wires back, {copied} of them from trunk.odb")
     odb.write_db(tech.getDB(), f"{args.build}/droute.odb")
 
 
