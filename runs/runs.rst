@@ -243,3 +243,23 @@ session of its own), where hold is the worst of all corners.
      - 0 DRC violations; LVS clean; rule 1: 476 of 827 trunk nets
      - 
      - 15,262 without macros
+   * - 15
+     - 42cdecb, 9b37844 from the trunk stage on
+     - global route and repair
+     - -10.4
+     - -33.6
+     - 5.0
+     - 0
+     - not routed
+     - 115,553 placed at the clock stage (8,622 taps)
+     - 
+   * - 15
+     - 9b37844
+     - trunk, detailed route, change orders, final; slack from the flow's timing sessions (``15_trunk.rst``)
+     - 8.2
+     - 0
+     - 1.5
+     - 0
+     - 0 router violations; rule 1: 277 of 816 trunk nets
+     - 
+     - 

@@ -10,7 +10,7 @@ have seen had the lanes run one at a time. The block is flat (level `rau`),
 built on ASAP7 for 900 MHz with 14 kit SRAM macros, and is carried twelve
 times on the chip.
 
-![routed rau](runs/final_small.png)
+![routed rau, run 15](runs/final_small.png)
 
 The block is **not signed off**. The latest whole sign-off run is on run 13
 (flow of commit ab9b1ff, the redesigned clock structure and power grid of
@@ -28,10 +28,17 @@ with its figure. The RTL is frozen at commit a811784 with the outline
 (specification, section 12).
 
 Since run 13 the clock trunk is routed first and alone on M6 and M7 and
-held through detailed routing (commit 9b37844), the scan inputs get more
-hold margin at global routing (commit ef1cd2e), and the global route leaves
-more of M2 and M3 to pin access (commit 42cdecb). Run 15 is the first run of
-them; no sign-off run has been made on it yet.
+held through detailed routing (commit 9b37844), the global route leaves more
+of M2 and M3 to pin access (commit 42cdecb), and the change order stage
+reads its parasitics for each corner. Run 15 (`runs/15_trunk.rst`), the
+first run of them and of the fixed RTL, routed clean in 2 h 03 min against
+2 h 25 min, cut rule 1's failing trunk nets from 476 to 277 of 816, and
+meets setup and hold in both modes at SS, TT and FF by the flow's timing
+sessions (worst hold +1.5 ps at FF, setup +8.2 ps at SS), which equalled
+sign-off's figures on run 13. Sign-off has not yet judged run 15. Two fixes
+came after it and are not yet run: trunk pin windows that no longer merge
+(commit 3fc9c28, the cause of 245 of the 277) and 15 ps more hold margin for
+the scan inputs (commit ef1cd2e).
 
 ## Targets and results
 
@@ -77,12 +84,12 @@ then stands against each:
 
 - Hold: 2 of 36,623 endpoints on run 13, both a scan input straight to its chain's first register (-5.0 ps at FF, -0.9 ps at TT). The hold repair at global routing gives the scan inputs 15 ps more margin (commit ef1cd2e); not yet run to sign-off. Run 13's change order stage, which read its parasitics once for all corners, saw -14.1 ps on the same path; it now reads them for each corner, as sign-off does (commit 9b37844).
 - RTL against the final netlist: run 13 carries the RTL before the fix at the cause (specification, section 12); the check proves every register of the new synthesized netlist, and a whole run has to confirm it on the final netlist.
-- Manufacturability rule 1: on run 13's detail-routed database 476 of 827 trunk nets have segments of 0.6 to 8 um below M6, short hops between neighbouring clock cells, because the detailed router follows the global route's layers only at a cost. The trunk is now routed first and alone on M6 and M7 and held through detailed routing (specification, section 8.6, commit 9b37844); run 15 is its first run.
+- Manufacturability rule 1: on run 13's detail-routed database 476 of 827 trunk nets have segments of 0.6 to 8 um below M6, short hops between neighbouring clock cells, because the detailed router follows the global route's layers only at a cost. The trunk is now routed first and alone on M6 and M7 and held through detailed routing (specification, section 8.6, commit 9b37844): on run 15, 277 of 816 fail, none of the 490 that the trunk stage kept. Of the 326 it left to detailed routing, 245 had joined close pins through merged windows, which commit 3fc9c28 separates (not yet routed), and 81 were in the trunk route's own violations at the M5 supply straps.
 - The `reg_clk` scan chain holds the whole register domain and cannot be
   within 20% of the `clk` chains (specification, section 9).
 - The block holds more than twice the estimated 50,000 instances at the
   smallest `ENTRIES`.
-- Run time: detailed routing takes about 2.5 hours at 41.5 GB on 8 threads (run 13), and the sign-off run 104 minutes; `make signoff` takes about 6.5 hours, over the 5 it aims at. The trunk stage adds a detailed route of the trunk alone; each pass of the detailed router costs about the same over this die whatever the number of nets.
+- Run time: detailed routing took 2 h 03 min at 40.8 GB on 8 threads on run 15 (2 h 25 min on run 13), the trunk stage 41 minutes at 26.4 GB, and the sign-off run 104 minutes (run 13); `make signoff` takes about 6.5 hours, over the 5 it aims at. A pass of the detailed router over this die costs about 18 minutes on 8 threads even with the trunk's 816 nets alone, so the trunk stage cannot be much shorter than two passes.
 
 ## Layout of the repository
 
