@@ -139,7 +139,7 @@ the timing-driven placement. Other targets:
 | `make views` | hand-off views from the final database: GDS, LEF abstract with the reserved M7 tracks open, Liberty of both modes at SS and FF, SPEF at SS and FF, netlists with and without supplies, stand-alone SDC of each mode, compliance report |
 | `make views-check` | each view read back by its consumer (OpenROAD, KLayout, OpenSTA) and the models' port timing compared with the block's; `views-check-fault` plants a renamed pin |
 | `make ir-place` | static IR drop estimate of the placed grid with a flat toggle rate, for judging the grid before routing |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/rau.toml --record` and the project's own scripts: scan shift simulation through every chain, four-state reset simulation, utilization and outline, Vt mix and the compliance report, each script with its planted fault; the block is flat, so no timing across a hierarchy is run. Run 11's final database went through each of these steps, run one by one |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/rau.toml --record` and the project's own scripts: scan shift simulation through every chain, four-state reset simulation, utilization and outline, Vt mix and the compliance report, each script with its planted fault; the block is flat, so no timing across a hierarchy is run. Run 13's final database went through the sign-off run, the views and their read-back, and the scan shift, floorplan, Vt mix and compliance scripts, run one by one; run 15 is the first `make signoff` of the trunk stage |
 | `make model` | both Murphi models (outside CI) |
 | `make model-faults` | planted model faults, each must give a counterexample |
 | `make lint` | Verilator lint of the RTL |
