@@ -96,3 +96,33 @@ hold met in both modes at SS, TT and FF, the worst hold +1.5 ps at FF, with
 the scan inputs' extra hold margin of commit ef1cd2e not yet in this run.
 Sign-off has not judged run 15 yet: ``make signoff`` went on to the views
 and the sign-off run after the final stage.
+
+Sign-off, as far as it had run at this record
+=============================================
+
+``make signoff`` went on from the final stage to the views, their read-back
+and ``signoff run --record``. Of the checks that had ended when this record
+was written: size, design, structure, bench, coverage, equiv, crossings,
+placement, gatesim, LVS (clean), mutants, power, macros and grid pass; IR
+drop passes with VDD 2.81% (19.7 mV) and VSS 2.18% (15.3 mV). DRC fails on 7
+markers of two corner-to-corner spacing rules that stock blocks do not
+break: M2.S.6 (1) and M3.S.6 (6, "min. corner-to-corner spacing between two
+M3: 20 nm"). Every one of the 7 lies at a trunk net's via stack, against a
+neighbouring net or another trunk net (a probe of the final database's wires
+within 30 nm of each marker). Run 13, routed without the trunk stage, had
+none. The trunk stage's route in the pin windows is the likely cause: the
+router has no rule for corner-to-corner spacing, and the windows force its
+via stacks into tight places. Not yet fixed.
+
+Trial of the separated pin windows
+==================================
+
+The trunk stage of commit 3fc9c28 was run on run 15's global-route database
+in a scratch folder (8 threads, 4 passes): 429 of 816 trunk nets kept, 387
+left to detailed routing, of which only 2 for a segment below M6 and 385 for
+being named in the router's remaining violations (1,689 after the fourth
+pass, against 130 with the merged windows). The separated windows cure the
+long segments but leave the router too little room: more nets fall back to
+detailed routing than before (387 against 326). The windows need room for a
+via stack beside the supply straps, or the trunk stage more passes; not yet
+done.
