@@ -35,10 +35,15 @@ first run of them and of the fixed RTL, routed clean in 2 h 03 min against
 2 h 25 min, cut rule 1's failing trunk nets from 476 to 277 of 816, and
 meets setup and hold in both modes at SS, TT and FF by the flow's timing
 sessions (worst hold +1.5 ps at FF, setup +8.2 ps at SS), which equalled
-sign-off's figures on run 13. Sign-off has not yet judged run 15. Two fixes
-came after it and are not yet run: trunk pin windows that no longer merge
-(commit 3fc9c28, the cause of 245 of the 277) and 15 ps more hold margin for
-the scan inputs (commit ef1cd2e).
+sign-off's figures on run 13. Its sign-off run had not ended at this
+record; of its checks, LVS is clean and IR drop passes (2.81% and 2.18%),
+but DRC fails on 7 corner-to-corner spacing markers on M2 and M3, all at
+trunk via stacks that the trunk stage routed (`signoff/pending`). Two
+changes came after run 15: trunk pin windows that no longer merge (commit
+3fc9c28, the cause of 245 of the 277), which on a trial of the trunk stage
+left more nets to detailed routing for router violations (387 against 326),
+and 15 ps more hold margin for the scan inputs (commit ef1cd2e), not yet
+run.
 
 ## Targets and results
 
