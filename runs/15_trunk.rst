@@ -114,6 +114,15 @@ none. The trunk stage's route in the pin windows is the likely cause: the
 router has no rule for corner-to-corner spacing, and the windows force its
 via stacks into tight places. Not yet fixed.
 
+Timing at sign-off: the ``slack`` check passes every item. Setup +8.2 ps
+at SS, +95.9 at TT, +138.0 at FF in the functional mode (+649.6, +792.2,
++867.2 ps in the shift mode); hold +15.6, +8.1 and +1.5 ps in both modes;
+no endpoint fails. These equal the final stage's timing sessions
+(``15_final_timing.txt``) to 0.1 ps, as on run 13. The ``electrical`` check
+(slew, capacitance, port buffers) and the ``clocks`` check (clock slew,
+port-register skew) pass every item but the stale pending rows of the
+clone's older pending list.
+
 Trial of the separated pin windows
 ==================================
 
