@@ -88,7 +88,7 @@ The list of misses with their figures is `signoff/pending`, from the whole
 sign-off run of run 13; `runs/13_signoff.rst` gives their causes. Work since
 then stands against each:
 
-- Hold: 2 of 36,623 endpoints on run 13, both a scan input straight to its chain's first register (-5.0 ps at FF, -0.9 ps at TT). The hold repair at global routing gives the scan inputs 15 ps more margin (commit ef1cd2e); not yet run to sign-off. Run 13's change order stage, which read its parasitics once for all corners, saw -14.1 ps on the same path; it now reads them for each corner, as sign-off does (commit 9b37844).
+- Hold: met on run 15 at every corner in both modes (+1.5 ps at FF), where run 13 missed at 2 scan-input endpoints (-5.0 ps). The scan inputs get 15 ps more hold margin at global routing from commit ef1cd2e, not yet run.
 - RTL against the final netlist: run 13 carries the RTL before the fix at the cause (specification, section 12); the check proves every register of the new synthesized netlist, and a whole run has to confirm it on the final netlist.
 - Manufacturability rule 1: on run 13's detail-routed database 476 of 827 trunk nets have segments of 0.6 to 8 um below M6, short hops between neighbouring clock cells, because the detailed router follows the global route's layers only at a cost. The trunk is now routed first and alone on M6 and M7 and held through detailed routing (specification, section 8.6, commit 9b37844): on run 15, 277 of 816 fail, none of the 490 that the trunk stage kept. Of the 326 it left to detailed routing, 245 had joined close pins through merged windows, which commit 3fc9c28 separates (not yet routed), and 81 were in the trunk route's own violations at the M5 supply straps.
 - The `reg_clk` scan chain holds the whole register domain and cannot be
