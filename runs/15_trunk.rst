@@ -123,6 +123,15 @@ no endpoint fails. These equal the final stage's timing sessions
 port-register skew) pass every item but the stale pending rows of the
 clone's older pending list.
 
+The run ended SIGNOFF FAIL. The RTL-to-netlist check (``rtl``) passes every
+item on run 15's final netlist, the first of the fixed RTL, so its pending
+row goes. The ``routing`` check fails on 26 corner-spacing violations of the
+router's own rules (6 on M2, 19 on M3, 1 on M4), each between a trunk net
+and a neighbouring net: the same cause as the 7 DRC markers. Apart from the
+stale pending rows of the clone's older list, the trunk stage's corner
+spacing (``drc``, ``routing``) is what fails; the compliance report's rule 1
+(277 trunk nets) is the project's own script.
+
 Trial of the separated pin windows
 ==================================
 

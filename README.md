@@ -38,7 +38,9 @@ sessions (worst hold +1.5 ps at FF, setup +8.2 ps at SS), which equalled
 sign-off's figures on run 13. Its sign-off run had not ended at this
 record; sign-off finds setup and hold met in both modes at SS, TT and FF
 (hold +1.5 ps at FF), LVS clean and IR drop within the limit (2.81% and
-2.18%), but DRC fails on 7 corner-to-corner spacing markers on M2 and M3, all at
+2.18%), the RTL-to-netlist check passes on the fixed RTL, but DRC fails on 7
+corner-to-corner spacing markers on M2 and M3 and the routing check on 26
+corner-spacing violations, all at
 trunk via stacks that the trunk stage routed (`signoff/pending`). Two
 changes came after run 15: trunk pin windows that no longer merge (commit
 3fc9c28, the cause of 245 of the 277), which on a trial of the trunk stage
@@ -89,7 +91,7 @@ sign-off run of run 13; `runs/13_signoff.rst` gives their causes. Work since
 then stands against each:
 
 - Hold: met on run 15 at every corner in both modes (+1.5 ps at FF), where run 13 missed at 2 scan-input endpoints (-5.0 ps). The scan inputs get 15 ps more hold margin at global routing from commit ef1cd2e, not yet run.
-- RTL against the final netlist: run 13 carries the RTL before the fix at the cause (specification, section 12); the check proves every register of the new synthesized netlist, and a whole run has to confirm it on the final netlist.
+- RTL against the final netlist: passes on run 15, the first run of the RTL fixed at the cause (specification, section 12).
 - Manufacturability rule 1: on run 13's detail-routed database 476 of 827 trunk nets have segments of 0.6 to 8 um below M6, short hops between neighbouring clock cells, because the detailed router follows the global route's layers only at a cost. The trunk is now routed first and alone on M6 and M7 and held through detailed routing (specification, section 8.6, commit 9b37844): on run 15, 277 of 816 fail, none of the 490 that the trunk stage kept. Of the 326 it left to detailed routing, 245 had joined close pins through merged windows, which commit 3fc9c28 separates (not yet routed), and 81 were in the trunk route's own violations at the M5 supply straps.
 - The `reg_clk` scan chain holds the whole register domain and cannot be
   within 20% of the `clk` chains (specification, section 9).
