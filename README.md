@@ -93,6 +93,7 @@ then stands against each:
 - Hold: met on run 15 at every corner in both modes (+1.5 ps at FF), where run 13 missed at 2 scan-input endpoints (-5.0 ps). The scan inputs get 15 ps more hold margin at global routing from commit ef1cd2e, not yet run.
 - RTL against the final netlist: passes on run 15, the first run of the RTL fixed at the cause (specification, section 12).
 - Manufacturability rule 1: on run 13's detail-routed database 476 of 827 trunk nets have segments of 0.6 to 8 um below M6, short hops between neighbouring clock cells, because the detailed router follows the global route's layers only at a cost. The trunk is now routed first and alone on M6 and M7 and held through detailed routing (specification, section 8.6, commit 9b37844): on run 15, 277 of 816 fail, none of the 490 that the trunk stage kept. Of the 326 it left to detailed routing, 245 had joined close pins through merged windows, which commit 3fc9c28 separates (not yet routed), and 81 were in the trunk route's own violations at the M5 supply straps.
+- Corner spacing at the trunk's via stacks: on run 15, 7 DRC markers (M2.S.6 1, M3.S.6 6) and 26 corner-spacing violations in the routing check, each at a trunk net that the trunk stage routed in its tight pin windows; run 13 without the stage had none. The trunk stage must give its via stacks room, or be replaced; open.
 - The `reg_clk` scan chain holds the whole register domain and cannot be
   within 20% of the `clk` chains (specification, section 9).
 - The block holds more than twice the estimated 50,000 instances at the
