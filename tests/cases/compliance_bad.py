@@ -136,6 +136,10 @@ for index, inst in enumerate(cells):
         continue
     twin = slvt.get(re.sub(r"_ASAP7_75t_(L|R)$", "_ASAP7_75t_SL", inst.getMaster().getName()))
     if twin is not None:
+        # The clock structure's cells are marked do-not-touch in the flow;
+        # this copy is a planted fault, and the Vt count takes them too
+        if inst.isDoNotTouch():
+            inst.setDoNotTouch(False)
         inst.swapMaster(twin)
         swapped += 1
 print(f"SLVT: {swapped} of {len(cells)} standard cells swapped to their SLVT twins")
