@@ -766,8 +766,7 @@ nets with segments of 0.6 to 8 um on M2 to M5 between neighbouring clock
 cells. So the trunk is detail-routed first and alone (``make trunk``,
 ``flow/lib/trunk.py``): the other signal nets are held without guides, M2
 to M5 are blocked except for a window around each pin of a trunk net,
-0.6 um across in x and y (0.1 um past a longer pin) and cut back, with a
-0.05 um gap, where it would meet another pin's window, and the router, in
+0.6 um across in x and y (0.1 um past a longer pin), and the router, in
 at most three passes, connects the trunk on M6 and M7 through via stacks
 in the windows. Each trunk net whose wiring keeps to the rule and is named
 in none of the router's remaining violations is then written into the
