@@ -94,13 +94,19 @@ check-compliance-fault: final
 # The block is flat, so no timing across a hierarchy is run
 SIGNOFF_SCRIPTS := check-scan-shift check-scan-shift-fault check-reset-x check-final-floorplan check-vt-mix check-compliance check-compliance-fault views-check views-check-fault
 
-# Every check runs, and the last line counts the failures
-signoff: final views
-	@failed=0; \
-	$(SIGNOFF) -j $(JOBS) --record --out build/signoff/$(BLOCK) || failed=$$((failed + 1)); \
-	for step in $(SIGNOFF_SCRIPTS); do \
+# Every check runs, and the last line counts the failures. Sign-off reads
+# the final database, GDS and netlist, not the views, so the sign-off run
+# goes on in the background while the views and the own scripts run.
+SIGNOFF_LOG := build/signoff/$(BLOCK).log
+
+signoff: final
+	@mkdir -p build/signoff; failed=0; \
+	$(SIGNOFF) -j $(JOBS) --record --out build/signoff/$(BLOCK) > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
+	for step in views $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; failed=$$((failed + 1)); }; \
 	done; \
+	wait $$run || failed=$$((failed + 1)); \
+	cat $(SIGNOFF_LOG); \
 	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0
 
