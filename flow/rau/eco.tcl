@@ -81,47 +81,50 @@ for {set round 1} {$round <= $eco_hold_vt_rounds} {incr round} {
   utl::info FLW 93 [format "hold swap round %d: worst hold slack %.1f ps" $round $worst]
   if {$worst >= 0} break
 
-  # Cell names of the failing paths, read out before the next timing query
+  # Cells of the failing paths, read out before the next timing query. They
+  # are taken through the timer's objects, since a name with brackets is
+  # not found by name in the database.
   set path_cells {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_hold_vt_paths \
                       -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
-    set capture [get_full_name [get_cells -of_objects [$path_end pin]]]
+    set capture_cell [get_cells -quiet -of_objects [$path_end pin]]
+    set capture [expr {$capture_cell eq "" ? "" : [get_full_name $capture_cell]}]
     foreach pin [[$path_end path] pins] {
-      set cell [get_full_name [get_cells -of_objects $pin]]
-      if {$cell ne $capture && ![dict exists $path_cells $cell]} {
-        dict set path_cells $cell 1
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      set name [get_full_name $cell]
+      if {$name ne "" && $name ne $capture} {
+        dict set path_cells $name $cell
       }
     }
   }
 
   set cells {}
-  foreach name [dict keys $path_cells] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
+  dict for {name cell} $path_cells {
+    set inst [sta::sta_to_db_inst $cell]
     set master [$inst getMaster]
     if {![string match *_ASAP7_75t_L [$master getName]]} continue
     set clock_cell 0
-    set setup 1e9
     foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
         set clock_cell 1
       }
-      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      set slack [sta::time_sta_ui [get_property $pin slack_max]]
-      if {$slack < $setup} {
-        set setup $slack
+    }
+    set setup 1e9
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin direction] eq "output"} {
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
       }
     }
     if {!$clock_cell && $setup >= $eco_hold_vt_setup_min} {
-      lappend cells $name [$master getName]
+      lappend cells $cell [$master getName]
     }
   }
   if {[llength $cells] == 0} break
 
-  foreach {name master} $cells {
+  foreach {cell master} $cells {
     regsub {_L$} $master _R twin
-    replace_cell [get_cells $name] $twin
+    replace_cell $cell $twin
     incr hold_vt_swapped
   }
   utl::info FLW 94 "hold swap round $round: $hold_vt_swapped cells swapped to RVT so far"
@@ -186,7 +189,7 @@ if {$worst_hold < 0 && !$eco_hold_repair} {
     }
     set pin [get_pins $pin_name]
     set count [expr {int(ceil((-$hold + $eco_hold_margin) / double($eco_hold_fast_ps)))}]
-    set setup [sta::time_sta_ui [get_property $pin slack_max]]
+    set setup [get_property $pin slack_max]
     if {$setup < $count * $eco_hold_slow_ps + $eco_hold_setup_min} {
       dict set hold_skipped $pin_name $setup
       continue
