@@ -772,7 +772,10 @@ in the windows. Each trunk net whose wiring keeps to the rule and is named
 in none of the router's remaining violations is then written into the
 global route's database as a special net with the same shapes, which
 detailed routing routes around and does not move, and gets its wire back
-after detailed routing. A trunk net that the first route could not keep to
+after detailed routing. The detailed router checks no corner-to-corner
+spacing against a special net's shapes, so during detailed routing each held
+shape on M2 to M5 is also drawn as an obstruction, which it does check, and
+the obstructions are removed before the database is written. A trunk net that the first route could not keep to
 the rule is listed in ``trunk.txt`` and left to detailed routing.
 
 8.7 Threshold voltage mix
