@@ -263,3 +263,13 @@ session of its own), where hold is the worst of all corners.
      - 0 router violations; rule 1: 277 of 816 trunk nets
      - 
      - 
+   * - 15b
+     - 290bb30 (detailed route), 675a6c2 (make signoff), on run 15's trunk stage
+     - detailed route with the trunk as obstructions, change orders, final, sign-off cut off before its routing check (``15b_obstructions.rst``)
+     - 7.3
+     - 0
+     - -1.7
+     - 0
+     - 0 router violations; sign-off DRC: no corner-spacing marker
+     - 
+     - 
