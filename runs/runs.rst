@@ -273,3 +273,13 @@ session of its own), where hold is the worst of all corners.
      - 0 router violations; sign-off DRC: no corner-spacing marker
      - 
      - 
+   * - 16
+     - ac8e93f (release 1.0)
+     - one make signoff from a clean checkout, 2 h 25 min; SIGNOFF FAIL on clock pin slew alone (``16_release.rst``)
+     - 6.5
+     - 0
+     - 2.1
+     - 0
+     - 0 DRC violations; LVS clean; 0 router violations; rule 1: 278 of 816 trunk nets
+     - 116,635 placed, fill aside (8,622 taps)
+     - 15,203 without macros

@@ -10,74 +10,54 @@ have seen had the lanes run one at a time. The block is flat (level `rau`),
 built on ASAP7 for 900 MHz with 14 kit SRAM macros, and is carried twelve
 times on the chip.
 
-![routed rau, run 15](runs/final_small.png)
+![routed rau, run 16](runs/final_small.png)
 
-The block is **not signed off**. The latest whole sign-off run is on run 13
-(flow of commit ab9b1ff, the redesigned clock structure and power grid of
-the specification, sections 8.4 and 8.5, reviewed in
-`doc/design_review.rst`, rows C1 to C8): `runs/13_signoff.rst`. Its verdict
-is SIGNOFF FAIL, and everything passes but three items: hold at 2 of 36,623
-endpoints (a scan input straight to its chain's first register, -5.0 ps at
-FF), the RTL-to-netlist check (run 13 carries the RTL before the fix at the
-cause of commit 16c1658) and rule 1 of the compliance report (476 of 827
-trunk nets with short hops below M6). Setup, slew, clock slew, port-register
-skew, DRC, LVS and IR drop all pass. Each open item is in `signoff/pending`
-with its figure. The RTL is frozen at commit a811784 with the outline
-208.656 x 272.160 um (56,787.8 um2), derived in the specification, section
-8.1, and changed after freeze only for the RTL-to-netlist report
-(specification, section 12).
-
-Since run 13 the clock trunk is routed first and alone on M6 and M7 and
-held through detailed routing (commit 9b37844), the global route leaves more
-of M2 and M3 to pin access (commit 42cdecb), and the change order stage
-reads its parasitics for each corner. Run 15 (`runs/15_trunk.rst`), the
-first run of them and of the fixed RTL, routed clean in 2 h 03 min against
-2 h 25 min, cut rule 1's failing trunk nets from 476 to 277 of 816, and
-meets setup and hold in both modes at SS, TT and FF by the flow's timing
-sessions (worst hold +1.5 ps at FF, setup +8.2 ps at SS), which equalled
-sign-off's figures on run 13. Its sign-off run had not ended at this
-record; sign-off finds setup and hold met in both modes at SS, TT and FF
-(hold +1.5 ps at FF), LVS clean and IR drop within the limit (2.81% and
-2.18%), the RTL-to-netlist check passes on the fixed RTL, but DRC fails on 7
-corner-to-corner spacing markers on M2 and M3 and the routing check on 26
-corner-spacing violations, all at
-trunk via stacks that the trunk stage routed (`signoff/pending`). Two
-changes came after run 15: trunk pin windows that no longer merge (commit
-3fc9c28, the cause of 245 of the 277), which on a trial of the trunk stage
-left more nets to detailed routing for router violations (387 against 326),
-and 15 ps more hold margin for the scan inputs (commit ef1cd2e), not yet
-run.
+The block is **not signed off**. Release 1.0 is commit ac8e93f (tag
+`v1.0`), built by one `make signoff` from a clean checkout on an empty build
+folder in 2 h 25 min: run 16, `runs/16_release.rst`. Its verdict is
+SIGNOFF FAIL on one check alone: 2 of 17,274 clock pins have 60.18 ps of
+slew at TT against the 60 ps limit. Setup and hold are met in both modes at
+SS, TT and FF (setup +6.5 ps at SS, hold +2.1 ps at FF), and DRC, LVS,
+routing, IR drop, the RTL-to-netlist check, the bench on the netlists and
+the port-register spread all pass. Of the project's own scripts, the
+compliance report fails rule 1 (278 of 816 clock trunk nets with segments
+below M6); scan shift, four-state reset, floorplan and outline, Vt mix and
+the views' read-back pass. Each miss is in `signoff/pending` with its
+figure. The RTL is frozen at commit a811784 with the outline 208.656 x
+272.160 um (56,787.8 um2), derived in the specification, section 8.1, and
+changed after freeze only for the RTL-to-netlist report (specification,
+section 12).
 
 ## Targets and results
 
 Each figure names the run that gave it. Runs are described in `runs/`; the
-routed figures are from the sign-off run of run 13 at commit ab9b1ff unless
-another run is named.
+routed figures are from the sign-off run of run 16, release 1.0 at commit
+ac8e93f, unless another run is named.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| Beat rate, single-sector workload | 1,000 per 1,000 cycles | 1,000 (both phases) | sign-off bench, run 13, ab9b1ff |
-| Remote ops and responses | 1,000 per 1,000 cycles | 1,000 and 1,000 | sign-off bench, run 13, ab9b1ff |
-| Response to first lane result | at most 7 cycles | 5 | sign-off bench, run 13, ab9b1ff |
-| Testbench coverage | 90% of lines and of branches | 100.0% of lines, 99.7% of branches (the RTL of 16c1658: the same) | sign-off `coverage`, run 13, ab9b1ff |
-| Mutants caught | all | 100% of the draw, 100% of control mutants (30/30 and 20/20 on the RTL of 16c1658) | sign-off `mutants`, run 13, ab9b1ff |
-| Testbench on the netlists | every run passes | synthesized and final netlist: all runs pass (`gatesim`, 24 items) | run 13, ab9b1ff |
-| Core clock, setup at SS with 5% OCV | 1,111 ps, slack at least 0 | functional mode +8.2 ps at SS, +95.9 ps at TT, +138.0 ps at FF; shift mode +649.6, +792.2 and +867.2 ps | run 15, 9b37844 |
-| Hold, every corner | slack at least 0 | +15.6 ps at SS, +8.1 at TT, +1.5 at FF, both modes, no endpoint failing (run 13: 2 endpoints at -5.0 ps) | run 15, 9b37844 |
-| Port registers against the mean clock arrival | within 55 ps at both corners | 0 of 1,567 over; worst 31.6 ps at SS, 24.6 at TT, 21.0 at FF | run 13, ab9b1ff |
-| Clock | insertion and slew | mean arrival 348.1 ps at SS, 261.6 at TT, 212.6 at FF; clock pin slew 56.4 ps worst at TT (limit 60), 0 of 17,258 over | run 13, ab9b1ff |
-| Data slew and capacitance | within the limits | 317.5 ps worst at SS (limit 320), 0 pins over; capacitance 0 over | run 13, ab9b1ff |
-| Flow timing against sign-off | flow within sign-off's figures | setup and hold of both modes at SS, TT and FF equal to 0.1 ps (`runs/13_timing_table.txt`) | run 13's database, flow timing of 85907ee |
-| Routing | no overflow, no router violation | global 0 overflow; detailed 0 violations after 8 passes; sign-off `routing`: 0 violations, 1,048,577 um of wire, 1,222,612 vias | run 13, ab9b1ff |
-| DRC, LVS | no violation | DRC: 0 violations (258 rules, 118 of 588 windows); LVS: clean | run 13, ab9b1ff |
-| Static IR drop | at most 3% per rail | VDD 2.82% (19.7 mV), VSS 2.19% (15.3 mV), at the operand store SRAMs | run 13, ab9b1ff |
-| Power | reported | 126.0 mW at TT over the bench's workload: SRAMs 67.9 (with their stated power), sequential 21.9, combinational 25.0, clock 11.1; leakage 1.9 | run 13, ab9b1ff |
-| Placed instances | about 50,000 | 116,069 placed at the clock stage (logic 83,397, flops 17,258, clock gates 334, clock buffers 2,327, hold buffers 1,955, other repair buffers 264, port buffers 1,631, taps 8,622, macros 14, others 299) | run 14, b65d1c7 |
-| SRAM macros | 14 | 14 | run 13 |
-| Outline | height 1.3 x width, 50% utilization | 208.656 x 272.160 um (56,788 um2, within the goal of 56,700 to 56,880) | run 13, ab9b1ff |
-| SLVT share | at most 35% of instances | 0.51% (549 of 108,519 standard cells) | run 13, ab9b1ff |
-| Scan | 32 chains, clock gating throughout | 32 chains (31 of 554 to 555 flops on `clk`, one of 68 on `reg_clk`), 170 clock gates in the RTL (334 clones after placement); scan shift simulation of the final netlist passes through every chain | run 13, ab9b1ff |
-| Manufacturability rules | zero violations in the routed database | rule 1 (clock trunks on M6-M7): 476 of 827 trunk nets; rule 2 (padding): 0 of 28,816 cells; rule 3 (reserved M7 tracks): 0 of 14,595 shapes | run 13, ab9b1ff (detailed route) |
+| Beat rate, single-sector workload | 1,000 per 1,000 cycles | 1,000 (both phases) | sign-off bench, run 16, ac8e93f |
+| Remote ops and responses | 1,000 per 1,000 cycles | 1,000 and 1,000 | sign-off bench, run 16, ac8e93f |
+| Response to first lane result | at most 7 cycles | 5 | sign-off bench, run 16, ac8e93f |
+| Testbench coverage | 90% of lines and of branches | 100.0% of lines (1,043 of 1,043), 99.7% of branches (346 of 347) | sign-off `coverage`, run 16, ac8e93f |
+| Mutants caught | all | 100% of the draw (30 of 30), 100% of control mutants (20 of 20) | sign-off `mutants`, run 16, ac8e93f |
+| Testbench on the netlists | every run passes | synthesized and final netlist: all runs pass (`gatesim`, 24 items) | run 16, ac8e93f |
+| Core clock, setup at SS with 5% OCV | 1,111 ps, slack at least 0 | functional mode +6.5 ps at SS, +90.2 ps at TT, +137.0 ps at FF; shift mode +649.5, +791.6 and +866.5 ps | run 16, ac8e93f |
+| Hold, every corner | slack at least 0 | +15.1 ps at SS, +8.5 at TT, +2.1 at FF, both modes, no endpoint failing | run 16, ac8e93f |
+| Port registers against the mean clock arrival | within 55 ps at both corners | 0 of 1,570 over; worst 45.6 ps at SS, 35.9 at TT, 31.1 at FF | run 16, ac8e93f |
+| Clock | insertion and slew | mean arrival 340.8 ps at SS, 258.2 at TT, 211.3 at FF; clock pin slew 60.18 ps worst at TT (limit 60), **2 of 17,274 over** | run 16, ac8e93f |
+| Data slew and capacitance | within the limits | 284.5 ps worst at SS (limit 320), 0 pins over; capacitance 0 over | run 16, ac8e93f |
+| Flow timing against sign-off | flow within sign-off's figures | setup and hold of both modes at SS, TT and FF equal to 0.1 ps (`runs/16_timing_table.txt`) | run 16, ac8e93f |
+| Routing | no overflow, no router violation | global 0 overflow; detailed 0 violations after 6 passes; sign-off `routing`: 0 violations, 1,041,844 um of wire, 1,181,743 vias | run 16, ac8e93f |
+| DRC, LVS | no violation | DRC: 0 violations (258 rules, 118 of 588 windows); LVS: clean | run 16, ac8e93f |
+| Static IR drop | at most 3% per rail | VDD 2.81% (19.7 mV), VSS 2.18% (15.3 mV), at the operand store SRAMs | run 16, ac8e93f |
+| Power | reported | 125.7 mW at TT over the bench's workload: internal 76.4, switching 25.8, leakage 1.9; clock 11.2, sequential 22.0, combinational 24.7 | run 16, ac8e93f |
+| Placed instances | about 50,000 | 116,635 placed, fill aside, in the final database (logic 83,128, flops 17,274, clock gates 331, clock buffers 2,358, hold buffers 1,808, other repair buffers 1,203, port buffers 1,631, scan buffers 32, ties 234, taps 8,622, macros 14; 0 cells without a load) | run 16, ac8e93f |
+| SRAM macros | 14 | 14 | run 16, ac8e93f |
+| Outline | height 1.3 x width, 50% utilization | 208.656 x 272.160 um (56,788 um2, within the goal of 56,700 to 56,880) | run 16, ac8e93f |
+| SLVT share | at most 35% of instances | 0.09% (96 of 107,999 standard cells) | run 16, ac8e93f |
+| Scan | 32 chains, clock gating throughout | 32 chains (31 of 554 to 555 flops on `clk`, one of 68 on `reg_clk`; 17,270 scan flops), 170 clock gates in the RTL (331 after cloning); scan shift simulation of the final netlist passes through every chain | run 16, ac8e93f |
+| Manufacturability rules | zero violations in the routed database | **rule 1 (clock trunks on M6-M7): 278 of 816 trunk nets**; rule 2 (padding): 0 of 28,925 cells; rule 3 (reserved M7 tracks): 0 of 17,353 shapes | run 16, ac8e93f |
 
 `ENTRIES` is 16, the smallest accepted value, because even there the
 synthesized netlist holds 101,756 cells (run 07). The excess over the estimate
@@ -86,19 +66,18 @@ reach it.
 
 ## What is open
 
-The list of misses with their figures is `signoff/pending`, from the whole
-sign-off run of run 13; `runs/13_signoff.rst` gives their causes. Work since
-then stands against each:
+The list of misses with their figures is `signoff/pending`, from release
+1.0 (run 16, `runs/16_release.rst`):
 
-- Hold: met on run 15 at every corner in both modes (+1.5 ps at FF), where run 13 missed at 2 scan-input endpoints (-5.0 ps). The scan inputs get 15 ps more hold margin at global routing from commit ef1cd2e, not yet run.
-- RTL against the final netlist: passes on run 15, the first run of the RTL fixed at the cause (specification, section 12).
-- Manufacturability rule 1: on run 13's detail-routed database 476 of 827 trunk nets have segments of 0.6 to 8 um below M6, short hops between neighbouring clock cells, because the detailed router follows the global route's layers only at a cost. The trunk is now routed first and alone on M6 and M7 and held through detailed routing (specification, section 8.6, commit 9b37844): on run 15, 277 of 816 fail, none of the 490 that the trunk stage kept. Of the 326 it left to detailed routing, 245 had joined close pins through merged windows, which commit 3fc9c28 separates (not yet routed), and 81 were in the trunk route's own violations at the M5 supply straps.
-- Corner spacing at the trunk's via stacks: on run 15, 7 DRC markers (M2.S.6 1, M3.S.6 6) and 26 corner-spacing violations in the routing check, each at a trunk net that the trunk stage routed in its tight pin windows; run 13 without the stage had none. The trunk stage must give its via stacks room, or be replaced; open.
+- Clock pin slew at TT: 2 of 17,274 clock pins at 60.18 ps against 60 ps (worst `u_combine.entry_last_row[0][1]` CLK), in both modes; the only item that sign-off fails. No stage after the clock stage repairs clock pin slew with the routed parasitics; the change order stage swaps and sizes for setup and hold only. Not yet fixed.
+- Manufacturability rule 1: 278 of 816 trunk nets have segments of 0.6 to 14 um below M6. The trunk is routed first and alone on M6 and M7 and held through detailed routing (specification, section 8.6); none of the 490 nets that the trunk stage keeps fails. Most of the 326 it leaves to detailed routing join pins of the trunk's last level inside merged pin windows; cutting the windows apart (commit 3fc9c28, reverted by dfc89a7) kept fewer nets (429 against 490) on a trial of run 15's global route. Open.
+- Corner spacing at the trunk's via stacks, open on run 15, is closed: detailed routing draws the held trunk as obstructions on M2 to M5 (commit 290bb30), and run 16's sign-off finds 0 DRC violations and 0 router violations.
+- Hold, open on run 13, is met on run 16 in both modes at every corner (+2.1 ps at FF); the change orders' hold swaps take their cells through the timer's objects (commit bc3f3e9) and were not needed on run 16.
 - The `reg_clk` scan chain holds the whole register domain and cannot be
   within 20% of the `clk` chains (specification, section 9).
 - The block holds more than twice the estimated 50,000 instances at the
   smallest `ENTRIES`.
-- Run time: detailed routing took 2 h 03 min at 40.8 GB on 8 threads on run 15 (2 h 25 min on run 13), the trunk stage 41 minutes at 26.4 GB, and the sign-off run 104 minutes (run 13); `make signoff` takes about 6.5 hours, over the 5 it aims at. A pass of the detailed router over this die costs about 18 minutes on 8 threads even with the trunk's 816 nets alone, so the trunk stage cannot be much shorter than two passes.
+- Run time: `make signoff` took 2 h 25 min on run 16 with no other run on the machine, inside the 5 hours it aims at: detailed routing 46 min at a peak of 41.6 GB on 8 threads (of 48 GB), the trunk stage 16 min at 25.9 GB, the sign-off run 36 min beside the views and the own scripts. Runs 15 and 15b, beside other runs, took 1 h 53 min to 2 h 03 min in detailed routing alone.
 
 ## Layout of the repository
 
@@ -148,7 +127,7 @@ the timing-driven placement. Other targets:
 | `make views` | hand-off views from the final database: GDS, LEF abstract with the reserved M7 tracks open, Liberty of both modes at SS and FF, SPEF at SS and FF, netlists with and without supplies, stand-alone SDC of each mode, compliance report |
 | `make views-check` | each view read back by its consumer (OpenROAD, KLayout, OpenSTA) and the models' port timing compared with the block's; `views-check-fault` plants a renamed pin |
 | `make ir-place` | static IR drop estimate of the placed grid with a flat toggle rate, for judging the grid before routing |
-| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/rau.toml --record` and the project's own scripts: scan shift simulation through every chain, four-state reset simulation, utilization and outline, Vt mix and the compliance report, each script with its planted fault; the block is flat, so no timing across a hierarchy is run. Run 13's final database went through the sign-off run, the views and their read-back, and the scan shift, floorplan, Vt mix and compliance scripts, run one by one; run 15 is the first `make signoff` of the trunk stage |
+| `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/rau.toml --record` and the project's own scripts: scan shift simulation through every chain, four-state reset simulation, utilization and outline, Vt mix and the compliance report, each script with its planted fault; the block is flat, so no timing across a hierarchy is run. Release 1.0 (run 16) is one `make signoff` from a clean checkout, 2 h 25 min; it ends `signoff: 2 failed` (the sign-off run on clock pin slew, and the compliance report on rule 1) |
 | `make model` | both Murphi models (outside CI) |
 | `make model-faults` | planted model faults, each must give a counterexample |
 | `make lint` | Verilator lint of the RTL |
