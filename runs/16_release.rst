@@ -137,9 +137,11 @@ is +38.4 ps (``rop_id[0]``, SS).
 The clock slew miss
 ===================
 
-The worst of the two pins is ``u_combine.entry_last_row[0][1]`` CLK; which
-leaf net and driver they share was not read in this run. The limit is
-missed by 0.18 ps. The change order stage swaps and sizes for
+The worst of the two pins is ``u_combine.entry_last_row[0][1]`` CLK, on the
+leaf net ``clknet_3_3__leaf_clock_group_net_38``, which a BUFx8 drives to 6
+scan flops (read from the final netlist). Whether the second pin is on the
+same net, and the net's wire length, were not read. The limit is missed by
+0.18 ps. The change order stage swaps and sizes for
 setup and hold only, and no step after the clock stage repairs clock slew
 at TT with the routed parasitics. Not yet fixed; listed in
 ``signoff/pending``.
