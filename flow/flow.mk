@@ -89,12 +89,13 @@ $(FLOW_STAMPS)/clock.$(CLOCK_KEY): $(FLOW_STAMPS)/place.$(PLACE_KEY)
 $(FLOW_STAMPS)/route.$(ROUTE_KEY): $(FLOW_STAMPS)/clock.$(CLOCK_KEY)
 	$(call flow_run,route,sh -c '$(FLOW_OPENROAD) flow/lib/route.tcl && STAGE=route QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/lib/image.tcl')
 
-# The clock trunk is routed first and alone, then held while the other nets
-# are routed, and given back its wires after them
+# The clock trunk is routed first and alone, in two rounds (the second for
+# the nets that the first left, with cut pin windows), then held while the
+# other nets are routed, and given back its wires after them
 FLOW_TRUNK := $(FLOW_OPENROAD) -python flow/lib/trunk.py --block $(BLOCK) --build $(FLOW_BUILD) --rules $(FLOW_BUILD)/kit/rules.tcl --threads $(FLOW_THREADS)
 
 $(FLOW_STAMPS)/trunk.$(TRUNK_KEY): $(FLOW_STAMPS)/route.$(ROUTE_KEY)
-	$(call flow_run,trunk,$(FLOW_TRUNK) route)
+	$(call flow_run,trunk,sh -c '$(FLOW_TRUNK) route && $(FLOW_TRUNK) route --round 2 --passes 6')
 
 $(FLOW_STAMPS)/droute.$(DROUTE_KEY): $(FLOW_STAMPS)/trunk.$(TRUNK_KEY)
 	$(call flow_run,droute,sh -c '$(FLOW_OPENROAD) flow/lib/droute.tcl && $(FLOW_TRUNK) restore')

@@ -18,6 +18,13 @@
 #            its wire and goes into detailed routing as a special net with
 #            the same shapes, which the router routes around and never
 #            moves. The database is written as trunk.odb.
+#   route --round 2
+#            The trunk nets that the first round left are routed again
+#            from trunk.odb, alone, with the kept nets held and their
+#            shapes below M6 drawn as obstructions. Their pin windows are cut
+#            back where two would meet, so that no wire below M6 can pass
+#            from one pin's window into another's. Nets that now keep to the
+#            rule join the held trunk in trunk.odb.
 #   restore  After detailed routing, each such net gets its wire back and
 #            is an ordinary signal net again, for extraction and timing.
 #
@@ -45,6 +52,8 @@ parser.add_argument("--build", required=True, help="build folder of the block")
 parser.add_argument("--rules", required=True, help="manufacturability settings (kit/rules.tcl)")
 parser.add_argument("--threads", type=int, required=True)
 parser.add_argument("--passes", type=int, default=3, help="detailed routing passes of the trunk at most")
+parser.add_argument("--round", type=int, choices=[1, 2], default=1,
+                    help="1: every trunk net from route.odb; 2: the nets that round 1 left, from trunk.odb")
 parser.add_argument("--window", type=float, default=0.1, help="least margin of a pin window past the pin, um")
 parser.add_argument("--access", type=float, default=0.6, help="longest segment below the trunk layers, um")
 args = parser.parse_args()
@@ -216,6 +225,90 @@ def write_wire(net, steps, source_block):
 
 
 # ============================================================================
+# Pin windows
+# ============================================================================
+
+# A window reaches the pin-access length along x and y around its pin, or
+# the given margin past the pin where the pin is longer. In the second round,
+# where two windows would meet, each is cut back at the middle between the
+# two pins, on the axis where they lie further apart, with a gap between the
+# cuts, so that no wire below the trunk layers can pass from one pin's window
+# into another's and run longer than the pin-access length. A window keeps
+# its pin. (Run 15's trial of cut windows for every trunk net at once kept
+# 429 nets against 490, since the router then lacked room: the second round
+# cuts only the windows of the nets that the first round left.)
+def pin_windows(boxes, access, least, gap):
+    full = []
+    for box in boxes:
+        x_bloat = max(least, (access - box.dx()) // 2)
+        y_bloat = max(least, (access - box.dy()) // 2)
+        full.append((box.xMin() - x_bloat, box.yMin() - y_bloat, box.xMax() + x_bloat, box.yMax() + y_bloat))
+    if gap is None:
+        return full
+    size = 2 * access
+    buckets = {}
+    for index, window in enumerate(full):
+        for x in range(window[0] // size, window[2] // size + 1):
+            for y in range(window[1] // size, window[3] // size + 1):
+                buckets.setdefault((x, y), []).append(index)
+    cut = []
+    for index, window in enumerate(full):
+        x1, y1, x2, y2 = window
+        pin = boxes[index]
+        others = set()
+        for x in range(window[0] // size, window[2] // size + 1):
+            for y in range(window[1] // size, window[3] // size + 1):
+                others.update(buckets.get((x, y), []))
+        others.discard(index)
+        for other in others:
+            o = full[other]
+            if o[0] >= window[2] or o[2] <= window[0] or o[1] >= window[3] or o[3] <= window[1]:
+                continue
+            near = boxes[other]
+            apart_x = max(near.xMin() - pin.xMax(), pin.xMin() - near.xMax())
+            apart_y = max(near.yMin() - pin.yMax(), pin.yMin() - near.yMax())
+            if apart_x >= apart_y:
+                if pin.xMax() <= near.xMin():
+                    x2 = min(x2, (pin.xMax() + near.xMin() - gap) // 2)
+                else:
+                    x1 = max(x1, (near.xMax() + pin.xMin() + gap) // 2)
+            else:
+                if pin.yMax() <= near.yMin():
+                    y2 = min(y2, (pin.yMax() + near.yMin() - gap) // 2)
+                else:
+                    y1 = max(y1, (near.yMax() + pin.yMin() + gap) // 2)
+        cut.append((min(x1, pin.xMin()), min(y1, pin.yMin()), max(x2, pin.xMax()), max(y2, pin.yMax())))
+    return cut
+
+
+# The held trunk's shapes from the lowest signal layer to below the trunk
+# layers, drawn again as obstructions: the router checks no corner-to-corner
+# spacing against a special net's shapes (as in flow/lib/droute.tcl)
+def held_obstructions(block, bottom, lowest):
+    count = 0
+
+    def draw(layer, x1, y1, x2, y2):
+        nonlocal count
+        if layer.getType() == "ROUTING" and bottom <= layer.getRoutingLevel() < lowest:
+            odb.dbObstruction_create(block, layer, x1, y1, x2, y2)
+            count += 1
+
+    for net in block.getNets():
+        if not net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        for special in net.getSWires():
+            for box in special.getWires():
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    x, y = box.getViaXY()
+                    for part in via.getBoxes():
+                        draw(part.getTechLayer(), part.xMin() + x, part.yMin() + y, part.xMax() + x, part.yMax() + y)
+                else:
+                    draw(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    return count
+
+
+# ============================================================================
 # Route
 # ============================================================================
 
@@ -223,7 +316,10 @@ def write_wire(net, steps, source_block):
 # the other nets are held and lose their guides; the kept trunk wires are
 # then written into a second copy, which becomes trunk.odb with every guide.
 def route():
-    design.readDb(f"{args.build}/route.odb")
+    first = args.round == 1
+    source_odb = f"{args.build}/route.odb" if first else f"{args.build}/trunk.odb"
+    suffix = "" if first else f"_{args.round}"
+    design.readDb(source_odb)
     block = design.getBlock()
     db_tech = block.getTech()
     units = block.getDbUnitsPerMicron()
@@ -238,9 +334,14 @@ def route():
     network = ClockNetwork(block)
     if network.problems:
         fail(142, "; ".join(network.problems))
-    trunk = sorted(network.trunk_nets, key=lambda net: net.getName())
+    # The second round routes the trunk nets that the first left; the kept
+    # ones come held, as special nets
+    whole = len(network.trunk_nets)
+    trunk = sorted((net for net in network.trunk_nets if not net.isSpecial()), key=lambda net: net.getName())
+    if not trunk:
+        fail(155, f"no trunk net left to route in {source_odb}")
     trunk_ids = {net.getId() for net in trunk}
-    info(145, f"{len(trunk)} trunk nets; layers {trunk_layers[0]}-{trunk_layers[-1]} for them, "
+    info(145, f"round {args.round}: {len(trunk)} of {whole} trunk nets; layers {trunk_layers[0]}-{trunk_layers[-1]} for them, "
               f"{' '.join(layer.getName() for layer in blocked_layers)} blocked outside the pin windows")
 
     # Hold every other signal net
@@ -252,9 +353,10 @@ def route():
         net.clearGuides()
         held += 1
 
-    # Windows around the trunk pins on the blocked layers. A window reaches
-    # the pin-access length along x and y, or the given margin past the pin
-    # where the pin is longer.
+    # The held trunk of the first round, drawn as obstructions
+    drawn = 0 if first else held_obstructions(block, bottom, lowest)
+
+    # Windows around the trunk pins on the blocked layers (see pin_windows)
     access = round(args.access * units)
     least = round(args.window * units)
     margin = round(2.0 * units)
@@ -270,27 +372,24 @@ def route():
         extent.append(odb.newSetFromRect(x_min - margin, y_min - margin, x_max + margin, y_max + margin))
     die = block.getDieArea()
     region = odb.andSet(odb.orSets(extent), odb.newSetFromRect(die.xMin(), die.yMin(), die.xMax(), die.yMax()))
-    windows = []
-    for box in pin_boxes:
-        x_bloat = max(least, (access - box.dx()) // 2)
-        y_bloat = max(least, (access - box.dy()) // 2)
-        windows.append(odb.newSetFromRect(box.xMin() - x_bloat, box.yMin() - y_bloat,
-                                          box.xMax() + x_bloat, box.yMax() + y_bloat))
+    gap = None if first else round(0.05 * units)
+    windows = [odb.newSetFromRect(*window) for window in pin_windows(pin_boxes, access, least, gap)]
     rectangles = odb.getRectangles(odb.subtractSet(region, odb.orSets(windows)))
     for layer in blocked_layers:
         for rect in rectangles:
             odb.dbObstruction_create(block, layer, rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
     obstructions = len(rectangles) * len(blocked_layers)
-    info(146, f"{held} nets held, {obstructions} obstructions")
+    info(146, f"{held} nets held, {obstructions} obstructions outside the pin windows, "
+              f"{drawn} over the held trunk")
 
     design.evalTclString(f"set_routing_layers -signal {signal_layers[0]}-{trunk_layers[-1]}")
     design.evalTclString(f"detailed_route -droute_end_iter {args.passes} "
-                         f"-output_drc {report_dir}/trunk_violations.rpt -verbose 1")
+                         f"-output_drc {report_dir}/trunk_violations{suffix}.rpt -verbose 1")
 
     # The trunk nets that keep to the rule and are not named in any of the
     # router's remaining violations
     in_violation = set()
-    report = f"{report_dir}/trunk_violations.rpt"
+    report = f"{report_dir}/trunk_violations{suffix}.rpt"
     try:
         with open(report) as stream:
             for line in stream:
@@ -326,13 +425,13 @@ def route():
             failures.append((net.getName(), "in a violation of the router's check"))
             continue
         kept[net.getName()] = wire_steps(wire)
-    if not kept:
+    if not kept and first:
         fail(151, "no trunk net was routed on the trunk layers")
 
     # Each kept net goes into detailed routing as a special net with its
     # shapes, and keeps a copy of its wire
     target = odb.dbDatabase.create()
-    odb.read_db(target, f"{args.build}/route.odb")
+    odb.read_db(target, source_odb)
     target_block = target.getChip().getBlock()
     for name, steps in kept.items():
         net = target_block.findNet(name)
@@ -352,16 +451,20 @@ def route():
         net.setSpecial()
         net.clearGuides()
 
-    with open(f"{report_dir}/trunk.txt", "w") as stream:
-        stream.write(f"Clock trunk routed ahead of the other nets, on {trunk_layers[0]}-{trunk_layers[-1]}\n")
-        stream.write(f"trunk nets                     {len(trunk)}\n")
+    with open(f"{report_dir}/trunk{suffix}.txt", "w") as stream:
+        stream.write(f"Clock trunk routed ahead of the other nets, on {trunk_layers[0]}-{trunk_layers[-1]}, "
+                     f"round {args.round} ({'merged' if first else 'cut'} pin windows)\n")
+        stream.write(f"trunk nets                     {whole}\n")
+        stream.write(f"routed in this round           {len(trunk)}\n")
+        stream.write(f"held from round 1              {whole - len(trunk)}\n")
         stream.write(f"kept as routed                 {len(kept)}\n")
         stream.write(f"left to detailed routing       {len(failures)}\n")
         stream.write(f"longest pin-access segment     {longest_access / units:.3f} um\n")
         stream.write(f"window around a pin            {args.window:.3f} um\n")
         for name, text in failures:
             stream.write(f"  {name:<48} {text}\n")
-    info(147, f"{len(kept)} of {len(trunk)} trunk nets kept as routed, {len(failures)} left to detailed routing")
+    info(147, f"round {args.round}: {len(kept)} of {len(trunk)} trunk nets kept as routed, "
+              f"{whole - len(trunk) + len(kept)} of {whole} held in all, {len(failures)} left to detailed routing")
     odb.write_db(target, f"{args.build}/trunk.odb")
 
 
