@@ -775,14 +775,29 @@ detailed routing routes around and does not move, and gets its wire back
 after detailed routing. The detailed router checks no corner-to-corner
 spacing against a special net's shapes, so during detailed routing each held
 shape on M2 to M5 is also drawn as an obstruction, which it does check, and
-the obstructions are removed before the database is written. A trunk net that the first route could not keep to
-the rule is listed in ``trunk.txt`` and left to detailed routing.
+the obstructions are removed before the database is written.
+
+The first round's windows merge where trunk pins lie close together, a tree
+builder's root buffer beside its cluster buffers or a gate beside its root
+buffer, and inside a merged window the router may join two pins on M2 to M5
+with a segment longer than the pin access: run 15's first round left 245
+trunk nets so, and 81 more named in the router's remaining violations.
+Cutting every window back where it meets another (the second attempt) cured
+the long segments but left the router too little room, and kept fewer nets
+(429 against 490). So a second round routes only the trunk nets that the
+first round left, from ``trunk.odb``, with the kept nets held and their
+shapes on M2 to M5 drawn as obstructions, and with the windows of the
+remaining nets' pins cut back at the middle between two pins, with a 0.05 um
+gap, where they would meet (at most six passes). The nets that then keep to
+the rule join the held trunk. A trunk net that neither round could keep to
+the rule is listed in ``trunk_2.txt`` and left to detailed routing.
 
 8.7 Threshold voltage mix
 -------------------------
 
 LVT is the main threshold voltage. SLVT is used on at most 35% of the
-instances, where setup needs it, and RVT on short paths that miss hold after
+instances, where setup needs it and on leaf clock drivers whose clock pins'
+slew needs it, and RVT on short paths that miss hold after
 routing (section 8.8).
 
 8.8 Change orders after routing
@@ -795,17 +810,24 @@ rebuilt from committed files:
 1. The routed database is extracted in a session of its own, since
    extraction drops the detailed router's patches, and the stage reads the
    SPEF.
-2. Setup: the LVT data-path cells of up to 200 failing paths take their SLVT
+2. Clock pin slew: the clock stage builds the leaf trees with estimated
+   wires, and sign-off holds every register clock pin to 60 ps at TT. The
+   driver of each leaf net with a clock pin over 55 ps at TT, with the routed
+   parasitics, takes its SLVT twin, which has the same footprint and pins,
+   so no wire changes; up to two rounds. This comes before the setup and
+   hold swaps, since it moves the leaf's arrival by a few ps. A driver that
+   is already SLVT is reported and left.
+3. Setup: the LVT data-path cells of up to 200 failing paths take their SLVT
    twin, which has the same footprint and pins, so no wire changes. Clock
-   tree cells keep their threshold. The stage repeats this up to six times
+   tree cells are not swapped in this step. The stage repeats this up to six times
    while the worst setup slack is under 5 ps.
-3. Hold by threshold: the LVT cells of each failing hold path, the
+4. Hold by threshold: the LVT cells of each failing hold path, the
    launching register included, take their RVT twin, which is slower and has
    the same footprint, where the setup slack at the cell's output is at
    least 25 ps. Clock tree cells and the capturing register keep theirs. Up
-   to four rounds; step 2 then runs again for any setup miss that the slower
+   to four rounds; step 3 then runs again for any setup miss that the slower
    cells made, and swaps only LVT cells, so no RVT cell goes back.
-4. Hold by buffers (off): each remaining failing register input would get a
+5. Hold by buffers (off): each remaining failing register input would get a
    chain of BUFx2 sized to its miss, placed with every other cell locked,
    and only the new cells' nets would be routed again. It is off because the
    detailed route that follows walks every tile in each pass (28 minutes a
@@ -814,7 +836,7 @@ rebuilt from committed files:
 
 A hold miss on a path from a register's output straight to the next
 register's scan input has no cell to swap but the launching register, and
-can remain after step 3.
+can remain after step 4.
 
 9 Test
 ======

@@ -164,6 +164,92 @@ estimate_parasitics -placement
 report_sink_latency $report_dir/clock_sinks_built.txt
 
 # ============================================================================
+# Leaf drivers
+# ============================================================================
+
+# The tree builder puts a leaf buffer at its branch point, which can lie far
+# from the registers that it drives where they are few or spread apart, and
+# the long leaf wire then gives a slow edge at the far registers. A leaf
+# buffer of the tree builder with a register clock pin over the target at
+# TT, with the estimated wires, moves to the median of its registers'
+# positions, which shortens its longest wire, and is legalized with every
+# other cell locked. Trunk cells and clock gates stay where they are.
+source flow/lib/clock_slew.tcl
+proc leaf_drivers_over {} {
+  global leaf_slew_scene leaf_slew_target
+  set worst 0
+  set drivers {}
+  dict for {name entry} [clock_pin_slews $leaf_slew_scene] {
+    lassign $entry slew pin
+    set worst [expr {max($worst, $slew)}]
+    if {$slew <= $leaf_slew_target} continue
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  return [list $worst $drivers]
+}
+
+lassign [leaf_drivers_over] leaf_slew_before leaf_drivers
+set leaf_moved {}
+dict for {name inst} $leaf_drivers {
+  if {![string match clkbuf_* $name] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    utl::warn FLW 164 "$name: clock pins over [format %g $leaf_slew_target] ps at $leaf_slew_scene, not a leaf buffer of the tree builder, left"
+    continue
+  }
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {![[$load getMaster] isSequential] || [string match ICG* [[$load getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    set box [$load getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {!$leaf || [llength $xs] == 0} {
+    utl::warn FLW 164 "$name: clock pins over [format %g $leaf_slew_target] ps at $leaf_slew_scene, drives more than registers, left"
+    continue
+  }
+  set middle [expr {[llength $xs] / 2}]
+  set x [lindex [lsort -integer $xs] $middle]
+  set y [lindex [lsort -integer $ys] $middle]
+  set box [$inst getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set units [$block getDbUnitsPerMicron]
+  set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($units)}]
+  if {$distance < $leaf_move_least} continue
+  $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  $inst setPlacementStatus PLACED
+  dict set leaf_moved $name $inst
+  utl::info FLW 165 [format "%s: moved %.1f um to the median of its %d registers" $name $distance [llength $xs]]
+}
+if {[dict size $leaf_moved]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $leaf_moved [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+}
+lassign [leaf_drivers_over] leaf_slew_after leaf_drivers_left
+utl::info FLW 166 [format "leaf drivers: %d moved; worst clock pin slew at %s %.1f ps before, %.1f ps after, %d drivers still over %g ps" \
+  [dict size $leaf_moved] $leaf_slew_scene $leaf_slew_before $leaf_slew_after [dict size $leaf_drivers_left] $leaf_slew_target]
+
+# ============================================================================
 # Tap balance
 # ============================================================================
 

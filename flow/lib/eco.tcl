@@ -30,6 +30,7 @@ set vt_list $base_vt_list
 # before the constraints as well as after them, so that at_mean_arrival
 # measures the routed clock and set_load reaches the net models.
 source flow/lib/timing.tcl
+source flow/lib/clock_slew.tcl
 source $kit_dir/setRC.tcl
 read_corner_parasitics $build_dir/droute.spef
 set ::clock_tree_built 1
@@ -57,6 +58,10 @@ set stream [open $report_dir/eco_summary.txt w]
 puts $stream [format "%-24s %10.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $stream [format "%-24s %10.1f ps" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $stream [format "%-24s %10.1f ps" "worst hold slack" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $stream [format "%-24s %10.2f ps" "clock pin slew before" $clock_slew_before]
+puts $stream [format "%-24s %10.2f ps" "clock pin slew after" $clock_slew_after]
+puts $stream [format "%-24s %10d" "clock pins over target" [dict size $clock_slew_over]]
+puts $stream [format "%-24s %10d" "clock drivers to SLVT" $clock_slew_swapped]
 puts $stream [format "%-24s %10d" "cells swapped to SLVT" $swapped]
 puts $stream [format "%-24s %10d" "cells swapped to RVT" $hold_vt_swapped]
 puts $stream [format "%-24s %10d" "hold buffers added" $hold_buffers]

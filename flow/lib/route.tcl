@@ -8,6 +8,7 @@ source flow/lib/instances.tcl
 source $build_dir/kit/rules.tcl
 source flow/$design/clock.tcl
 source flow/$design/route.tcl
+source flow/lib/clock_slew.tcl
 
 read_db $build_dir/clock.odb
 
@@ -137,6 +138,12 @@ set stream [open $report_dir/route_summary.txt w]
 puts $stream [format "%-24s %10.1f ps" "worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $stream [format "%-24s %10.1f ps" "total negative slack" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $stream [format "%-24s %10.1f ps" "worst hold slack" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+# The register clock pins' slew at TT with the global route's wires, which
+# read higher than the routed ones (run 17: 89.4 ps at the pin that the
+# routed wires of run 16 gave 60.18 ps)
+set route_clock_slews [lsort -real -decreasing [lmap {name entry} [clock_pin_slews typical] {lindex $entry 0}]]
+puts $stream [format "%-24s %10.1f ps" "worst clock pin slew TT" [lindex $route_clock_slews 0]]
+puts $stream [format "%-24s %10d" "clock pins over 60 ps" [llength [lmap slew $route_clock_slews {expr {$slew > 60.0 ? 1 : [continue]}}]]]
 close $stream
 report_instance_classes $report_dir/route_instances.txt
 utl::teeFileBegin $report_dir/route_area.txt

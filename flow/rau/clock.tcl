@@ -47,6 +47,18 @@ set clock_cluster_diameter 40
 # The kit's clock wire estimate is 51 ohm/um, where M5 has 19
 set clock_wire_layer       M5
 
+# Leaf buffers whose register clock pins exceed this slew at TT with the
+# estimated wires move to the median of their registers (ps, um). Sign-off's
+# bound is 60 ps with the routed wires. On run 17's clock stage the estimate
+# put the worst leaf at 54.0 ps, and leaves of about 41 ps had their buffer
+# 25 to 28 um from their registers; the global route's wires put one of them
+# at 89.4 ps, the leaf whose routed wires gave 60.18 ps on run 16. Tried on
+# run 17's placement, 5 leaf buffers moved 14 to 43 um and the worst estimate
+# fell to 43.9 ps, at a clock gate's SRAM driver, which stays.
+set leaf_slew_scene  typical
+set leaf_slew_target 35
+set leaf_move_least  2
+
 # ============================================================================
 # Port registers
 # ============================================================================

@@ -4,6 +4,74 @@
 # ----------------------------------------------------------------------------
 
 # ============================================================================
+# Clock pin slew
+# ============================================================================
+
+# Sign-off holds every register clock pin to 60 ps of slew at TT. The clock
+# stage builds the leaf trees with estimated wires, and no later stage sees
+# the routed clock wires: run 16's routed block had 2 of 17,274 clock pins at
+# 60.18 ps at TT, on a leaf net where a BUFx8 drives 6 scan flops. A leaf
+# driver (buffer, inverter or clock gate) with a clock pin over the target
+# here takes its SLVT twin, which has the same footprint and pins, so the
+# routing stands, and gives a sharper edge. The change comes first, since it
+# moves the leaf's arrival by a few ps, and the setup and hold swaps then time
+# the block with it. A driver that is already SLVT, or still over after the
+# swap, is reported and left to the clock stage.
+set eco_clock_slew_target 55
+set eco_clock_slew_scene  typical
+set eco_clock_slew_rounds 2
+
+proc eco_clock_slew_over {} {
+  global eco_clock_slew_target eco_clock_slew_scene
+  set over {}
+  set worst 0
+  dict for {name entry} [clock_pin_slews $eco_clock_slew_scene] {
+    lassign $entry slew pin
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $eco_clock_slew_target} {
+      dict set over $name $pin
+    }
+  }
+  return [list $worst $over]
+}
+
+set clock_slew_swapped 0
+lassign [eco_clock_slew_over] clock_slew_before clock_slew_over
+set clock_slew_over_before [dict size $clock_slew_over]
+utl::info FLW 161 [format "clock pin slew at %s: worst %.2f ps, %d pins over %g ps" \
+  $eco_clock_slew_scene $clock_slew_before $clock_slew_over_before $eco_clock_slew_target]
+for {set round 1} {$round <= $eco_clock_slew_rounds && [dict size $clock_slew_over] > 0} {incr round} {
+  # The drivers of the pins' nets, read out before any swap
+  set drivers {}
+  dict for {name pin} $clock_slew_over {
+    foreach net_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $net_pin direction] eq "output"} {
+        set cell [get_cells -of_objects $net_pin]
+        dict set drivers [get_full_name $cell] $cell
+      }
+    }
+  }
+  set changed 0
+  dict for {name cell} $drivers {
+    set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
+    if {[string match *_ASAP7_75t_L $master]} {
+      regsub {_L$} $master _SL twin
+      replace_cell $cell $twin
+      incr clock_slew_swapped
+      incr changed
+      utl::info FLW 162 "$name: $master to $twin for clock pin slew"
+    } else {
+      utl::warn FLW 163 "$name ($master): clock pins over the slew target, no twin left to take"
+    }
+  }
+  lassign [eco_clock_slew_over] clock_slew_after clock_slew_over
+  utl::info FLW 161 [format "clock pin slew round %d: %d drivers swapped; worst %.2f ps, %d pins over %g ps" \
+    $round $changed $clock_slew_after [dict size $clock_slew_over] $eco_clock_slew_target]
+  if {$changed == 0} break
+}
+lassign [eco_clock_slew_over] clock_slew_after clock_slew_over
+
+# ============================================================================
 # Threshold swap on failing setup paths
 # ============================================================================
 
