@@ -171,9 +171,11 @@ report_sink_latency $report_dir/clock_sinks_built.txt
 # from the registers that it drives where they are few or spread apart, and
 # the long leaf wire then gives a slow edge at the far registers. A leaf
 # buffer of the tree builder with a register clock pin over the target at
-# TT, with the estimated wires, moves to the median of its registers'
-# positions, which shortens its longest wire, and is legalized with every
-# other cell locked. Trunk cells and clock gates stay where they are.
+# TT, with the estimated wires, or lying further than the reach from the
+# median of its registers' positions, moves to that median, which shortens
+# its longest wire, and is legalized with every other cell locked. The reach
+# is needed because the estimate can miss a leaf whose wire the router
+# lengthens. Trunk cells and clock gates stay where they are.
 source flow/lib/clock_slew.tcl
 proc leaf_drivers_over {} {
   global leaf_slew_scene leaf_slew_target
@@ -193,8 +195,19 @@ proc leaf_drivers_over {} {
 }
 
 lassign [leaf_drivers_over] leaf_slew_before leaf_drivers
-set leaf_moved {}
+set leaf_candidates {}
 dict for {name inst} $leaf_drivers {
+  dict set leaf_candidates $name [list $inst 1]
+}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && ![dict exists $leaf_candidates [$inst getName]]} {
+    dict set leaf_candidates [$inst getName] [list $inst 0]
+  }
+}
+set leaf_moved {}
+dict for {name candidate} $leaf_candidates {
+  lassign $candidate inst over
+  if {!$over && ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
   if {![string match clkbuf_* $name] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
     utl::warn FLW 164 "$name: clock pins over [format %g $leaf_slew_target] ps at $leaf_slew_scene, not a leaf buffer of the tree builder, left"
     continue
@@ -213,6 +226,7 @@ dict for {name inst} $leaf_drivers {
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
     lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
+  if {(!$leaf || [llength $xs] == 0) && !$over} continue
   if {!$leaf || [llength $xs] == 0} {
     utl::warn FLW 164 "$name: clock pins over [format %g $leaf_slew_target] ps at $leaf_slew_scene, drives more than registers, left"
     continue
@@ -225,11 +239,12 @@ dict for {name inst} $leaf_drivers {
   set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
   set units [$block getDbUnitsPerMicron]
   set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($units)}]
-  if {$distance < $leaf_move_least} continue
+  if {$distance < ($over ? $leaf_move_least : $leaf_move_reach)} continue
   $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
   $inst setPlacementStatus PLACED
   dict set leaf_moved $name $inst
-  utl::info FLW 165 [format "%s: moved %.1f um to the median of its %d registers" $name $distance [llength $xs]]
+  utl::info FLW 165 [format "%s: moved %.1f um to the median of its %d registers (%s)" $name $distance [llength $xs] \
+    [expr {$over ? "slew" : "reach"}]]
 }
 if {[dict size $leaf_moved]} {
   set locked {}

@@ -59,6 +59,13 @@ set leaf_slew_scene  typical
 set leaf_slew_target 35
 set leaf_move_least  2
 
+# Leaf buffers further than this from the median of their registers move
+# too (um). The leaf that failed sign-off on run 16 lay 35.5 um from its 6
+# registers on run 17's clock database, with 25.2 ps estimated, and its
+# routed wire was 84 um long; 30 of 1,892 leaf buffers lie further than
+# 15 um from their registers there.
+set leaf_move_reach  15
+
 # ============================================================================
 # Port registers
 # ============================================================================
