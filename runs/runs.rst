@@ -283,3 +283,13 @@ session of its own), where hold is the worst of all corners.
      - 0 DRC violations; LVS clean; 0 router violations; rule 1: 278 of 816 trunk nets
      - 116,635 placed, fill aside (8,622 taps)
      - 15,203 without macros
+   * - 17
+     - 8e7abc2 to the global route; aad315d (trunk, two rounds) and 840c848 (change orders) after it
+     - trunk in two rounds, detailed route, change orders (``17_trunk_clock.rst``)
+     - 6.6
+     - 0
+     - 0.7
+     - 0
+     - 0 router violations after 7 passes; rule 1: 119 of 816 trunk nets; clock pin slew 60.22 ps at TT, 58.91 after the SLVT swap
+     - 
+     - 
