@@ -69,8 +69,8 @@ reach it.
 The list of misses with their figures is `signoff/pending`, from release
 1.0 (run 16, `runs/16_release.rst`):
 
-- Clock pin slew at TT: 2 of 17,274 clock pins at 60.18 ps against 60 ps (worst `u_combine.entry_last_row[0][1]` CLK), in both modes; the only item that sign-off fails. No stage after the clock stage repairs clock pin slew with the routed parasitics; the change order stage swaps and sizes for setup and hold only. Not yet fixed.
-- Manufacturability rule 1: 278 of 816 trunk nets have segments of 0.6 to 14 um below M6. The trunk is routed first and alone on M6 and M7 and held through detailed routing (specification, section 8.6); none of the 490 nets that the trunk stage keeps fails. Most of the 326 it leaves to detailed routing join pins of the trunk's last level inside merged pin windows; cutting the windows apart (commit 3fc9c28, reverted by dfc89a7) kept fewer nets (429 against 490) on a trial of run 15's global route. Open.
+- Clock pin slew at TT: 2 of 17,274 clock pins at 60.18 ps against 60 ps on release 1.0 (worst `u_combine.entry_last_row[0][1]` CLK), in both modes; the only item that sign-off fails there. Its leaf buffer lay 35.5 um from its 6 registers and the routed leaf wire is 84 um long (run 17, `runs/17_trunk_clock.rst`). Since commit 88e4aeb the clock stage moves a leaf buffer to the median of its registers when it lies more than 15 um from them or its pins' estimated slew is over 35 ps, and the change orders swap a routed leaf driver whose pins exceed 55 ps at TT to its SLVT twin (commit 840c848). Not yet confirmed by a sign-off run.
+- Manufacturability rule 1: 119 of 816 trunk nets have segments below M6 longer than the pin access on run 17, against 278 on release 1.0. Three attempts: the trunk routed first and alone on M6 and M7 and held through detailed routing (490 nets kept); cutting every pin window apart (429 kept, reverted); and a second round with cut windows for the nets that the first round left (commit aad315d, 653 kept). Of the 163 that neither round keeps, 161 are named in the router's remaining violations, spacing and shorts of the trunk's via stacks against the M5 supply stripes and against one another (specification, section 8.6). Open.
 - Corner spacing at the trunk's via stacks, open on run 15, is closed: detailed routing draws the held trunk as obstructions on M2 to M5 (commit 290bb30), and run 16's sign-off finds 0 DRC violations and 0 router violations.
 - Hold, open on run 13, is met on run 16 in both modes at every corner (+2.1 ps at FF); the change orders' hold swaps take their cells through the timer's objects (commit bc3f3e9) and were not needed on run 16.
 - The `reg_clk` scan chain holds the whole register domain and cannot be
