@@ -15,11 +15,10 @@ Its ports and protocols are given in the RAU interface specification, and its
 design in the remote atomic combining unit specification.
 
 The block is not signed off. Every figure in this datasheet names the run
-that gave it. They are those of release 1.0, run 16 (commit ac8e93f, one
-``make signoff`` from a clean checkout), whose sign-off verdict was SIGNOFF
-FAIL on clock pin slew at TT alone (2 of 17,274 clock pins at 60.18 ps
-against 60 ps); the compliance report fails the clock trunk layer rule.
-Where a figure is from an earlier run, it says so.
+that gave it. They are those of release 1.1, run 18 (flow of commit 88e4aeb,
+one ``make signoff`` from a clean checkout), where every check of the
+sign-off command passes; the project's compliance report fails the clock
+trunk layer rule. Where a figure is from an earlier run, it says so.
 
 2 Hand-off views
 ================
@@ -61,14 +60,14 @@ only, in ps and fF. Their port delays count from a reference pin, the
 register nearest each clock's mean arrival over both corners, and the header
 of each file gives that mean at SS and FF.
 
-The views were written from run 16's routed database and read back there
+The views were written from run 18's routed database and read back there
 (``make views`` and ``make views-check`` within ``make signoff``): every
 read-back passed, and the largest difference between a model's port timing
 and the block's own, with every derate at 1, is -2.0 ps (latest arrival of
 ``reg_rdata[23]``, functional mode at SS), against a limit of 5 ps. A model
 has one clock-to-output arc for an output's earliest and latest arrival
 alike, so its earliest arrival can be later than the block's, by up to
-38.4 ps (``rop_id[0]``, SS); a top that checks hold on the block's
+38.2 ps (``rop_id[0]``, SS); a top that checks hold on the block's
 outputs should take the block's own figure or its SPEF. What the read-back
 leaves out is listed at the end of its report.
 
@@ -96,7 +95,7 @@ y from the origin of the chip's tracks and rows.
 Pins are grouped by interface and ordered by lane, lane 0 southmost. Each
 pin is a shape on the outline's edge. Table 2 gives the pins by edge.
 
-.. table:: Table 2. Pins by edge (run 16)
+.. table:: Table 2. Pins by edge (runs 16 and 18, one floorplan)
 
    =====  ========================================  =====  ========
    Edge   Interfaces                                Pins   Layers
@@ -145,7 +144,7 @@ connects. M8 runs horizontally and M9 vertically. Each strap is 1.6 um wide
 and a VSS and VDD pair repeats every 10 um (runs 12 on; 20 um in run 11). The
 lower edges of the VSS straps lie at 5.36 + 10k um and those of the VDD
 straps at 8.56 + 10k um from the origin, in y on M8 (27 straps of each) and
-in x on M9 (21 VSS and 20 VDD straps), as the read-back of run 16's
+in x on M9 (21 VSS and 20 VDD straps), as the read-back of run 18's
 abstract counts them. The straps end
 about 2 um inside the outline. The abstract of the release run gives the
 straps of its own grid. The abstract blocks the rest of M8 and M9, so the chip
@@ -156,7 +155,7 @@ the chip's grid and the block's grid add. The specification (section 8.4)
 gives the block 2.5% from its M9 pins, which leaves the chip 0.5% from its
 bumps to those pins. Table 4 gives the block's figures.
 
-.. table:: Table 4. IR drop and power (run 16, commit ac8e93f)
+.. table:: Table 4. IR drop and power (run 18, flow of commit 88e4aeb)
 
    ===================================  =====================================
    Figure                               Value
@@ -176,7 +175,7 @@ bumps to those pins. Table 4 gives the block's figures.
 Both drops lie within the 3% limit, which sign-off judges from ideal supplies
 on the M9 pins. The VDD drop, at the operand store SRAM of bank 1, is 0.31
 points over the block's own share of 2.5%, so with it the chip keeps 0.19%
-from its bumps to the block's pins on VDD rather than 0.5% (2.81% on run 16); the VSS drop, at
+from its bumps to the block's pins on VDD rather than 0.5% (2.81% on runs 16 and 18); the VSS drop, at
 the operand store SRAM of bank 0, is within the share. The power is that of
 the testbench's sustained workload, one single-sector beat a cycle.
 
@@ -196,8 +195,8 @@ router would otherwise hold the 0.072 um spacing of wide metal from them and
 find the tracks blocked. The read-back checks that every opening is free, that
 every M7 shape of the block lies inside the strips, and that no shape wider
 than a wire lies closer to a reserved wire than its spacing. The compliance
-report of run 16 found 0 of 17,353 M7 shapes on a reserved track, and the
-read-back of run 16's abstract found all 815 openings free.
+report of run 18 found 0 of 17,982 M7 shapes on a reserved track, and the
+read-back of run 18's abstract found all 815 openings free.
 
 7 Clocks
 ========
@@ -219,20 +218,20 @@ must therefore be clocked at the arrival at the block's clock pin plus the
 block's insertion delay, and the chip's tree balances them against that sum.
 Table 6 gives the insertion delay of ``clk``.
 
-.. table:: Table 6. Insertion delay (run 16, routed, sign-off's figures)
+.. table:: Table 6. Insertion delay (run 18, routed, sign-off's figures)
 
    ======================================  ==========  ==========  ==========
    Figure                                  SS          TT          FF
    ======================================  ==========  ==========  ==========
-   Mean arrival of ``clk``                 340.8 ps    258.2 ps    211.3 ps
-   Port register farthest from the mean    45.6 ps     35.9 ps     31.1 ps
-   Mean arrival of ``reg_clk``             75.3 ps     55.2 ps     43.6 ps
+   Mean arrival of ``clk``                 339.4 ps    256.9 ps    210.1 ps
+   Port register farthest from the mean    49.2 ps     37.5 ps     30.8 ps
+   Mean arrival of ``reg_clk``             87.2 ps     63.5 ps     49.6 ps
    ======================================  ==========  ==========  ==========
 
 Every one of the 1,570 ``clk`` port registers and the 48 ``reg_clk`` port
 registers lies within the bound of 55.6 ps at each corner. The worst clock
-pin slew is 60.18 ps at TT against 60 ps, at 2 of 17,274 clock pins, an
-open item (section 12). After the clock tree and
+pin slew is 32.8 ps at TT against 60 ps (60.18 ps on release 1.0, before the
+clock stage moved leaf buffers to their registers). After the clock tree and
 before routing the flow measured the flops from 385.8 to 406.1 ps (10th to
 90th percentile) at SS (run 14, commit b65d1c7). Each Liberty model gives both clocks'
 insertion delay at its corner as the clock pins' ``min_clock_tree_path`` and
@@ -276,7 +275,7 @@ section 5, gives the full rules.
 ======
 
 Full scan uses 32 chains from ``scan_in[i]`` to ``scan_out[i]``, and
-``scan_en`` high shifts every chain and opens every clock gate. In run 16,
+``scan_en`` high shifts every chain and opens every clock gate. In run 18,
 chains 0 to 30 run on ``clk`` with 554 or 555 flops each, and chain 31 runs on
 ``reg_clk`` with 68 flops, the whole register domain. Both clocks shift at
 100 MHz (10 ns), and the scan ports have half that period outside the block.
@@ -326,19 +325,15 @@ Table 4 is the macros' stated figure.
 12 Open items
 =============
 
-The sign-off of release 1.0 (run 16) failed, and each miss stands in the
-pending list of the block's sign-off configuration. Table 8 lists those that
-concern integration.
+Each miss of release 1.1 (run 18) stands in the pending list of the block's
+sign-off configuration. Table 8 lists those that concern integration.
 
-.. table:: Table 8. Open items that concern integration (run 16)
+.. table:: Table 8. Open items that concern integration (run 18)
 
    ===============================  ==============================================
    Item                             Figure
    ===============================  ==============================================
-   Clock pin slew at TT             2 of 17,274 clock pins at 60.18 ps against
-                                    60 ps (``u_combine.entry_last_row[0][1]``);
-                                    inside the block, no effect on the ports
-   Clock trunk layer rule           278 of 816 trunk nets with segments below
+   Clock trunk layer rule           124 of 816 trunk nets with segments below
                                     M6; the block's own wiring, no effect on
                                     the chip's routing over it
    Static IR drop, VDD              2.81%, within the 3% limit and 0.31 points

@@ -293,3 +293,13 @@ session of its own), where hold is the worst of all corners.
      - 0 router violations after 7 passes; rule 1: 119 of 816 trunk nets; clock pin slew 60.22 ps at TT, 58.91 after the SLVT swap
      - 
      - 
+   * - 18
+     - 88e4aeb (release 1.1); sign-off again with a1da99f's pending list
+     - one make signoff from a clean checkout, 3 h 33 min; every sign-off check passes but two stale pending rows of clock pin slew (``18_release.rst``)
+     - 12.9
+     - 0
+     - 1.9
+     - 0
+     - 0 DRC violations; LVS clean; 0 router violations; rule 1: 124 of 816 trunk nets; clock pin slew 32.8 ps at TT
+     - 116,759 placed, fill aside (8,622 taps)
+     - 15,217 without macros

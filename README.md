@@ -10,20 +10,25 @@ have seen had the lanes run one at a time. The block is flat (level `rau`),
 built on ASAP7 for 900 MHz with 14 kit SRAM macros, and is carried twelve
 times on the chip.
 
-![routed rau, run 16](runs/final_small.png)
+![routed rau, run 18](runs/final_small.png)
 
-The block is **not signed off**. Release 1.0 is commit ac8e93f (tag
-`v1.0`), built by one `make signoff` from a clean checkout on an empty build
-folder in 2 h 25 min: run 16, `runs/16_release.rst`. Its verdict is
-SIGNOFF FAIL on one check alone: 2 of 17,274 clock pins have 60.18 ps of
-slew at TT against the 60 ps limit. Setup and hold are met in both modes at
-SS, TT and FF (setup +6.5 ps at SS, hold +2.1 ps at FF), and DRC, LVS,
+The block is **not signed off**, because the project's compliance report
+fails rule 1. Release 1.1 is run 18 (`runs/18_release.rst`): one `make
+signoff` from a clean checkout of commit 88e4aeb on an empty build folder,
+3 h 33 min. Every check of the sign-off command passes on it. The command's
+own verdict in that run was SIGNOFF FAIL, and only because two rows of the
+pending list that the commit carried were stale: the clock pin slew rows,
+which the run no longer fails. Commit a1da99f removes them and changes no
+flow file; its sign-off run of the same database is in the run record.
+Setup and hold are met in both modes at SS, TT and FF (setup +12.9 ps at
+SS, hold +1.9 ps at FF). Clock pin slew is 32.8 ps worst at TT. DRC, LVS,
 routing, IR drop, the RTL-to-netlist check, the bench on the netlists and
 the port-register spread all pass. Of the project's own scripts, the
-compliance report fails rule 1 (278 of 816 clock trunk nets with segments
-below M6); scan shift, four-state reset, floorplan and outline, Vt mix and
-the views' read-back pass. Each miss is in `signoff/pending` with its
-figure. The RTL is frozen at commit a811784 with the outline 208.656 x
+compliance report fails rule 1 (124 of 816 clock trunk nets with segments
+below M6), after three attempts that are listed in `signoff/pending`. Scan
+shift, four-state reset, floorplan and outline, Vt mix and the views'
+read-back pass. Release 1.0 (run 16, tag `v1.0`) failed sign-off on clock
+pin slew. The RTL is frozen at commit a811784 with the outline 208.656 x
 272.160 um (56,787.8 um2), derived in the specification, section 8.1, and
 changed after freeze only for the RTL-to-netlist report (specification,
 section 12).
@@ -31,33 +36,33 @@ section 12).
 ## Targets and results
 
 Each figure names the run that gave it. Runs are described in `runs/`; the
-routed figures are from the sign-off run of run 16, release 1.0 at commit
-ac8e93f, unless another run is named.
+routed figures are from the sign-off run of run 18, release 1.1, flow of
+commit 88e4aeb, unless another run is named.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| Beat rate, single-sector workload | 1,000 per 1,000 cycles | 1,000 (both phases) | sign-off bench, run 16, ac8e93f |
-| Remote ops and responses | 1,000 per 1,000 cycles | 1,000 and 1,000 | sign-off bench, run 16, ac8e93f |
-| Response to first lane result | at most 7 cycles | 5 | sign-off bench, run 16, ac8e93f |
-| Testbench coverage | 90% of lines and of branches | 100.0% of lines (1,043 of 1,043), 99.7% of branches (346 of 347) | sign-off `coverage`, run 16, ac8e93f |
-| Mutants caught | all | 100% of the draw (30 of 30), 100% of control mutants (20 of 20) | sign-off `mutants`, run 16, ac8e93f |
-| Testbench on the netlists | every run passes | synthesized and final netlist: all runs pass (`gatesim`, 24 items) | run 16, ac8e93f |
-| Core clock, setup at SS with 5% OCV | 1,111 ps, slack at least 0 | functional mode +6.5 ps at SS, +90.2 ps at TT, +137.0 ps at FF; shift mode +649.5, +791.6 and +866.5 ps | run 16, ac8e93f |
-| Hold, every corner | slack at least 0 | +15.1 ps at SS, +8.5 at TT, +2.1 at FF, both modes, no endpoint failing | run 16, ac8e93f |
-| Port registers against the mean clock arrival | within 55 ps at both corners | 0 of 1,570 over; worst 45.6 ps at SS, 35.9 at TT, 31.1 at FF | run 16, ac8e93f |
-| Clock | insertion and slew | mean arrival 340.8 ps at SS, 258.2 at TT, 211.3 at FF; clock pin slew 60.18 ps worst at TT (limit 60), **2 of 17,274 over** | run 16, ac8e93f |
-| Data slew and capacitance | within the limits | 284.5 ps worst at SS (limit 320), 0 pins over; capacitance 0 over | run 16, ac8e93f |
-| Flow timing against sign-off | flow within sign-off's figures | setup and hold of both modes at SS, TT and FF equal to 0.1 ps (`runs/16_timing_table.txt`) | run 16, ac8e93f |
-| Routing | no overflow, no router violation | global 0 overflow; detailed 0 violations after 6 passes; sign-off `routing`: 0 violations, 1,041,844 um of wire, 1,181,743 vias | run 16, ac8e93f |
-| DRC, LVS | no violation | DRC: 0 violations (258 rules, 118 of 588 windows); LVS: clean | run 16, ac8e93f |
-| Static IR drop | at most 3% per rail | VDD 2.81% (19.7 mV), VSS 2.18% (15.3 mV), at the operand store SRAMs | run 16, ac8e93f |
-| Power | reported | 125.7 mW at TT over the bench's workload: internal 76.4, switching 25.8, leakage 1.9; clock 11.2, sequential 22.0, combinational 24.7 | run 16, ac8e93f |
-| Placed instances | about 50,000 | 116,635 placed, fill aside, in the final database (logic 83,128, flops 17,274, clock gates 331, clock buffers 2,358, hold buffers 1,808, other repair buffers 1,203, port buffers 1,631, scan buffers 32, ties 234, taps 8,622, macros 14; 0 cells without a load) | run 16, ac8e93f |
-| SRAM macros | 14 | 14 | run 16, ac8e93f |
-| Outline | height 1.3 x width, 50% utilization | 208.656 x 272.160 um (56,788 um2, within the goal of 56,700 to 56,880) | run 16, ac8e93f |
-| SLVT share | at most 35% of instances | 0.09% (96 of 107,999 standard cells) | run 16, ac8e93f |
-| Scan | 32 chains, clock gating throughout | 32 chains (31 of 554 to 555 flops on `clk`, one of 68 on `reg_clk`; 17,270 scan flops), 170 clock gates in the RTL (331 after cloning); scan shift simulation of the final netlist passes through every chain | run 16, ac8e93f |
-| Manufacturability rules | zero violations in the routed database | **rule 1 (clock trunks on M6-M7): 278 of 816 trunk nets**; rule 2 (padding): 0 of 28,925 cells; rule 3 (reserved M7 tracks): 0 of 17,353 shapes | run 16, ac8e93f |
+| Beat rate, single-sector workload | 1,000 per 1,000 cycles | 1,000 (both phases) | sign-off bench, run 18, 88e4aeb |
+| Remote ops and responses | 1,000 per 1,000 cycles | 1,000 and 1,000 | sign-off bench, run 18, 88e4aeb |
+| Response to first lane result | at most 7 cycles | 5 | sign-off bench, run 18, 88e4aeb |
+| Testbench coverage | 90% of lines and of branches | 100.0% of lines (1,043 of 1,043), 99.7% of branches (346 of 347) | sign-off `coverage`, run 18, 88e4aeb |
+| Mutants caught | all | 100% of the draw (30 of 30), 100% of control mutants (20 of 20) | sign-off `mutants`, run 18, 88e4aeb |
+| Testbench on the netlists | every run passes | synthesized and final netlist: all runs pass (`gatesim`, 24 items) | run 18, 88e4aeb |
+| Core clock, setup at SS with 5% OCV | 1,111 ps, slack at least 0 | functional mode +12.9 ps at SS, +95.4 ps at TT, +142.2 ps at FF; shift mode +636.4, +781.6 and +859.9 ps | run 18, 88e4aeb |
+| Hold, every corner | slack at least 0 | +18.9 ps at SS, +9.7 at TT, +1.9 at FF, both modes, no endpoint failing | run 18, 88e4aeb |
+| Port registers against the mean clock arrival | within 55 ps at both corners | 0 of 1,570 over; worst 49.2 ps at SS, 37.5 at TT, 30.8 at FF (`rop_valid`) | run 18, 88e4aeb |
+| Clock | insertion and slew | mean `clk` arrival 339.4 ps at SS, 256.9 at TT, 210.1 at FF; clock pin slew 32.8 ps worst at TT (limit 60), 0 of 17,274 over | run 18, 88e4aeb |
+| Data slew and capacitance | within the limits | 293.9 ps worst at SS (limit 320), 0 pins over; capacitance 0 over | run 18, 88e4aeb |
+| Flow timing against sign-off | flow within sign-off's figures | setup and hold of both modes at SS, TT and FF equal to 0.1 ps (`runs/18_timing_table.txt`) | run 18, 88e4aeb |
+| Routing | no overflow, no router violation | global 0 overflow; detailed 0 violations after 6 passes; sign-off `routing`: 0 violations, 1,042,394 um of wire, 1,184,889 vias | run 18, 88e4aeb |
+| DRC, LVS | no violation | DRC: 0 violations (258 rules, 118 of 588 windows); LVS: clean | run 18, 88e4aeb |
+| Static IR drop | at most 3% per rail | VDD 2.81% (19.7 mV), VSS 2.18% (15.3 mV), at the operand store SRAMs | run 18, 88e4aeb |
+| Power | reported | 125.7 mW at TT over the bench's workload: internal 76.4, switching 25.8, leakage 1.9; clock 11.2, sequential 22.0, combinational 24.7 | run 18, 88e4aeb |
+| Placed instances | about 50,000 | 116,759 placed, fill aside, in the final database (logic 83,127, flops 17,274, clock gates 331, clock buffers 2,358, hold buffers 1,958, other repair buffers 1,178, port buffers 1,631, scan buffers 32, ties 234, taps 8,622, macros 14; 0 cells without a load) | run 18, 88e4aeb |
+| SRAM macros | 14 | 14 | run 18, 88e4aeb |
+| Outline | height 1.3 x width, 50% utilization | 208.656 x 272.160 um (56,788 um2, within the goal of 56,700 to 56,880) | run 18, 88e4aeb |
+| SLVT share | at most 35% of instances | 0.12% (131 of 108,123 standard cells) | run 18, 88e4aeb |
+| Scan | 32 chains, clock gating throughout | 32 chains (31 of 554 to 555 flops on `clk`, one of 68 on `reg_clk`; 17,270 scan flops), 170 clock gates in the RTL (331 after cloning); scan shift simulation of the final netlist passes through every chain | run 18, 88e4aeb |
+| Manufacturability rules | zero violations in the routed database | **rule 1 (clock trunks on M6-M7): 124 of 816 trunk nets**; rule 2 (padding): 0 of 28,925 cells; rule 3 (reserved M7 tracks): 0 of 17,982 shapes | run 18, 88e4aeb |
 
 `ENTRIES` is 16, the smallest accepted value, because even there the
 synthesized netlist holds 101,756 cells (run 07). The excess over the estimate
@@ -67,17 +72,17 @@ reach it.
 ## What is open
 
 The list of misses with their figures is `signoff/pending`, from release
-1.0 (run 16, `runs/16_release.rst`):
+1.1 (run 18, `runs/18_release.rst`):
 
-- Clock pin slew at TT: 2 of 17,274 clock pins at 60.18 ps against 60 ps on release 1.0 (worst `u_combine.entry_last_row[0][1]` CLK), in both modes; the only item that sign-off fails there. Its leaf buffer lay 35.5 um from its 6 registers and the routed leaf wire is 84 um long (run 17, `runs/17_trunk_clock.rst`). Since commit 88e4aeb the clock stage moves a leaf buffer to the median of its registers when it lies more than 15 um from them or its pins' estimated slew is over 35 ps, and the change orders swap a routed leaf driver whose pins exceed 55 ps at TT to its SLVT twin (commit 840c848). Not yet confirmed by a sign-off run.
-- Manufacturability rule 1: 119 of 816 trunk nets have segments below M6 longer than the pin access on run 17, against 278 on release 1.0. Three attempts: the trunk routed first and alone on M6 and M7 and held through detailed routing (490 nets kept); cutting every pin window apart (429 kept, reverted); and a second round with cut windows for the nets that the first round left (commit aad315d, 653 kept). Of the 163 that neither round keeps, 161 are named in the router's remaining violations, spacing and shorts of the trunk's via stacks against the M5 supply stripes and against one another (specification, section 8.6). Open.
+- Manufacturability rule 1: 124 of 816 trunk nets have segments below M6 longer than the pin access on run 18 (119 on run 17, 278 on release 1.0). Three attempts: the trunk routed first and alone on M6 and M7 and held through detailed routing (487 to 490 nets kept); cutting every pin window apart (429 kept, reverted); and a second round with cut windows for the nets that the first round left (commit aad315d, 653 kept). Of the 163 that neither round keeps, 161 are named in the router's remaining violations: spacing and shorts of the trunk's via stacks against the M5 supply stripes and against one another (specification, section 8.6). Keeping the pin windows clear of the M5 stripes is the next step and has not been tried. Open.
+- Clock pin slew, which failed release 1.0 (60.18 ps at TT), is closed: the clock stage moves leaf buffers to the median of their registers (commit 88e4aeb), and run 18's sign-off finds 32.8 ps worst at TT. The change orders' SLVT swap of a routed leaf driver (commit 840c848) was not needed on run 18.
 - Corner spacing at the trunk's via stacks, open on run 15, is closed: detailed routing draws the held trunk as obstructions on M2 to M5 (commit 290bb30), and run 16's sign-off finds 0 DRC violations and 0 router violations.
-- Hold, open on run 13, is met on run 16 in both modes at every corner (+2.1 ps at FF); the change orders' hold swaps take their cells through the timer's objects (commit bc3f3e9) and were not needed on run 16.
+- Hold, open on run 13, is met on runs 16 and 18 in both modes at every corner (+1.9 ps at FF on run 18, after 4 RVT swaps in the change orders, which take their cells through the timer's objects since commit bc3f3e9).
 - The `reg_clk` scan chain holds the whole register domain and cannot be
   within 20% of the `clk` chains (specification, section 9).
 - The block holds more than twice the estimated 50,000 instances at the
   smallest `ENTRIES`.
-- Run time: `make signoff` took 2 h 25 min on run 16 with no other run on the machine, inside the 5 hours it aims at: detailed routing 46 min at a peak of 41.6 GB on 8 threads (of 48 GB), the trunk stage 16 min at 25.9 GB, the sign-off run 36 min beside the views and the own scripts. Runs 15 and 15b, beside other runs, took 1 h 53 min to 2 h 03 min in detailed routing alone.
+- Run time: `make signoff` took 3 h 33 min on run 18, inside the 5 hours it aims at, with a trial and CI beside it for its first 25 minutes: the trunk stage's two rounds 38 min at a peak of 26.3 GB, detailed routing 57 min at 41.5 GB on 8 threads (of 48 GB), the sign-off run 50 min beside the views and the own scripts. Run 16, with one trunk round and nothing beside it, took 2 h 25 min.
 
 ## Layout of the repository
 
