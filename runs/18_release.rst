@@ -78,8 +78,11 @@ TT, 0 of 17,274 pins over 60 ps; every port register within its bar) and
 whose two failing items are the stale pending rows. Commit a1da99f removes
 the rows and changes no file that the flow or sign-off reads besides the
 pending list, so the database is the one that its ``make signoff`` builds;
-a sign-off run of that commit on this database had not ended when this
-record was written.
+its sign-off run on this database (``signoff run --record``, 2,916 s,
+``18_signoff_a1da99f.txt``) ends **SIGNOFF PASS**: 27 checks pass, the
+``clocks`` check 16 of 16 items, with the same figures as below. Release
+1.1 is commit a1da99f (tag ``v1.1``), whose flow files are those of
+88e4aeb.
 
 .. list-table:: Table 2. Run 18 at sign-off
    :header-rows: 1

@@ -295,7 +295,7 @@ session of its own), where hold is the worst of all corners.
      - 
    * - 18
      - 88e4aeb (release 1.1); sign-off again with a1da99f's pending list
-     - one make signoff from a clean checkout, 3 h 33 min; every sign-off check passes but two stale pending rows of clock pin slew (``18_release.rst``)
+     - one make signoff from a clean checkout, 3 h 33 min; every sign-off check passes but two stale pending rows of clock pin slew; with a1da99f's pending list SIGNOFF PASS (``18_release.rst``)
      - 12.9
      - 0
      - 1.9

@@ -13,13 +13,14 @@ times on the chip.
 ![routed rau, run 18](runs/final_small.png)
 
 The block is **not signed off**, because the project's compliance report
-fails rule 1. Release 1.1 is run 18 (`runs/18_release.rst`): one `make
+fails rule 1. The `signoff` command itself gives SIGNOFF PASS. Release 1.1
+is commit a1da99f (tag `v1.1`), run 18 (`runs/18_release.rst`): one `make
 signoff` from a clean checkout of commit 88e4aeb on an empty build folder,
-3 h 33 min. Every check of the sign-off command passes on it. The command's
-own verdict in that run was SIGNOFF FAIL, and only because two rows of the
-pending list that the commit carried were stale: the clock pin slew rows,
-which the run no longer fails. Commit a1da99f removes them and changes no
-flow file; its sign-off run of the same database is in the run record.
+3 h 33 min. Commit a1da99f has the same flow files as 88e4aeb. That run's
+own verdict was SIGNOFF FAIL only because the pending list of 88e4aeb still
+carried two rows of clock pin slew, which the run no longer fails.
+a1da99f removes those rows, and its sign-off run of the same database ends
+SIGNOFF PASS, with 27 checks passed (`runs/18_signoff_a1da99f.txt`).
 Setup and hold are met in both modes at SS, TT and FF (setup +12.9 ps at
 SS, hold +1.9 ps at FF). Clock pin slew is 32.8 ps worst at TT. DRC, LVS,
 routing, IR drop, the RTL-to-netlist check, the bench on the netlists and
