@@ -11,7 +11,9 @@ Rows S1 to S6 are further faults found by working cases through the plan
 afterwards. Row S7 was found by the testbench's workload run and row S8 by the
 four-state reset simulation. Rows C1 to C8 are the faults that a review of
 the new clock structure and power grid (specification, sections 8.4 to 8.6)
-showed before run 12, by the same method. Each fix is part of the specification. The last
+showed before run 12, by the same method. Each fix is part of the specification,
+except that of row P1, which was found in the release records of runs 16 and
+18 and is fixed by the release rule given with the run table. The last
 column names the testbench runs (``+test``), the protocol models and the flow
 runs that cover each row, and a covering run that has not been made yet is
 marked planned. Table 1 lists the findings.
@@ -308,3 +310,19 @@ marked planned. Table 1 lists the findings.
      - Rows for both added, and the statement limited to M5 and above.
      - sign-off ``grid``, ``drc`` and ``ir`` checks on run 13: grid passes,
        0 DRC violations, drop 2.82% on VDD and 2.19% on VSS
+   * - P1
+     - Release record. The README named releases by tags (``v1.0`` and
+       ``v1.1``) that the repository does not hold. The SIGNOFF PASS of
+       release 1.1 came from the sign-off run of the later commit a1da99f on
+       the database that ``make signoff`` of commit 88e4aeb had built. Runs
+       16 and 18 were made in clones without the locked limits beside them,
+       so sign-off's ``lock`` check was not applicable and neither release
+       compared its limits with the locked ones.
+     - moderate
+     - Releases are named by commit in a release table. A release is one
+       ``make signoff`` of the release commit itself, from a clean clone on
+       an empty build folder placed beside the locked limits, with the
+       pending list brought up to date before the run.
+     - Table 2 of the run table (releases); run 18c, a clean clone of
+       fe34409 beside the locked limits, SIGNOFF PASS with ``lock`` passed;
+       the run of release 1.2, planned

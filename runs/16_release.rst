@@ -3,7 +3,7 @@ Run 16: release 1.0, one make signoff
 ===========================================
 
 Run 16 is release 1.0: one ``make signoff`` from a clean clone of commit
-ac8e93f (tag ``v1.0``), on a build folder that started empty, on a machine
+ac8e93f, on a build folder that started empty, on a machine
 with no other run (8 threads, as ``flow/rau/setup.tcl`` pins). No hand step
 came between stages. It ended with ``signoff: 2 failed``: the sign-off run
 (SIGNOFF FAIL on the ``clocks`` check alone) and the compliance report

@@ -81,7 +81,7 @@ pending list, so the database is the one that its ``make signoff`` builds;
 its sign-off run on this database (``signoff run --record``, 2,916 s,
 ``18_signoff_a1da99f.txt``) ends **SIGNOFF PASS**: 27 checks pass, the
 ``clocks`` check 16 of 16 items, with the same figures as below. Release
-1.1 is commit a1da99f (tag ``v1.1``), whose flow files are those of
+1.1 is commit a1da99f, whose flow files are those of
 88e4aeb.
 
 .. list-table:: Table 2. Run 18 at sign-off

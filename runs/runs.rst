@@ -303,3 +303,62 @@ session of its own), where hold is the worst of all corners.
      - 0 DRC violations; LVS clean; 0 router violations; rule 1: 124 of 816 trunk nets; clock pin slew 32.8 ps at TT
      - 116,759 placed, fill aside (8,622 taps)
      - 15,217 without macros
+   * - 18c
+     - fe34409 (flow files and pending list as a1da99f, release 1.1)
+     - one make signoff from a clean clone placed beside the locked limits,
+       empty build folder, 8 threads, nothing beside it, 3 h 18 min; ends
+       ``signoff: 1 failed`` on the compliance report; SIGNOFF PASS with 28
+       checks passed, ``lock`` among them; the trunk's two rounds kept 487
+       and 166 nets, and setup, hold, power, wire and synthesized cells equal
+       run 18's
+     - 12.9
+     - 0
+     - 1.9
+     - 
+     - SIGNOFF PASS; rule 1: 124 of 816 trunk nets
+     - 
+     - 
+
+Releases are named by commit, since the repository holds no tag. A release
+is one make signoff of the release commit itself, from a clean clone on an
+empty build folder, placed beside the locked limits so that sign-off
+compares the lock, with the pending list brought up to date before the run.
+Releases 1.0 and 1.1 were made before that rule, and their notes say where
+they differ from it. Table 2 lists the releases with the compliance
+report's violations of each rule.
+
+.. list-table:: Table 2. Releases
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run
+     - Verdict
+     - Rule 1
+     - Rule 2
+     - Rule 3
+     - Note
+   * - 1.0
+     - 7147fe2
+     - 16
+     - SIGNOFF FAIL on clock pin slew (2 of 17,274 pins at 60.18 ps at TT),
+       26 checks passed
+     - 278 of 816 trunk nets
+     - 0 of 28,925 cells
+     - 0 of 17,353 M7 shapes
+     - The run built commit ac8e93f, and 7147fe2 records it and adds its
+       misses to the pending list afterwards. No locked limits were beside
+       the clone, so sign-off's ``lock`` check was not applicable.
+   * - 1.1
+     - a1da99f
+     - 18
+     - SIGNOFF PASS, 27 checks passed
+     - 124 of 816 trunk nets
+     - 0 of 28,925 cells
+     - 0 of 17,982 M7 shapes
+     - The run built commit 88e4aeb, whose flow files a1da99f keeps. The
+       verdict is that of a1da99f's sign-off run on run 18's database, since
+       88e4aeb's pending list still held two rows that the run no longer
+       failed. No locked limits were beside the clone, so ``lock`` was not
+       applicable. Run 18c repeats it from a clean clone of fe34409 with the
+       lock compared.

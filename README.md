@@ -14,13 +14,20 @@ times on the chip.
 
 The block is **not signed off**, because the project's compliance report
 fails rule 1. The `signoff` command itself gives SIGNOFF PASS. Release 1.1
-is commit a1da99f (tag `v1.1`), run 18 (`runs/18_release.rst`): one `make
+is commit a1da99f, run 18 (`runs/18_release.rst`): one `make
 signoff` from a clean checkout of commit 88e4aeb on an empty build folder,
 3 h 33 min. Commit a1da99f has the same flow files as 88e4aeb. That run's
 own verdict was SIGNOFF FAIL only because the pending list of 88e4aeb still
 carried two rows of clock pin slew, which the run no longer fails.
 a1da99f removes those rows, and its sign-off run of the same database ends
-SIGNOFF PASS, with 27 checks passed (`runs/18_signoff_a1da99f.txt`).
+SIGNOFF PASS, with 27 checks passed (`runs/18_signoff_a1da99f.txt`). The
+verdict therefore comes from a later commit's sign-off run on an earlier
+commit's database, and because the clone had no locked limits beside it,
+sign-off's `lock` check was not applicable. Run 18c, one `make signoff` of
+a clean clone of commit fe34409 (the flow files and pending list of
+a1da99f) placed beside the locked limits, ended SIGNOFF PASS with 28
+checks passed, `lock` among them, and the setup, hold, power and wire
+length of run 18.
 Setup and hold are met in both modes at SS, TT and FF (setup +12.9 ps at
 SS, hold +1.9 ps at FF). Clock pin slew is 32.8 ps worst at TT. DRC, LVS,
 routing, IR drop, the RTL-to-netlist check, the bench on the netlists and
@@ -28,9 +35,10 @@ the port-register spread all pass. Of the project's own scripts, the
 compliance report fails rule 1 (124 of 816 clock trunk nets with segments
 below M6), after three attempts that are listed in `signoff/pending`. Scan
 shift, four-state reset, floorplan and outline, Vt mix and the views'
-read-back pass. Release 1.0 (run 16, tag `v1.0`) failed sign-off on clock
-pin slew. The RTL is frozen at commit a811784 with the outline 208.656 x
-272.160 um (56,787.8 um2), derived in the specification, section 8.1, and
+read-back pass. Release 1.0 (commit 7147fe2, run 16) failed sign-off on
+clock pin slew. Releases are listed by commit in `runs/runs.rst`. The RTL
+is frozen at commit a811784 with the outline 208.656 x 272.160 um
+(56,787.8 um2), derived in the specification, section 8.1, and
 changed after freeze only for the RTL-to-netlist report (specification,
 section 12).
 
