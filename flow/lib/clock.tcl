@@ -370,6 +370,28 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $h
 set_dont_use $hold_cells
 detailed_placement
 optimize_mirroring
+
+# ============================================================================
+# Trunk cells
+# ============================================================================
+
+# Each cell on a trunk net moves to the nearest site where its trunk pin
+# windows clear the supply straps and each other, and is fixed there before
+# the other cells legalize around it, so that the trunk stage can reach M6
+# from every pin (flow/lib/trunk_place.py)
+proc trunk_fix {name orient x y} {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+write_db $build_dir/clock_unfixed.odb
+exec openroad -no_splash -exit -threads $threads -python flow/lib/trunk_place.py --block $design \
+  --build $build_dir --threads $threads --odb $build_dir/clock_unfixed.odb \
+  --moves $build_dir/trunk_moves.tcl >@ stdout 2>@ stderr
+source $build_dir/trunk_moves.tcl
+file delete $build_dir/clock_unfixed.odb
+detailed_placement
 check_placement -verbose
 global_connect
 

@@ -286,10 +286,16 @@ def route():
     # The second round routes the trunk nets that the first left; the kept
     # ones come held, as special nets
     whole = len(network.trunk_nets)
+    trunk_cells = {iterm.getInst().getName(): iterm.getInst().getPlacementStatus()
+                   for net in network.trunk_nets for iterm in net.getITerms() if not iterm.getInst().getMaster().isBlock()}
+    loose = sorted(name for name, status in trunk_cells.items() if status != "FIRM")
     trunk = sorted((net for net in network.trunk_nets if not net.isSpecial()), key=lambda net: net.getName())
     if not trunk:
         fail(155, f"no trunk net left to route in {source_odb}")
     trunk_ids = {net.getId() for net in trunk}
+    if loose:
+        print(f"[WARNING FLW-0156] {len(loose)} of {len(trunk_cells)} trunk cells are not fixed where the clock stage "
+              f"put them clear of the straps, for example {' '.join(loose[:5])}")
     info(145, f"round {args.round}: {len(trunk)} of {whole} trunk nets; layers {trunk_layers[0]}-{trunk_layers[-1]} for them, "
               f"{' '.join(layer.getName() for layer in blocked_layers)} blocked outside the pin windows")
 
@@ -305,24 +311,21 @@ def route():
     # The held trunk of the first round, drawn as obstructions
     drawn = 0 if first else held_obstructions(block, bottom, lowest)
 
-    # Windows around the trunk pins on the blocked layers (see pin_windows)
+    # Windows around the trunk pins on the blocked layers (see pin_windows).
+    # The whole die is blocked outside them: run 19's global route took a
+    # trunk net on M5 up to 11 um beyond its pins' extent, where a block
+    # over that extent alone had left M5 open.
     access = round(args.access * units)
     least = round(args.window * units)
-    margin = round(2.0 * units)
     pin_boxes = []
-    extent = []
+    pin_owners = []
     for net in trunk:
-        boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
-        pin_boxes += boxes
-        x_min = min(box.xMin() for box in boxes)
-        y_min = min(box.yMin() for box in boxes)
-        x_max = max(box.xMax() for box in boxes)
-        y_max = max(box.yMax() for box in boxes)
-        extent.append(odb.newSetFromRect(x_min - margin, y_min - margin, x_max + margin, y_max + margin))
+        pin_boxes += [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+        pin_owners += [iterm.getInst().getName() for iterm in net.getITerms()] + [bterm.getName() for bterm in net.getBTerms()]
     die = block.getDieArea()
-    region = odb.andSet(odb.orSets(extent), odb.newSetFromRect(die.xMin(), die.yMin(), die.xMax(), die.yMax()))
+    region = odb.newSetFromRect(die.xMin(), die.yMin(), die.xMax(), die.yMax())
     gap = None if first else round(0.05 * units)
-    windows = [odb.newSetFromRect(*window) for window in pin_windows(pin_boxes, access, least, gap)]
+    windows = [odb.newSetFromRect(*window) for window in pin_windows(pin_boxes, access, least, gap, pin_owners)]
     rectangles = odb.getRectangles(odb.subtractSet(region, odb.orSets(windows)))
     for layer in blocked_layers:
         for rect in rectangles:
@@ -410,6 +413,8 @@ def route():
         stream.write(f"left to detailed routing       {len(failures)}\n")
         stream.write(f"longest pin-access segment     {longest_access / units:.3f} um\n")
         stream.write(f"window around a pin            {args.window:.3f} um\n")
+        stream.write(f"trunk cells                    {len(trunk_cells)}\n")
+        stream.write(f"trunk cells not fixed          {len(loose)}\n")
         for name, text in failures:
             stream.write(f"  {name:<48} {text}\n")
     info(147, f"round {args.round}: {len(kept)} of {len(trunk)} trunk nets kept as routed, "

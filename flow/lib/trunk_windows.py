@@ -11,8 +11,11 @@
 # into another's and run longer than the pin-access length. A window keeps
 # its pin. (Run 15's trial of cut windows for every trunk net at once kept
 # 429 nets against 490, since the router then lacked room: the second round
-# cuts only the windows of the nets that the first round left.)
-def pin_windows(boxes, access, least, gap):
+# cuts only the windows of the nets that the first round left.) Two pins of
+# one cell are not cut apart: their gap (0.07 to 0.24 um) would leave no M4
+# or M5 room on that side, since metal keeps 0.072 um from a wide
+# obstruction, and run 18's second round lost such nets at the window edge.
+def pin_windows(boxes, access, least, gap, owners=None):
     full = []
     for box in boxes:
         x_bloat = max(least, (access - box.dx()) // 2)
@@ -36,6 +39,8 @@ def pin_windows(boxes, access, least, gap):
                 others.update(buckets.get((x, y), []))
         others.discard(index)
         for other in others:
+            if owners is not None and owners[other] == owners[index]:
+                continue
             o = full[other]
             if o[0] >= window[2] or o[2] <= window[0] or o[1] >= window[3] or o[3] <= window[1]:
                 continue

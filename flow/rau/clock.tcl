@@ -34,6 +34,19 @@ set tap_sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10
 set tap_balance_tolerance 4
 set tap_balance_passes    8
 
+# Every cell with a pin on a trunk net is moved after the tree to the nearest
+# site where each trunk pin window clears the M5 strap pairs and the windows
+# of other trunk cells, and is fixed there (um). The window is the trunk
+# stage's: the pin-access length around the pin, or the margin past a longer
+# pin. On run 18's trunk stage, 117 of the 360 remaining violations met a
+# strap or its stacks and 234 a window edge, most of them in windows that a
+# strap or another cell's trunk pin had narrowed.
+set trunk_strap_clearance  0.10
+set trunk_window_clearance 0.10
+set trunk_pin_access       0.60
+set trunk_window_margin    0.10
+set trunk_move_limit       8.0
+
 # ============================================================================
 # Leaf trees
 # ============================================================================
