@@ -35,13 +35,12 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Mode
 # ============================================================================
 
-if {$mode eq "shift"} {
-  # Shift mode holds scan enable high, which also opens every clock gate
-  set_case_analysis 1 [get_ports scan_en]
-} else {
-  # Functional mode holds scan enable low
-  # The tester changes scan_en only with the functional clock stopped, so its
-  # fanout to every scan flop's SE pin is timed in shift mode alone.
+# Functional mode ties scan enable low, so the scan flops take D and the
+# clock gates follow their functional enables. Shift mode leaves it free: the
+# tester switches it between shift and capture cycles, and it is timed there
+# as a scan input, from the port through its tree to every SE pin and clock
+# gate test enable.
+if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -125,11 +124,11 @@ set_output_delay {*}$register_outside -max $budget $reg_outputs
 set_output_delay {*}$register_outside -min 0       $reg_outputs
 
 # North scan port, chain 31 on reg_clk
-set scan_core_inputs  [get_ports {scan_in[*]} -filter "name != scan_in\[31\]"]
+# Scan enable takes the half-period budget of the scan inputs. Its minimum
+# delay of 0 from the mean clock arrival makes the tree's earliest arrival
+# cover the clock skew of the flops at their SE pins.
+set scan_core_inputs  [get_ports {scan_in[*] scan_en} -filter "name != scan_in\[31\]"]
 set scan_core_outputs [get_ports {scan_out[*]} -filter "name != scan_out\[31\]"]
-if {$mode ne "shift"} {
-  set scan_core_inputs [concat $scan_core_inputs [get_ports scan_en]]
-}
 set budget [expr {$clk_period / 2.0}]
 set_input_delay  {*}$core_outside -max $budget $scan_core_inputs
 set_input_delay  {*}$core_outside -min 0       $scan_core_inputs
@@ -141,6 +140,15 @@ set_input_delay  {*}$register_outside -max $budget [get_ports {scan_in[31]}]
 set_input_delay  {*}$register_outside -min 0       [get_ports {scan_in[31]}]
 set_output_delay {*}$register_outside -max $budget [get_ports {scan_out[31]}]
 set_output_delay {*}$register_outside -min 0       [get_ports {scan_out[31]}]
+
+# In shift mode scan enable also reaches chain 31 and the register clock
+# gates, across from clk. The crossing bound of one core period cannot hold
+# from a port with half the shift period, so these paths are bounded by the
+# shift period instead. Their hold check stays removed with the other
+# crossings.
+if {$mode eq "shift"} {
+  set_max_delay $reg_clk_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]
+}
 
 # ============================================================================
 # Resets

@@ -9,11 +9,15 @@ The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Rows R1 to R12 are the faults that review showed.
 Rows S1 to S6 are further faults found by working cases through the plan
 afterwards. Row S7 was found by the testbench's workload run and row S8 by the
-four-state reset simulation. Rows C1 to C8 are the faults that a review of
+four-state reset simulation, and row S9 by reading the constraints against
+the global route log. Rows C1 to C8 are the faults that a review of
 the new clock structure and power grid (specification, sections 8.4 to 8.6)
 showed before run 12, by the same method. Each fix is part of the specification,
 except that of row P1, which was found in the release records of runs 16 and
-18 and is fixed by the release rule given with the run table. The last
+18 and is fixed by the release rule given with the run table. Row C9 is the
+cause of rule 1's misses, measured on run 18's trunk stage, and rows T1 to T9
+are the faults that an independent review of that measurement and of its fix
+found before release 1.2's run. The last
 column names the testbench runs (``+test``), the protocol models and the flow
 runs that cover each row, and a covering run that has not been made yet is
 marked planned. Table 1 lists the findings.
@@ -225,6 +229,23 @@ marked planned. Table 1 lists the findings.
      - These seven outputs load on the free-running clock with a synchronous
        reset.
      - ``tests/reset_x``
+   * - S9
+     - Scan enable was timed in neither mode: shift mode held it at 1 and
+       functional mode at 0. Its 17,400 loads stayed on one driver until
+       global routing, where slew repair built a tree of 847 buffers up to
+       44 deep after the clock tree. With the case value lifted on run 18's
+       routed database, the nearest flops saw the switch 17 ps after the pin
+       at FF and missed hold in shift mode by up to 39 ps, and the farthest
+       saw it 1.8 ns after the pin.
+     - serious
+     - A planned tree of five levels is built at placement, and shift mode
+       times the pin as a scan input with the half-period budget; paths to
+       the register clock domain are bounded by the shift period
+       (section 8.9).
+     - run 20 (placement to global route): 586 buffers, every test enable
+       five buffers deep, 220.1 to 376.4 ps at FF and 320.9 to 499.2 ps at
+       SS with estimated wires, no buffer added on the tree at global
+       routing; routed arrival on release 1.2's run, planned
    * - C1
      - Sinks below one tap. Every region had one tap buffer, so a tap with 10
        clone loads and one with 40 drove their gates 35 ps apart at SS, and
@@ -310,6 +331,86 @@ marked planned. Table 1 lists the findings.
      - Rows for both added, and the statement limited to M5 and above.
      - sign-off ``grid``, ``drc`` and ``ir`` checks on run 13: grid passes,
        0 DRC violations, drop 2.82% on VDD and 2.19% on VSS
+   * - C9
+     - Rule 1 misses. On run 18's trunk stage 163 of 816 trunk nets were
+       left: 84 met an M5 supply strap, 6 its stacks and 70 the edge of a
+       pin window, 185 of whose 234 violations lay in windows that another
+       cell's trunk pin had narrowed. Nets of nine or more pins failed 44%
+       of the time, against 12% for two or three pins.
+     - serious
+     - Every cell on a trunk net is moved after the tree to the nearest site
+       where its trunk pin windows clear the M5 and M6 strap pairs and other
+       trunk cells' windows by 0.1 um, and fixed (section 8.6).
+     - ``runs/18_trunk_pins.txt`` (before) and ``runs/19_trunk_pins.txt``
+       (after): run 19's trunk stage kept 814 of 816 nets in the first
+       round and all 816 after the second; release 1.2's run, planned
+   * - T1
+     - The second trunk round cut the windows of a cell's own input and
+       output pins apart, 0.07 to 0.24 um from each other, which left no M4
+       or M5 room on that side since metal keeps 0.072 um from a wide
+       obstruction. 25 of run 18's violations lay in such windows.
+     - serious
+     - Two pins of one cell are not cut apart.
+     - run 19's trunk stage: 0 violations after the second round
+   * - T2
+     - The M6 supply straps were not cleared: 10 of run 18's violations met
+       an M6 strap pair over a pin window, at nets whose windows were clear
+       of M5.
+     - serious
+     - M6 strap pairs, grown by 0.1 um across their run, are cleared too.
+     - run 19's trunk stage: 0 violations against a supply net
+   * - T3
+     - ``clock_trunk_l1_1_net`` was left with no violation, on a 36.6 um
+       segment on M3 in the first round and 67.0 um on M5 in the second.
+       Its global route guides lie on M1 to M5 outside its pins' extent,
+       where the trunk stage blocked nothing.
+     - moderate
+     - The trunk stage blocks M2 to M5 over the whole die outside the
+       windows. Run 19 first kept the old block and lost one net on an
+       11.3 um M5 segment beyond its pins' extent.
+     - run 19's trunk stage with the whole die blocked: 816 of 816 kept
+   * - T4
+     - A trunk cell that finds no cleared site went back to its old place
+       and was fixed without a legality check, where another fixed cell
+       might already stand.
+     - moderate
+     - Such a cell takes the nearest legal site, and the stage stops when
+       there is none; it is listed as not cleared.
+     - run 19's clock stage: 0 of 2,724 trunk cells not cleared
+   * - T5
+     - The clock stage's reports of skew, port registers and hold would not
+       see the moves.
+     - moderate
+     - The moves are applied inside the clock stage ahead of its checks and
+       reports.
+     - run 19's clock stage: flops' mean arrival 401.9 ps at SS (run 18:
+       397.0), 0 of 1,512 port registers beyond the bound at SS and FF
+   * - T6
+     - A later stage could move or replace a fixed trunk cell and undo the
+       clearance.
+     - minor
+     - The trunk stage reports the trunk cells that are not fixed and
+       warns. The change orders' threshold swaps keep footprints and pins.
+     - run 19's trunk stage: 0 of 2,724 not fixed
+   * - T7
+     - The 0.1 um clearances needed a basis in the kit's rules.
+     - minor
+     - None needed: 0.1 um is above every M2 to M5 rule, of which the
+       largest is 0.072 um to wide metal, and the supply stacks lie within
+       their straps' width.
+     - kit technology view, read
+   * - T8
+     - Port and macro pins on trunk nets were not counted as neighbours.
+     - minor
+     - Their windows are held as placed before any cell moves.
+     - run 19's trunk stage: both port nets kept in the first round
+   * - T9
+     - The greedy order could starve the last cells, and fixed cells'
+       padding toward movable ones was not checked.
+     - minor
+     - None in the order; the compliance report's rule 2 covers padding.
+     - run 19's clock stage: largest move 3.9 um, none beyond 8 um;
+       rule 2 on release 1.2's run, planned
    * - P1
      - Release record. The README named releases by tags (``v1.0`` and
        ``v1.1``) that the repository does not hold. The SIGNOFF PASS of

@@ -472,8 +472,9 @@ gives them.
                                                 asynchronous to ``clk``
    ===========  ==============================  ===================================
 
-There are two modes. In ``func`` the block runs at speed. In ``shift``,
-``scan_en`` is held at 1 by case analysis and both clocks run at 100 MHz.
+There are two modes. In ``func`` the block runs at speed and ``scan_en`` is
+held at 0 by case analysis. In ``shift`` both clocks run at 100 MHz and
+``scan_en`` is a timed input (section 8.9).
 Uncertainty is 33 ps for setup and 8 ps for hold in both modes. Setup is met at
 the SS corner (0.63 V, 100 C) with OCV, and hold at both the SS and FF corners.
 
@@ -777,6 +778,24 @@ spacing against a special net's shapes, so during detailed routing each held
 shape on M2 to M5 is also drawn as an obstruction, which it does check, and
 the obstructions are removed before the database is written.
 
+Each trunk pin needs room inside its window for a via stack from M1 to M6,
+and metal on M4 and M5 must keep 0.072 um from the window's edge, which the
+router takes as wide metal. On run 18, of the 163 trunk nets that neither
+round kept, 84 met an M5 supply strap and 6 its stacks, and 70 met a window
+edge, most of them in windows that a strap or another cell's trunk pin had
+narrowed. Nets of nine or more pins, the leaf trees' top level under the
+group drivers and the large gates, failed most often (44%), since any one of
+their windows can be the one that fails. So the clock stage, once the tree
+and its repairs stand, moves every cell with a pin on a trunk net to the
+nearest site within 8 um where each of its trunk pin windows clears the M5
+and M6 strap pairs by 0.1 um and the windows of the trunk cells already
+placed by 0.1 um (``flow/lib/trunk_place.py``). The cells are placed in the
+order trunk buffers, taps, group drivers, clock gates, leaf roots and
+cluster buffers, and are fixed, and the other cells are then legalized
+around them. The clearance is above every M2 to M5 spacing rule of the kit,
+of which the largest is 0.072 um to wide metal. The supply stacks lie inside
+their straps' width, so clearing a strap clears its stacks too.
+
 The first round's windows merge where trunk pins lie close together, a tree
 builder's root buffer beside its cluster buffers or a gate beside its root
 buffer, and inside a merged window the router may join two pins on M2 to M5
@@ -788,7 +807,9 @@ the long segments but left the router too little room, and kept fewer nets
 first round left, from ``trunk.odb``, with the kept nets held and their
 shapes on M2 to M5 drawn as obstructions, and with the windows of the
 remaining nets' pins cut back at the middle between two pins, with a 0.05 um
-gap, where they would meet (at most six passes). The nets that then keep to
+gap, where they would meet (at most six passes). Two pins of one cell, such
+as a buffer's input and output 0.07 to 0.24 um apart, are not cut apart,
+since the cut would leave no M4 or M5 room on that side. The nets that then keep to
 the rule join the held trunk. A trunk net that neither round could keep to
 the rule is listed in ``trunk_2.txt`` and left to detailed routing.
 
@@ -837,6 +858,52 @@ rebuilt from committed files:
 A hold miss on a path from a register's output straight to the next
 register's scan input has no cell to swap but the launching register, and
 can remain after step 4.
+
+8.9 Scan enable tree
+--------------------
+
+The ``scan_en`` pin is at the middle of the north edge and drives the test
+enable of every scan flop and clock gate, about 17,400 pins spread over the
+whole core. Its buffer tree is built at placement, after the chains are
+stitched and before repair and legalization, so that it is legalized with
+every other cell. The tree has five levels:
+
+1. Root. A BUFx16f 6 um inside the edge beside the pin drives a single wire
+   to the centre buffer.
+2. Centre. A BUFx16f near the core centre drives the eight branch drivers.
+3. Branches. Eight BUFx12f each drive eight region drivers.
+4. Regions. 64 BUFx8 each drive eight leaf buffers.
+5. Leaves. The test enables are halved along the longer side of their
+   bounding box until no part holds more than 36, which gives 512 parts of
+   about 34 pins, and each part gets a BUFx6f.
+
+The levels above the leaves are grouped in the same way, from the leaves up,
+and every buffer sits at the centroid of what it drives. Every test enable
+therefore sees exactly five buffers below the pin, and no net of the tree
+reaches further than about half the core from its driver. The buffers and the nets above the
+leaves are marked so that no later repair rebuilds them. The leaf nets are
+not marked, because the clock stage connects each clock gate clone to the
+test enable of its original, which gives a few leaves some more loads. The
+flow checks at placement, and again before global routing, that every test
+enable hangs at that depth.
+
+In ``shift`` the pin has the half-period budget of the scan inputs against
+``clk``. Its paths to chain 31 and the register clock gates cross to
+``reg_clk`` and are bounded by the shift period. Its minimum input delay is 0 from the mean clock arrival, so the earliest
+arrival at a test enable must exceed the latest clock arrival at a flop less
+the mean, plus the 8 ps hold uncertainty and the hold time. On run 18's
+routed database at FF that spread was 45.5 ps (194.7 ps at the reference
+register, 240.2 ps at the latest flop), and with a hold time of about 3 ps
+the tree needs about 57 ps at FF. The shift period leaves ample room for
+the latest arrival. The placement stage reports the levels and fanouts, and
+the earliest and latest arrival and the worst slew at SS and FF with the
+estimated wires, and the final stage's shift-mode timing sessions report
+them again with the routed parasitics, one corner a session.
+
+Run 18 had no planned tree. Its global routing stage built one by repair,
+847 buffers in chains up to 44 deep. At FF the nearest flops see the
+switch 17 ps after the pin, and so miss hold in ``shift`` by up to 39 ps,
+and the farthest see it 1.8 ns after the pin.
 
 9 Test
 ======

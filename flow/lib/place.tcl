@@ -33,6 +33,14 @@ if {$::env(PLACE_MODE) eq "timing"} {
 source flow/lib/scan_chains.tcl
 
 # ============================================================================
+# Scan enable tree
+# ============================================================================
+
+source flow/lib/scan_enable.tcl
+build_scan_enable_tree
+check_scan_enable_tree
+
+# ============================================================================
 # Repair
 # ============================================================================
 
@@ -100,6 +108,7 @@ report_design_area
 utl::teeFileBegin $report_dir/place_area.txt
 report_design_area
 utl::teeFileEnd
+report_scan_enable_tree $report_dir/place_scan_enable.txt {slow fast}
 
 # ============================================================================
 # Database

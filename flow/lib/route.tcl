@@ -51,15 +51,10 @@ set_dont_use $dont_use_cells
 # Scan enable tree
 # ============================================================================
 
-# Both modes hold scan_en constant, so the repairs so far left its 17,400
-# loads on one driver. Without the case analysis the net breaks its driver's
-# capacitance limit, and the repair builds a buffer tree for it.
-unset_case_analysis [get_ports $scan_enable_port]
-estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
-detailed_placement
-read_checked_sdc $sdc_func
+# The tree planned at placement must still reach every test enable at its
+# depth, clock gate clones included, since the repairs leave it alone
+source flow/lib/scan_enable.tcl
+check_scan_enable_tree
 
 # ============================================================================
 # Global route

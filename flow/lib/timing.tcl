@@ -168,6 +168,13 @@ proc time_session {stage mode corner} {
   puts $stream [format "%-6s %-8s %-4s %10.1f %10.1f %10.1f %10.1f %13d %13d" \
                   $mode $corner $corner_tag($corner) {*}$figures]
   close $stream
+
+  # Scan enable's insertion delay and slew at the test enables, last, since
+  # the report replaces the port's input delay
+  if {$mode eq "shift"} {
+    source flow/lib/scan_enable.tcl
+    report_scan_enable_tree $report_dir/timing/${name}_scan_enable.txt [sta::scenes]
+  }
 }
 
 # ============================================================================

@@ -41,7 +41,7 @@ args = parser.parse_args()
 
 def crashed(kind, value, trace):
     traceback.print_exception(kind, value, trace)
-    print(f"[ERROR FLW-0170] trunk placement stopped by {kind.__name__}: {value}")
+    print(f"[ERROR FLW-0180] trunk placement stopped by {kind.__name__}: {value}")
     sys.exit(1)
 
 
@@ -61,7 +61,7 @@ def setting(path, name):
     with open(path) as stream:
         match = re.search(rf"^set {name}\s+(\S+)", stream.read(), re.M)
     if not match:
-        fail(171, f"{path}: no setting {name}")
+        fail(181, f"{path}: no setting {name}")
     return float(match.group(1))
 
 
@@ -85,7 +85,7 @@ strap_layers = {tech.getDB().getTech().findLayer(name): axis for name, axis in (
 
 network = ClockNetwork(block)
 if network.problems:
-    fail(172, "; ".join(network.problems))
+    fail(182, "; ".join(network.problems))
 trunk_pins = defaultdict(list)
 for net in network.trunk_nets:
     for iterm in net.getITerms():
@@ -112,7 +112,7 @@ def rank(inst):
 cells = sorted((block.findInst(name) for name in trunk_pins), key=lambda inst: (rank(inst), inst.getName()))
 for inst in cells:
     if inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"):
-        fail(173, f"{inst.getName()}: trunk cell already {inst.getPlacementStatus()}")
+        fail(183, f"{inst.getName()}: trunk cell already {inst.getPlacementStatus()}")
 
 # ============================================================================
 # Straps, rows and fixed cells
@@ -148,7 +148,7 @@ for name in ("VDD", "VSS"):
             for key in buckets(rect):
                 straps[key].append(rect)
 if not strap_count["M5"] or not strap_count["M6"]:
-    fail(174, f"supply straps missing on M5 or M6: {dict(strap_count)}")
+    fail(184, f"supply straps missing on M5 or M6: {dict(strap_count)}")
 
 rows = sorted(((row.getBBox().yMin(), row.getBBox().xMin(), row.getBBox().xMax(), row.getOrient(),
                 row.getSite().getWidth()) for row in block.getRows()), key=lambda row: (row[0], row[1]))
@@ -277,7 +277,7 @@ for inst in cells:
         # The nearest legal site, cleared or not, so that no two fixed
         # cells overlap
         if fallback is None:
-            fail(176, f"{inst.getName()}: no legal site within {move_limit / units:.1f} um")
+            fail(186, f"{inst.getName()}: no legal site within {move_limit / units:.1f} um")
         cost, x, y, orient, reason = fallback
         inst.setOrient(orient)
         inst.setLocation(x, y)
@@ -316,5 +316,5 @@ with open(report, "w") as stream:
     stream.write(f"not cleared                    {len(unresolved)}\n")
     for name, reason in unresolved:
         stream.write(f"  {name:<60} {reason}\n")
-info(175, f"{len(cells)} trunk cells, {moves['moved']} moved (median {distances[len(distances) // 2]:.3f} um, "
+info(185, f"{len(cells)} trunk cells, {moves['moved']} moved (median {distances[len(distances) // 2]:.3f} um, "
           f"largest {distances[-1]:.3f} um), {len(unresolved)} not cleared")

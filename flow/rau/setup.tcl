@@ -82,6 +82,25 @@ set signal_layers     {M2 M7}
 set place_density     0.55
 
 # ============================================================================
+# Scan enable tree
+# ============================================================================
+
+# Levels from the loads up: name, most loads of one buffer, cell. The centre
+# buffer takes the long wire from the root beside the port, so that no net
+# of the tree spans more than about half the core. In shift mode the
+# earliest arrival at a test enable must exceed the clock skew of the flops
+# plus the hold uncertainty.
+set scan_enable_levels {
+  leaf    36 BUFx6f_ASAP7_75t_L
+  region   8 BUFx8_ASAP7_75t_L
+  branch   8 BUFx12f_ASAP7_75t_L
+  centre   8 BUFx16f_ASAP7_75t_L
+}
+set scan_enable_root_cell   BUFx16f_ASAP7_75t_L
+set scan_enable_root_offset 6.0
+set scan_enable_clock       clk
+
+# ============================================================================
 # IR drop estimate
 # ============================================================================
 
