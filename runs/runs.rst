@@ -318,6 +318,29 @@ session of its own), where hold is the worst of all corners.
      - SIGNOFF PASS; rule 1: 124 of 816 trunk nets
      - 
      - 
+   * - 19
+     - cac11f3 on run 18's placement
+     - trunk stage; trunk cells placed clear of straps and pins, 816 of 816
+       trunk nets held; detailed routing stopped by the memory limit
+       (``19_trunk_place.rst``)
+     - -11.2
+     - -12.1
+     - 5.1
+     - 0
+     - not routed
+     - 116,655 placed, fill aside
+     - 28,635 with macros
+   * - 20
+     - 5efe2ec's scan enable tree and constraints, on run 18's netlist
+     - global route; scan enable tree of 586 buffers planned at placement
+       (``20_scan_enable.rst``)
+     - -3.7
+     - -7.7
+     - 5.1
+     - 0
+     - not routed
+     - 116,455 placed, fill aside
+     - 28,462 with macros
 
 Releases are named by commit, since the repository holds no tag. A release
 is one make signoff of the release commit itself, from a clean clone on an
