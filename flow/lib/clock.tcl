@@ -424,4 +424,9 @@ utl::teeFileBegin $report_dir/clock_area.txt
 report_design_area
 utl::teeFileEnd
 
+# Scan enable at its test enables, clock gate clones included; last, since
+# the report lifts the case value
+source flow/lib/scan_enable.tcl
+report_scan_enable_tree $report_dir/clock_scan_enable.txt {slow fast}
+
 write_db $build_dir/clock.odb

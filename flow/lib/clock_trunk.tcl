@@ -183,7 +183,31 @@ utl::info FLW 110 "$trunk_clock: [llength $gates] clock gates, [llength $ungated
 # Gate clones
 # ============================================================================
 
-# Each clone takes the enable and test enable of its original
+# Each clone takes the enable of its original. Its test enable joins the
+# scan enable leaf nearest to where it is placed: the original's leaf can lie
+# across the core, and run 21 routed such leaves up to 233 um long, with
+# 456.5 ps of slew at SS in shift mode against the 320 ps limit.
+set scan_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_leaf_* [$inst getName]]} {
+    lappend scan_leaves $inst
+  }
+}
+
+proc trunk_scan_leaf {leaves x y} {
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    set box [$leaf getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  return [[$best findITerm Y] getNet]
+}
+
 set drivers {}
 set clone_count 0
 foreach gate $gates {
@@ -205,9 +229,8 @@ foreach gate $gates {
       incr clone_count
       set name [$gate getName]_clone_$clone_count
       set copy [odb::dbInst_create $block [$gate getMaster] $name]
-      foreach pin {ENA SE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
+      [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+      [$copy findITerm SE] connect [[$gate findITerm SE] getNet]
       set net [trunk_net ${name}_gclk]
       [$copy findITerm GCLK] connect $net
       foreach iterm $group {
@@ -216,6 +239,11 @@ foreach gate $gates {
       }
     }
     trunk_place $copy {*}[trunk_centroid $group]
+    if {[llength $scan_leaves]} {
+      set test_enable [$copy findITerm SE]
+      $test_enable disconnect
+      $test_enable connect [trunk_scan_leaf $scan_leaves {*}[trunk_centroid $group]]
+    }
     lappend drivers $copy
   }
 }

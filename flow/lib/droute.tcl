@@ -19,18 +19,19 @@ source $kit_dir/setRC.tcl
 
 # The router checks no corner-to-corner spacing against a special net's
 # shapes: run 15 left 26 such violations (M2.S.6 and M3.S.6 in the deck), each
-# between a held trunk net's via stack and a net routed beside it. Below the
-# trunk layers and above M1 each held shape is drawn again as an obstruction,
-# which the router does check, and the obstructions go before the database is
-# written.
+# between a held trunk net's via stack and a net routed beside it, and run
+# 21, with all 816 trunk nets held, one on M6 (Corner_Spacing at sign-off).
+# From M2 up to the top trunk layer each held shape is drawn again as an
+# obstruction, which the router does check, and the obstructions go before
+# the database is written.
 set block [ord::get_db_block]
 set bottom [[[ord::get_db_tech] findLayer [lindex $signal_layers 0]] getRoutingLevel]
-set lowest [[[ord::get_db_tech] findLayer [lindex $clock_trunk_layers 0]] getRoutingLevel]
+set highest [[[ord::get_db_tech] findLayer [lindex $clock_trunk_layers end]] getRoutingLevel]
 set held_shapes {}
 proc hold_shape {layer x1 y1 x2 y2} {
-  global block bottom lowest held_shapes
+  global block bottom highest held_shapes
   set level [$layer getRoutingLevel]
-  if {[$layer getType] eq "ROUTING" && $level >= $bottom && $level < $lowest} {
+  if {[$layer getType] eq "ROUTING" && $level >= $bottom && $level <= $highest} {
     lappend held_shapes [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
   }
 }
@@ -53,7 +54,7 @@ foreach net [$block getNets] {
     }
   }
 }
-utl::info FLW 154 "[llength $held_shapes] obstructions drawn over the held trunk from [lindex $signal_layers 0] to below [lindex $clock_trunk_layers 0]"
+utl::info FLW 154 "[llength $held_shapes] obstructions drawn over the held trunk from [lindex $signal_layers 0] to [lindex $clock_trunk_layers end]"
 
 # ============================================================================
 # Route
