@@ -17,7 +17,8 @@ except that of row P1, which was found in the release records of runs 16 and
 18 and is fixed by the release rule given with the run table. Row C9 is the
 cause of rule 1's misses, measured on run 18's trunk stage, and rows T1 to T9
 are the faults that an independent review of that measurement and of its fix
-found before release 1.2's run. The last
+found before release 1.2's run. Rows S10 and T10 are release 1.2's
+sign-off misses. The last
 column names the testbench runs (``+test``), the protocol models and the flow
 runs that cover each row, and a covering run that has not been made yet is
 marked planned. Table 1 lists the findings.
@@ -245,7 +246,9 @@ marked planned. Table 1 lists the findings.
      - run 20 (placement to global route): 586 buffers, every test enable
        five buffers deep, 220.1 to 376.4 ps at FF and 320.9 to 499.2 ps at
        SS with estimated wires, no buffer added on the tree at global
-       routing; routed arrival on release 1.2's run, planned
+       routing; run 21 (release 1.2): routed arrival 269.9 to 508.2 ps at
+       SS and 173.8 to 374.4 ps at FF, shift hold +3.2 ps at FF; 25 clone
+       test enables over the slew limit, row S10
    * - C1
      - Sinks below one tap. Every region had one tap buffer, so a tap with 10
        clone loads and one with 40 drove their gates 35 ps apart at SS, and
@@ -343,7 +346,8 @@ marked planned. Table 1 lists the findings.
        trunk cells' windows by 0.1 um, and fixed (section 8.6).
      - ``runs/18_trunk_pins.txt`` (before) and ``runs/19_trunk_pins.txt``
        (after): run 19's trunk stage kept 814 of 816 nets in the first
-       round and all 816 after the second; release 1.2's run, planned
+       round and all 816 after the second; run 21 (release 1.2): 816
+       held, compliance report 0 of 816
    * - T1
      - The second trunk round cut the windows of a cell's own input and
        output pins apart, 0.07 to 0.24 um from each other, which left no M4
@@ -410,7 +414,26 @@ marked planned. Table 1 lists the findings.
      - minor
      - None in the order; the compliance report's rule 2 covers padding.
      - run 19's clock stage: largest move 3.9 um, none beyond 8 um;
-       rule 2 on release 1.2's run, planned
+       run 21: rule 2 0 of 28,925 cells
+   * - S10
+     - Clock gate clones took their original's test enable net, so 42 scan
+       enable leaves reached clones across the core, up to 233 um. Run 21's
+       sign-off found 25 test enables over 320 ps at SS (456.5 ps worst).
+       The placement estimate came before the clones, and the flow's repairs
+       see ``scan_en`` only as a constant.
+     - serious
+     - Each clone's test enable joins the nearest scan enable leaf, and the
+       clock stage reports the tree with the clones.
+     - run 22's clock stage: 151.8 ps worst at SS estimated, 43 loads on
+       the largest leaf; sign-off on a full run, planned
+   * - T10
+     - With all 816 trunk nets held, run 21's sign-off found one corner
+       spacing on M6 between a held trunk wire and a signal routed beside
+       it, since detailed routing drew the held trunk as obstructions below
+       M6 only.
+     - moderate
+     - The held trunk is drawn as obstructions up to M7.
+     - sign-off on a full run, planned
    * - P1
      - Release record. The README named releases by tags (``v1.0`` and
        ``v1.1``) that the repository does not hold. The SIGNOFF PASS of
@@ -426,4 +449,5 @@ marked planned. Table 1 lists the findings.
        pending list brought up to date before the run.
      - Table 2 of the run table (releases); run 18c, a clean clone of
        fe34409 beside the locked limits, SIGNOFF PASS with ``lock`` passed;
-       the run of release 1.2, planned
+       run 21 (release 1.2), a clean clone of 5efe2ec beside the locked
+       limits, ``lock`` passed

@@ -15,10 +15,14 @@ Its ports and protocols are given in the RAU interface specification, and its
 design in the remote atomic combining unit specification.
 
 The block is not signed off. Every figure in this datasheet names the run
-that gave it. They are those of release 1.1, run 18 (flow of commit 88e4aeb,
-one ``make signoff`` from a clean checkout), where every check of the
-sign-off command passes; the project's compliance report fails the clock
-trunk layer rule. Where a figure is from an earlier run, it says so.
+that gave it. Sections 9 and 12 give release 1.2, run 21 (commit 5efe2ec),
+whose compliance report passes every rule and whose sign-off fails on the
+slew of 25 internal test-enable pins and one M6 spacing. The other sections
+give release 1.1, run 18 (flow of commit 88e4aeb), and were not brought up
+to run 21 here. Run 21's figures of the same items (timing, clock arrival,
+port-register spread, IR drop, power, instances) are in its run record and
+mostly differ by a few picoseconds; its views and their read-back passed.
+Where a figure is from an earlier run, it says so.
 
 2 Hand-off views
 ================
@@ -275,10 +279,17 @@ section 5, gives the full rules.
 ======
 
 Full scan uses 32 chains from ``scan_in[i]`` to ``scan_out[i]``, and
-``scan_en`` high shifts every chain and opens every clock gate. In run 18,
-chains 0 to 30 run on ``clk`` with 554 or 555 flops each, and chain 31 runs on
-``reg_clk`` with 68 flops, the whole register domain. Both clocks shift at
-100 MHz (10 ns), and the scan ports have half that period outside the block.
+``scan_en`` high shifts every chain and opens every clock gate. In run 21,
+chains 0 to 30 run on ``clk`` and chain 31 runs on ``reg_clk`` with 68
+flops, the whole register domain. Both clocks shift at 100 MHz (10 ns), and
+the scan ports, ``scan_en`` among them, have half that period outside the
+block. ``scan_en`` drives a tree of five buffer levels inside the block. On
+run 21's routed database it reaches the test enables 269.9 to 508.2 ps after
+the pin at SS and 173.8 to 374.4 ps at FF, and the block's shift mode meets
+setup and hold on it with a minimum input delay of 0 from the mean clock
+arrival. The chip may change ``scan_en`` only with that budget, between
+shift and capture cycles. On release 1.2, 25 clock gate clones' test enables
+exceed the 320 ps slew limit (section 12).
 The scan flops have an inverted output only, so whether a chain's output
 repeats its input or its inverse depends on the chain. The scan shift
 simulation of each release run reports the length and polarity of every
@@ -325,17 +336,19 @@ Table 4 is the macros' stated figure.
 12 Open items
 =============
 
-Each miss of release 1.1 (run 18) stands in the pending list of the block's
+Each miss of release 1.2 (run 21) stands in the pending list of the block's
 sign-off configuration. Table 8 lists those that concern integration.
 
-.. table:: Table 8. Open items that concern integration (run 18)
+.. table:: Table 8. Open items that concern integration (run 21)
 
    ===============================  ==============================================
    Item                             Figure
    ===============================  ==============================================
-   Clock trunk layer rule           124 of 816 trunk nets with segments below
-                                    M6; the block's own wiring, no effect on
-                                    the chip's routing over it
+   Scan enable slew                 25 clock gate clones' test enables over
+                                    320 ps at SS, worst 456.5 ps; inside the
+                                    block, no effect at its pins
+   Routing                          1 corner-spacing violation on M6 inside
+                                    the block
    Static IR drop, VDD              2.81%, within the 3% limit and 0.31 points
                                     over the block's 2.5% share
    ===============================  ==============================================

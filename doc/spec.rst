@@ -775,7 +775,7 @@ global route's database as a special net with the same shapes, which
 detailed routing routes around and does not move, and gets its wire back
 after detailed routing. The detailed router checks no corner-to-corner
 spacing against a special net's shapes, so during detailed routing each held
-shape on M2 to M5 is also drawn as an obstruction, which it does check, and
+shape on M2 to M7 is also drawn as an obstruction, which it does check, and
 the obstructions are removed before the database is written.
 
 Each trunk pin needs room inside its window for a via stack from M1 to M6,
@@ -882,8 +882,11 @@ and every buffer sits at the centroid of what it drives. Every test enable
 therefore sees exactly five buffers below the pin, and no net of the tree
 reaches further than about half the core from its driver. The buffers and the nets above the
 leaves are marked so that no later repair rebuilds them. The leaf nets are
-not marked, because the clock stage connects each clock gate clone to the
-test enable of its original, which gives a few leaves some more loads. The
+not marked, because the clock stage connects each clock gate clone's test
+enable to the leaf nearest to where the clone is placed, which gives a few
+leaves some more loads. On run 21 the clones still took their original's
+leaf, which stretched 42 leaves across the core and put 25 test enables over
+the slew limit at SS. The
 flow checks at placement, and again before global routing, that every test
 enable hangs at that depth.
 

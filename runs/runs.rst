@@ -341,6 +341,33 @@ session of its own), where hold is the worst of all corners.
      - not routed
      - 116,455 placed, fill aside
      - 28,462 with macros
+   * - 21
+     - 5efe2ec (release 1.2)
+     - one make signoff from a clean clone beside the locked limits, empty
+       build folder, 8 threads, 3 h 14 min; SIGNOFF FAIL on ``electrical``
+       (25 clone test enables over 320 ps at SS) and ``routing`` (one M6
+       corner spacing); ``lock`` passed; compliance 0 of each rule
+       (``21_release.rst``)
+     - 5.1
+     - 0
+     - 3.2
+     - 0
+     - 0 DRC violations; LVS clean; 1 router violation at sign-off; rule 1:
+       0 of 816 trunk nets
+     - 116,455 placed, fill aside (8,622 taps)
+     - 15,033 without macros
+   * - 22
+     - b85aa2e on run 21's placement
+     - global route, then detailed routing (running at the time of the
+       record); clone test enables on the nearest scan enable leaf, 151.8 ps
+       worst estimated at SS at the clock stage
+     - -1.5
+     - -2.2
+     - 5.0
+     - 0
+     - not routed at the time of the record
+     - 
+     - 
 
 Releases are named by commit, since the repository holds no tag. A release
 is one make signoff of the release commit itself, from a clean clone on an
@@ -385,3 +412,15 @@ report's violations of each rule.
        failed. No locked limits were beside the clone, so ``lock`` was not
        applicable. Run 18c repeats it from a clean clone of fe34409 with the
        lock compared.
+   * - 1.2
+     - 5efe2ec
+     - 21
+     - SIGNOFF FAIL on ``electrical`` and ``routing``, 26 checks passed,
+       ``lock`` among them
+     - 0 of 816 trunk nets
+     - 0 of 28,925 cells
+     - 0 of 19,819 M7 shapes
+     - The first release run of its own commit, from a clean clone beside
+       the locked limits with the pending list made current before it. Its
+       two misses are fixed in commit b85aa2e, which has not been through a
+       full run.
