@@ -14,7 +14,6 @@ import argparse
 import os
 import re
 import sys
-import traceback
 from collections import Counter, defaultdict
 
 import odb
@@ -24,6 +23,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "flow"))
 sys.path.insert(0, os.path.join(ROOT, "flow", "lib"))
 from clock_network import ClockNetwork  # noqa: E402
+from script_messages import stop_on_crash  # noqa: E402
 from trunk_windows import pin_windows  # noqa: E402
 
 parser = argparse.ArgumentParser()
@@ -36,13 +36,7 @@ parser.add_argument("--run", required=True, help="name of the run, for the title
 args = parser.parse_args()
 
 
-def crashed(kind, value, trace):
-    traceback.print_exception(kind, value, trace)
-    print(f"trunk_pins: stopped by {kind.__name__}: {value}")
-    sys.exit(1)
-
-
-sys.excepthook = crashed
+stop_on_crash("trunk_pins: stopped by {kind}: {value}")
 
 
 def fail(text):

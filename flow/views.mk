@@ -13,7 +13,7 @@ VIEWS_OPENROAD := openroad -no_splash -exit -threads $(VIEWS_THREADS)
 VIEWS_LYT      := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 VIEWS_KEY       := $(call flow_chain,$(FINAL_KEY),flow/lib/views.tcl flow/lib/views_sdc.tcl flow/lib/flavours.tcl flow/compliance.py $(FLOW_SDC))
-VIEWS_CHECK_KEY := $(call flow_chain,$(VIEWS_KEY),flow/views_check.py flow/views_gds.py flow/views_report.py flow/lib/views_timing.tcl)
+VIEWS_CHECK_KEY := $(call flow_chain,$(VIEWS_KEY),flow/views_check.py flow/views_gds.py flow/check_results.py flow/views_report.py flow/lib/views_timing.tcl)
 
 .PHONY: views views-check views-check-fault
 

@@ -8,10 +8,12 @@ import os
 import re
 import subprocess
 import sys
-import traceback
 
 import odb
 import openroad
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_results import Results, first  # noqa: E402
 
 BLOCK = "rau"
 
@@ -23,34 +25,9 @@ parser.add_argument("--rules", required=True, help="manufacturability settings o
 parser.add_argument("--out", required=True, help="result file")
 args = parser.parse_args()
 lef_path = args.lef or os.path.join(args.views, f"{BLOCK}.lef")
-results = []
-
-
-def result(ok, item, detail):
-    results.append(f"{'pass' if ok else 'FAIL':<6} {item:<34} {detail}")
-
-
-def finish():
-    failed = sum(line.startswith("FAIL") for line in results)
-    with open(args.out, "w") as stream:
-        stream.write("\n".join(results) + "\n")
-        stream.write(f"layout {'FAIL' if failed else 'PASS'}\n")
-    sys.exit(1 if failed else 0)
-
-
-def crashed(kind, value, trace):
-    traceback.print_exception(kind, value, trace)
-    result(False, "session", f"stopped by {kind.__name__}: {value}")
-    finish()
-
-
-sys.excepthook = crashed
-
-
-def first(items, count=5):
-    items = sorted(items)
-    shown = ", ".join(items[:count])
-    return shown + (f" ... {len(items) - count} more" if len(items) > count else "")
+results = Results("layout", args.out)
+result = results.result
+finish = results.finish
 
 
 def tcl_setting(path, name):

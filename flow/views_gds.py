@@ -4,11 +4,14 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import sys
-import traceback
 
 import klayout.db as kdb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_results import Results, first  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--gds", required=True)
@@ -16,34 +19,9 @@ parser.add_argument("--lef", required=True)
 parser.add_argument("--lyt", required=True, help="the kit's KLayout technology, for its layer map")
 parser.add_argument("--out", required=True, help="result file")
 args = parser.parse_args()
-results = []
-
-
-def result(ok, item, detail):
-    results.append(f"{'pass' if ok else 'FAIL':<6} {item:<34} {detail}")
-
-
-def finish():
-    failed = sum(line.startswith("FAIL") for line in results)
-    with open(args.out, "w") as stream:
-        stream.write("\n".join(results) + "\n")
-        stream.write(f"gds {'FAIL' if failed else 'PASS'}\n")
-    sys.exit(1 if failed else 0)
-
-
-def crashed(kind, value, trace):
-    traceback.print_exception(kind, value, trace)
-    result(False, "session", f"stopped by {kind.__name__}: {value}")
-    finish()
-
-
-sys.excepthook = crashed
-
-
-def first(items, count=5):
-    items = sorted(items)
-    shown = ", ".join(items[:count])
-    return shown + (f" ... {len(items) - count} more" if len(items) > count else "")
+results = Results("gds", args.out)
+result = results.result
+finish = results.finish
 
 
 # ============================================================================

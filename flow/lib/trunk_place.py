@@ -19,7 +19,6 @@ import argparse
 import os
 import re
 import sys
-import traceback
 from collections import Counter, defaultdict
 
 import odb
@@ -28,6 +27,7 @@ import openroad
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from clock_network import ClockNetwork  # noqa: E402
+from script_messages import fail, info, stop_on_crash  # noqa: E402
 from trunk_windows import pin_windows  # noqa: E402
 
 parser = argparse.ArgumentParser()
@@ -39,22 +39,7 @@ parser.add_argument("--moves", required=True, help="Tcl file of the moves")
 args = parser.parse_args()
 
 
-def crashed(kind, value, trace):
-    traceback.print_exception(kind, value, trace)
-    print(f"[ERROR FLW-0180] trunk placement stopped by {kind.__name__}: {value}")
-    sys.exit(1)
-
-
-sys.excepthook = crashed
-
-
-def fail(number, text):
-    print(f"[ERROR FLW-{number:04d}] {text}")
-    sys.exit(1)
-
-
-def info(number, text):
-    print(f"[INFO FLW-{number:04d}] {text}", flush=True)
+stop_on_crash("[ERROR FLW-0180] trunk placement stopped by {kind}: {value}")
 
 
 def setting(path, name):
