@@ -358,14 +358,18 @@ session of its own), where hold is the worst of all corners.
      - 15,033 without macros
    * - 22
      - b85aa2e on run 21's placement
-     - global route, then detailed routing (running at the time of the
-       record); clone test enables on the nearest scan enable leaf, 151.8 ps
-       worst estimated at SS at the clock stage
+     - global route, trunk (811 then 5 of 816 trunk nets kept, 816 held),
+       then the first two passes of detailed routing with the held trunk
+       drawn as obstructions up to M7 (70,178 against run 21's 48,301):
+       37,164 and 6,605 violations, against run 21's 36,579 and 6,485; the
+       routing was stopped there to leave memory to run 23. Clone test
+       enables on the nearest scan enable leaf, 151.8 ps worst estimated at
+       SS at the clock stage
      - -1.5
      - -2.2
      - 5.0
      - 0
-     - not routed at the time of the record
+     - not routed to the end
      - 
      - 
 
