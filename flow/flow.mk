@@ -33,11 +33,11 @@ SCAN_KEY      := $(call flow_chain,$(SYNTH_KEY),flow/lib/scan.tcl $(FLOW_OPEN))
 RULES_KEY     := $(call flow_hash,flow/rules.tcl $(FLOW_COMMON))
 FLOORPLAN_KEY := $(call flow_chain,$(SCAN_KEY) $(RULES_KEY),flow/lib/floorplan.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/power_grid.tcl $(FLOW_OPEN) $(FLOW_SDC))
 PLACE_KEY     := $(call flow_chain,$(FLOORPLAN_KEY) $(PLACE_MODE),flow/lib/place.tcl flow/lib/scan_chains.tcl flow/lib/scan_enable.tcl flow/lib/image.tcl $(FLOW_OPEN) $(FLOW_SDC))
-CLOCK_KEY     := $(call flow_chain,$(PLACE_KEY),flow/lib/clock.tcl flow/lib/clock_trunk.tcl flow/lib/clock_slew.tcl flow/lib/scan_order.tcl flow/lib/trunk_place.py flow/lib/trunk_windows.py flow/lib/script_messages.py flow/clock_network.py flow/lib/scan_enable.tcl flow/$(BLOCK)/clock.tcl $(FLOW_OPEN) $(FLOW_SDC))
+CLOCK_KEY     := $(call flow_chain,$(PLACE_KEY),flow/lib/clock.tcl flow/lib/port_registers.tcl flow/lib/clock_trunk.tcl flow/lib/clock_slew.tcl flow/lib/scan_order.tcl flow/lib/trunk_place.py flow/lib/trunk_windows.py flow/lib/script_messages.py flow/clock_network.py flow/lib/scan_enable.tcl flow/$(BLOCK)/clock.tcl $(FLOW_OPEN) $(FLOW_SDC))
 ROUTE_KEY     := $(call flow_chain,$(CLOCK_KEY),flow/lib/route.tcl flow/lib/clock_slew.tcl flow/lib/scan_enable.tcl flow/$(BLOCK)/route.tcl)
 TRUNK_KEY     := $(call flow_chain,$(ROUTE_KEY),flow/lib/trunk.py flow/lib/trunk_windows.py flow/lib/script_messages.py flow/clock_network.py)
 DROUTE_KEY    := $(call flow_chain,$(TRUNK_KEY),flow/lib/droute.tcl)
-ECO_KEY       := $(call flow_chain,$(DROUTE_KEY),flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/timing.tcl flow/lib/scan_enable.tcl flow/lib/clock_slew.tcl flow/$(BLOCK)/eco.tcl)
+ECO_KEY       := $(call flow_chain,$(DROUTE_KEY),flow/lib/eco.tcl flow/lib/port_registers.tcl flow/lib/extract.tcl flow/lib/timing.tcl flow/lib/scan_enable.tcl flow/lib/clock_slew.tcl flow/$(BLOCK)/eco.tcl)
 FINAL_KEY     := $(call flow_chain,$(ECO_KEY),flow/lib/final.tcl flow/lib/flavours.tcl flow/lib/timing.tcl flow/lib/scan_enable.tcl flow/lib/gds.py)
 
 # Run one stage into its log, and show the tail when it fails

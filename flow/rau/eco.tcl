@@ -72,6 +72,124 @@ for {set round 1} {$round <= $eco_clock_slew_rounds && [dict size $clock_slew_ov
 lassign [eco_clock_slew_over] clock_slew_after clock_slew_over
 
 # ============================================================================
+# Port registers
+# ============================================================================
+
+# Sign-off holds each register on a port path within 55.6 ps of its clock's
+# mean arrival (flow/lib/port_registers.tcl). The clock stage meets it with
+# the estimated wires, and the routed wires move it: run 23's sign-off had
+# rop_valid's register 55.9 ps after the mean at SS, on a leaf buffer 30 um
+# from its group's tree, where run 21 had 52.0. A register later than the
+# bar less the margin at the slow corner, with the routed parasitics, takes
+# the SLVT twin of the first LVT driver on its clock path, counting up from
+# its leaf and at most eco_port_levels drivers up, so that the change stays
+# within its leaf tree. The twin has the same footprint and pins, so the
+# routing stands. It comes before the setup and hold swaps, which then time
+# the block with it. A register still late is reported and left to the
+# clock stage; one earlier than the bar at the fast corner is only reported.
+source flow/$design/clock.tcl
+source flow/lib/port_registers.tcl
+set eco_port_margin 5
+set eco_port_levels 2
+set eco_port_rounds 2
+
+# Worst offset and the late registers' clock pins, of every clock, at the slow corner
+proc eco_port_late {} {
+  global port_register_ports eco_port_margin
+  set worst -1e9
+  set late {}
+  dict for {clock patterns} $port_register_ports {
+    lassign [port_register_offsets $clock $patterns arrival_max_rise] mean bar offsets pins
+    dict for {cell offset} $offsets {
+      set worst [expr {max($worst, $offset)}]
+      if {$offset > $bar - $eco_port_margin} {
+        dict set late $cell [dict get $pins $cell]
+      }
+    }
+  }
+  return [list $worst $late]
+}
+
+# Port registers earlier than the bar at the fast corner
+proc eco_port_early {} {
+  global port_register_ports
+  set early 0
+  dict for {clock patterns} $port_register_ports {
+    lassign [port_register_offsets $clock $patterns arrival_min_rise] mean bar offsets
+    dict for {cell offset} $offsets {
+      if {$offset < -$bar} { incr early }
+    }
+  }
+  return $early
+}
+
+# The drivers of a clock pin's path, leaf first, at most count of them, as
+# timer cells: a name with brackets is not found by name in the database
+proc eco_clock_drivers {pin count} {
+  set drivers {}
+  while {[llength $drivers] < $count} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    lappend drivers $cell
+    set pin ""
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      set iterm [sta::sta_to_db_pin $input]
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set pin $input
+      }
+    }
+    if {$pin eq ""} break
+  }
+  return $drivers
+}
+
+set port_swapped 0
+lassign [eco_port_late] port_worst_before port_late
+set port_late_before [dict size $port_late]
+utl::info FLW 187 [format "port registers at the slow corner: worst %.1f ps after the mean, %d past the bar less %g ps" \
+  $port_worst_before $port_late_before $eco_port_margin]
+for {set round 1} {$round <= $eco_port_rounds && [dict size $port_late] > 0} {incr round} {
+  # Drivers to swap, read out before any swap
+  set drivers {}
+  dict for {name pin} $port_late {
+    set found 0
+    foreach cell [eco_clock_drivers $pin $eco_port_levels] {
+      set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
+      if {[string match *_ASAP7_75t_L $master]} {
+        dict set drivers [get_full_name $cell] [list $cell $master $name]
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      utl::warn FLW 188 "$name: late port register, no LVT driver within $eco_port_levels levels"
+    }
+  }
+  dict for {driver entry} $drivers {
+    lassign $entry cell master register
+    regsub {_L$} $master _SL twin
+    replace_cell $cell $twin
+    incr port_swapped
+    utl::info FLW 189 "$driver: $master to $twin for the port register $register"
+  }
+  lassign [eco_port_late] port_worst_after port_late
+  utl::info FLW 187 [format "port registers round %d: %d drivers swapped; worst %.1f ps after the mean, %d past the bar less %g ps" \
+    $round [dict size $drivers] $port_worst_after [dict size $port_late] $eco_port_margin]
+  if {[dict size $drivers] == 0} break
+}
+lassign [eco_port_late] port_worst_after port_late
+dict for {name pin} $port_late {
+  utl::warn FLW 188 "$name: port register still late after the swaps"
+}
+set port_early [eco_port_early]
+if {$port_early > 0} {
+  utl::warn FLW 188 "$port_early port registers earlier than the bar at the fast corner"
+}
+
+# ============================================================================
 # Threshold swap on failing setup paths
 # ============================================================================
 
