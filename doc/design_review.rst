@@ -18,7 +18,7 @@ except that of row P1, which was found in the release records of runs 16 and
 cause of rule 1's misses, measured on run 18's trunk stage, and rows T1 to T9
 are the faults that an independent review of that measurement and of its fix
 found before release 1.2's run. Rows S10 and T10 are release 1.2's
-sign-off misses. The last
+sign-off misses, and row S11 release 1.3's. The last
 column names the testbench runs (``+test``), the protocol models and the flow
 runs that cover each row, and a covering run that has not been made yet is
 marked planned. Table 1 lists the findings.
@@ -425,7 +425,8 @@ marked planned. Table 1 lists the findings.
      - Each clone's test enable joins the nearest scan enable leaf, and the
        clock stage reports the tree with the clones.
      - run 22's clock stage: 151.8 ps worst at SS estimated, 43 loads on
-       the largest leaf; sign-off on a full run, planned
+       the largest leaf; run 23 (release 1.3) sign-off: 0 pins over 320 ps,
+       scan enable slew 138.4 ps worst at SS
    * - T10
      - With all 816 trunk nets held, run 21's sign-off found one corner
        spacing on M6 between a held trunk wire and a signal routed beside
@@ -433,7 +434,20 @@ marked planned. Table 1 lists the findings.
        M6 only.
      - moderate
      - The held trunk is drawn as obstructions up to M7.
-     - sign-off on a full run, planned
+     - run 23 (release 1.3): detailed routing 0 violations after 6 passes,
+       sign-off ``routing`` 0 violations
+   * - S11
+     - Port registers drift after routing. ``rop_valid``'s register, the
+       worst on runs 18, 21 and 23 (49.2, 52.0 and 55.9 ps after the mean
+       at SS), sits on a leaf 30 um east of its group tree's upper levels;
+       run 23's sign-off failed it against 55.55 ps. The clock stage measures
+       the spread with estimated wires and no later stage measured it.
+     - serious
+     - The change orders measure every port register with the routed
+       parasitics and swap the first LVT drivers on a late one's clock path
+       to SLVT, up to two levels above its leaf.
+     - run 24 (change orders on run 23's routed database): 58.1 to 45.8 ps
+       in the flow's derated measure; sign-off on a full run, planned
    * - P1
      - Release record. The README named releases by tags (``v1.0`` and
        ``v1.1``) that the repository does not hold. The SIGNOFF PASS of

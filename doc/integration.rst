@@ -15,14 +15,13 @@ Its ports and protocols are given in the RAU interface specification, and its
 design in the remote atomic combining unit specification.
 
 The block is not signed off. Every figure in this datasheet names the run
-that gave it. Sections 9 and 12 give release 1.2, run 21 (commit 5efe2ec),
-whose compliance report passes every rule and whose sign-off fails on the
-slew of 25 internal test-enable pins and one M6 spacing. The other sections
-give release 1.1, run 18 (flow of commit 88e4aeb), and were not brought up
-to run 21 here. Run 21's figures of the same items (timing, clock arrival,
-port-register spread, IR drop, power, instances) are in its run record and
-mostly differ by a few picoseconds; its views and their read-back passed.
-Where a figure is from an earlier run, it says so.
+that gave it. Sections 7, 9 and 12 give release 1.3, run 23 (commit
+69e1716), whose compliance report passes every rule and whose sign-off
+fails on one port register clocked 0.4 ps past its bound at SS. The other
+sections give release 1.1, run 18 (flow of commit 88e4aeb), and were not
+brought up to run 23 here. Run 23's figures of the same items (IR drop,
+power, M7 shapes) are in its run record and equal run 18's or differ by a
+few tenths; its views and their read-back passed. Where a figure is from an earlier run, it says so.
 
 2 Hand-off views
 ================
@@ -222,19 +221,20 @@ must therefore be clocked at the arrival at the block's clock pin plus the
 block's insertion delay, and the chip's tree balances them against that sum.
 Table 6 gives the insertion delay of ``clk``.
 
-.. table:: Table 6. Insertion delay (run 18, routed, sign-off's figures)
+.. table:: Table 6. Insertion delay (run 23, routed, sign-off's figures)
 
    ======================================  ==========  ==========  ==========
    Figure                                  SS          TT          FF
    ======================================  ==========  ==========  ==========
-   Mean arrival of ``clk``                 339.4 ps    256.9 ps    210.1 ps
-   Port register farthest from the mean    49.2 ps     37.5 ps     30.8 ps
-   Mean arrival of ``reg_clk``             87.2 ps     63.5 ps     49.6 ps
+   Mean arrival of ``clk``                 338.3 ps    255.2 ps    208.0 ps
+   Port register farthest from the mean    55.9 ps     41.8 ps     34.1 ps
+   Mean arrival of ``reg_clk``             79.6 ps     58.2 ps     45.7 ps
    ======================================  ==========  ==========  ==========
 
-Every one of the 1,570 ``clk`` port registers and the 48 ``reg_clk`` port
-registers lies within the bound of 55.6 ps at each corner. The worst clock
-pin slew is 32.8 ps at TT against 60 ps (60.18 ps on release 1.0, before the
+On run 23, 1,569 of the 1,570 ``clk`` port registers and all 48 ``reg_clk``
+port registers lie within the bound of 55.6 ps at each corner; the register
+of ``rop_valid`` lies 55.9 ps after the mean at SS (section 12). On run 18 every
+port register lay within it. The worst clock pin slew is 39.5 ps at TT on run 23 (32.8 ps on run 18) against 60 ps (60.18 ps on release 1.0, before the
 clock stage moved leaf buffers to their registers). After the clock tree and
 before routing the flow measured the flops from 385.8 to 406.1 ps (10th to
 90th percentile) at SS (run 14, commit b65d1c7). Each Liberty model gives both clocks'
@@ -279,17 +279,17 @@ section 5, gives the full rules.
 ======
 
 Full scan uses 32 chains from ``scan_in[i]`` to ``scan_out[i]``, and
-``scan_en`` high shifts every chain and opens every clock gate. In run 21,
+``scan_en`` high shifts every chain and opens every clock gate. In run 23,
 chains 0 to 30 run on ``clk`` and chain 31 runs on ``reg_clk`` with 68
 flops, the whole register domain. Both clocks shift at 100 MHz (10 ns), and
 the scan ports, ``scan_en`` among them, have half that period outside the
 block. ``scan_en`` drives a tree of five buffer levels inside the block. On
-run 21's routed database it reaches the test enables 269.9 to 508.2 ps after
-the pin at SS and 173.8 to 374.4 ps at FF, and the block's shift mode meets
+run 23's routed database it reaches the test enables 263.1 to 394.1 ps after
+the pin at SS and 169.3 to 285.4 ps at FF, and the block's shift mode meets
 setup and hold on it with a minimum input delay of 0 from the mean clock
 arrival. The chip may change ``scan_en`` only with that budget, between
-shift and capture cycles. On release 1.2, 25 clock gate clones' test enables
-exceed the 320 ps slew limit (section 12).
+shift and capture cycles. On run 23 every test enable is within the 320 ps slew limit
+(138.4 ps worst at SS).
 The scan flops have an inverted output only, so whether a chain's output
 repeats its input or its inverse depends on the chain. The scan shift
 simulation of each release run reports the length and polarity of every
@@ -336,19 +336,20 @@ Table 4 is the macros' stated figure.
 12 Open items
 =============
 
-Each miss of release 1.2 (run 21) stands in the pending list of the block's
-sign-off configuration. Table 8 lists those that concern integration.
+Each miss of release 1.3 (run 23) stands in the pending list of the block's
+sign-off configuration. Table 8 lists the items that concern integration.
 
-.. table:: Table 8. Open items that concern integration (run 21)
+.. table:: Table 8. Open items that concern integration (run 23)
 
    ===============================  ==============================================
    Item                             Figure
    ===============================  ==============================================
-   Scan enable slew                 25 clock gate clones' test enables over
-                                    320 ps at SS, worst 456.5 ps; inside the
-                                    block, no effect at its pins
-   Routing                          1 corner-spacing violation on M6 inside
-                                    the block
+   Port register spread             ``rop_valid``'s register 55.9 ps after the
+                                    mean ``clk`` arrival at SS, against 55.6 ps;
+                                    its output budget at the port is then 0.4 ps
+                                    short at SS
+   Hold margin                      +2.0 ps at FF; flat timing at the top can
+                                    read a block's hold a few ps worse
    Static IR drop, VDD              2.81%, within the 3% limit and 0.31 points
                                     over the block's 2.5% share
    ===============================  ==============================================

@@ -372,6 +372,34 @@ session of its own), where hold is the worst of all corners.
      - not routed to the end
      - 
      - 
+   * - 23
+     - 69e1716 (release 1.3)
+     - one make signoff from a clean clone beside the locked limits, empty
+       build folder, 8 threads, 3 h 20 min; SIGNOFF FAIL on ``clocks`` alone
+       (``rop_valid``'s register 55.9 ps after the mean clock arrival at SS,
+       bound 55.55); ``electrical`` and ``routing`` pass; ``lock`` passed;
+       compliance 0 of each rule (``23_release.rst``)
+     - 10.0
+     - 0
+     - 2.0
+     - 0
+     - 0 DRC violations; LVS clean; 0 router violations; rule 1: 0 of 816
+       trunk nets
+     - 116,454 placed, fill aside (8,622 taps)
+     - 15,034 without macros
+   * - 24
+     - 6345e17 on run 23's routed database
+     - change orders only, run by hand with the build folder set to a copy
+       of run 23's detailed-routing database: two leaf-tree BUFx8 buffers to
+       SLVT, ``rop_valid`` 58.1 to 45.8 ps after the mean in the flow's
+       derated measure; final stage and sign-off not run
+     - 10.0
+     - 
+     - 2.0
+     - 
+     - not run
+     - 
+     - 
 
 Releases are named by commit, since the repository holds no tag. A release
 is one make signoff of the release commit itself, from a clean clone on an
@@ -428,3 +456,15 @@ report's violations of each rule.
        the locked limits with the pending list made current before it. Its
        two misses are fixed in commit b85aa2e, which has not been through a
        full run.
+   * - 1.3
+     - 69e1716
+     - 23
+     - SIGNOFF FAIL on ``clocks`` (1 of 1,570 port registers 0.4 ps over the
+       bound at SS), 27 checks passed, ``lock`` among them
+     - 0 of 816 trunk nets
+     - 0 of 28,925 cells
+     - 0 of 20,113 M7 shapes
+     - One make signoff of its own commit from a clean clone beside the
+       locked limits, pending list emptied before it. Release 1.2's two
+       misses pass. The port-register miss is fixed in the change orders by
+       commit 6345e17 (run 24), which has not been through a full run.
