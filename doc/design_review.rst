@@ -446,8 +446,9 @@ marked planned. Table 1 lists the findings.
      - The change orders measure every port register with the routed
        parasitics and swap the first LVT drivers on a late one's clock path
        to SLVT, up to two levels above its leaf.
-     - run 24 (change orders on run 23's routed database): 58.1 to 45.8 ps
-       in the flow's derated measure; sign-off on a full run, planned
+     - run 24 (change orders and final stage on run 23's routed database):
+       58.1 to 45.8 ps in the flow's derated measure, and 44.4 ps at SS in
+       sign-off's ``clocks`` check alone; sign-off on a full run, planned
    * - P1
      - Release record. The README named releases by tags (``v1.0`` and
        ``v1.1``) that the repository does not hold. The SIGNOFF PASS of

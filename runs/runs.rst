@@ -392,7 +392,10 @@ session of its own), where hold is the worst of all corners.
      - change orders only, run by hand with the build folder set to a copy
        of run 23's detailed-routing database: two leaf-tree BUFx8 buffers to
        SLVT, ``rop_valid`` 58.1 to 45.8 ps after the mean in the flow's
-       derated measure; final stage and sign-off not run
+       derated measure; then the final stage of the same commit and
+       sign-off's ``clocks``, ``timing`` and ``electrical`` checks alone
+       (``--only``, 8 passed): ``rop_valid`` 44.4 ps after the mean at SS
+       against 55.55 ps, 0 of 1,570 port registers over
      - 10.0
      - 
      - 2.0
