@@ -448,7 +448,9 @@ marked planned. Table 1 lists the findings.
        to SLVT, up to two levels above its leaf.
      - run 24 (change orders and final stage on run 23's routed database):
        58.1 to 45.8 ps in the flow's derated measure, and 44.4 ps at SS in
-       sign-off's ``clocks`` check alone; sign-off on a full run, planned
+       sign-off's ``clocks`` check alone; run 25 (release 1.4, one make
+       signoff of commit 6811291): 44.4 ps at SS, 0 of 1,570 over, SIGNOFF
+       PASS
    * - P1
      - Release record. The README named releases by tags (``v1.0`` and
        ``v1.1``) that the repository does not hold. The SIGNOFF PASS of

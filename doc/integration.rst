@@ -14,14 +14,10 @@ on the north edge. It is built on ASAP7 for 900 MHz and holds 14 SRAM macros.
 Its ports and protocols are given in the RAU interface specification, and its
 design in the remote atomic combining unit specification.
 
-The block is not signed off. Every figure in this datasheet names the run
-that gave it. Sections 7, 9 and 12 give release 1.3, run 23 (commit
-69e1716), whose compliance report passes every rule and whose sign-off
-fails on one port register clocked 0.4 ps past its bound at SS. The other
-sections give release 1.1, run 18 (flow of commit 88e4aeb), and were not
-brought up to run 23 here. Run 23's figures of the same items (IR drop,
-power, M7 shapes) are in its run record and equal run 18's or differ by a
-few tenths; its views and their read-back passed. Where a figure is from an earlier run, it says so.
+The block is signed off. Its figures are those of release 1.4, run 25
+(commit 6811291), one ``make signoff`` of that commit from a clean clone,
+which ended SIGNOFF PASS with a compliance report of 0 violations of each
+manufacturability rule. Where a figure is from an earlier run, it says so.
 
 2 Hand-off views
 ================
@@ -63,14 +59,14 @@ only, in ps and fF. Their port delays count from a reference pin, the
 register nearest each clock's mean arrival over both corners, and the header
 of each file gives that mean at SS and FF.
 
-The views were written from run 18's routed database and read back there
+The views were written from run 25's routed database and read back there
 (``make views`` and ``make views-check`` within ``make signoff``): every
 read-back passed, and the largest difference between a model's port timing
 and the block's own, with every derate at 1, is -2.0 ps (latest arrival of
 ``reg_rdata[23]``, functional mode at SS), against a limit of 5 ps. A model
 has one clock-to-output arc for an output's earliest and latest arrival
 alike, so its earliest arrival can be later than the block's, by up to
-38.2 ps (``rop_id[0]``, SS); a top that checks hold on the block's
+37.8 ps (``rop_id[0]``, SS); a top that checks hold on the block's
 outputs should take the block's own figure or its SPEF. What the read-back
 leaves out is listed at the end of its report.
 
@@ -98,7 +94,7 @@ y from the origin of the chip's tracks and rows.
 Pins are grouped by interface and ordered by lane, lane 0 southmost. Each
 pin is a shape on the outline's edge. Table 2 gives the pins by edge.
 
-.. table:: Table 2. Pins by edge (runs 16 and 18, one floorplan)
+.. table:: Table 2. Pins by edge (run 25)
 
    =====  ========================================  =====  ========
    Edge   Interfaces                                Pins   Layers
@@ -147,10 +143,8 @@ connects. M8 runs horizontally and M9 vertically. Each strap is 1.6 um wide
 and a VSS and VDD pair repeats every 10 um (runs 12 on; 20 um in run 11). The
 lower edges of the VSS straps lie at 5.36 + 10k um and those of the VDD
 straps at 8.56 + 10k um from the origin, in y on M8 (27 straps of each) and
-in x on M9 (21 VSS and 20 VDD straps), as the read-back of run 18's
-abstract counts them. The straps end
-about 2 um inside the outline. The abstract of the release run gives the
-straps of its own grid. The abstract blocks the rest of M8 and M9, so the chip
+in x on M9 (21 VSS and 20 VDD straps), as the read-back of run 25's
+abstract counts them. The straps end about 2 um inside the outline. The abstract blocks the rest of M8 and M9, so the chip
 routes no signal over the block on those layers.
 
 The requirement allows a static IR drop of 3% on each rail, and the drops of
@@ -158,7 +152,7 @@ the chip's grid and the block's grid add. The specification (section 8.4)
 gives the block 2.5% from its M9 pins, which leaves the chip 0.5% from its
 bumps to those pins. Table 4 gives the block's figures.
 
-.. table:: Table 4. IR drop and power (run 18, flow of commit 88e4aeb)
+.. table:: Table 4. IR drop and power (run 25, sign-off's figures)
 
    ===================================  =====================================
    Figure                               Value
@@ -172,13 +166,13 @@ bumps to those pins. Table 4 gives the block's figures.
    of which sequential                  22.0 mW
    of which combinational               24.7 mW
    of which clock                       11.2 mW
-   Twelve copies at TT                  1,508 mW
+   Twelve copies at TT                  1,509 mW
    ===================================  =====================================
 
 Both drops lie within the 3% limit, which sign-off judges from ideal supplies
 on the M9 pins. The VDD drop, at the operand store SRAM of bank 1, is 0.31
 points over the block's own share of 2.5%, so with it the chip keeps 0.19%
-from its bumps to the block's pins on VDD rather than 0.5% (2.81% on runs 16 and 18); the VSS drop, at
+from its bumps to the block's pins on VDD rather than 0.5%. The VSS drop, at
 the operand store SRAM of bank 0, is within the share. The power is that of
 the testbench's sustained workload, one single-sector beat a cycle.
 
@@ -198,8 +192,8 @@ router would otherwise hold the 0.072 um spacing of wide metal from them and
 find the tracks blocked. The read-back checks that every opening is free, that
 every M7 shape of the block lies inside the strips, and that no shape wider
 than a wire lies closer to a reserved wire than its spacing. The compliance
-report of run 18 found 0 of 17,982 M7 shapes on a reserved track, and the
-read-back of run 18's abstract found all 815 openings free.
+report of run 25 found 0 of 20,113 M7 shapes on a reserved track, and the
+read-back of its abstract found all 815 openings free.
 
 7 Clocks
 ========
@@ -221,21 +215,23 @@ must therefore be clocked at the arrival at the block's clock pin plus the
 block's insertion delay, and the chip's tree balances them against that sum.
 Table 6 gives the insertion delay of ``clk``.
 
-.. table:: Table 6. Insertion delay (run 23, routed, sign-off's figures)
+.. table:: Table 6. Insertion delay (run 25, routed, sign-off's figures)
 
    ======================================  ==========  ==========  ==========
    Figure                                  SS          TT          FF
    ======================================  ==========  ==========  ==========
-   Mean arrival of ``clk``                 338.3 ps    255.2 ps    208.0 ps
-   Port register farthest from the mean    55.9 ps     41.8 ps     34.1 ps
+   Mean arrival of ``clk``                 338.3 ps    255.1 ps    208.0 ps
+   Port register farthest from the mean    44.4 ps     34.9 ps     30.3 ps
    Mean arrival of ``reg_clk``             79.6 ps     58.2 ps     45.7 ps
    ======================================  ==========  ==========  ==========
 
-On run 23, 1,569 of the 1,570 ``clk`` port registers and all 48 ``reg_clk``
-port registers lie within the bound of 55.6 ps at each corner; the register
-of ``rop_valid`` lies 55.9 ps after the mean at SS (section 12). On run 18 every
-port register lay within it. The worst clock pin slew is 39.5 ps at TT on run 23 (32.8 ps on run 18) against 60 ps (60.18 ps on release 1.0, before the
-clock stage moved leaf buffers to their registers). After the clock tree and
+On run 25 all 1,570 ``clk`` port registers and all 48 ``reg_clk`` port
+registers lie within the bound of 55.55 ps at each corner. The farthest is
+the register of ``rop_valid``, 44.4 ps after the mean at SS, because the
+change orders gave its leaf buffer and that buffer's parent their SLVT
+twins (55.9 ps on run 23 without them). The skew over all ``clk`` registers
+is 90.7 ps at SS. The worst clock pin slew is 39.5 ps at TT against 60 ps.
+After the clock tree and
 before routing the flow measured the flops from 385.8 to 406.1 ps (10th to
 90th percentile) at SS (run 14, commit b65d1c7). Each Liberty model gives both clocks'
 insertion delay at its corner as the clock pins' ``min_clock_tree_path`` and
@@ -279,17 +275,17 @@ section 5, gives the full rules.
 ======
 
 Full scan uses 32 chains from ``scan_in[i]`` to ``scan_out[i]``, and
-``scan_en`` high shifts every chain and opens every clock gate. In run 23,
+``scan_en`` high shifts every chain and opens every clock gate. In run 25,
 chains 0 to 30 run on ``clk`` and chain 31 runs on ``reg_clk`` with 68
 flops, the whole register domain. Both clocks shift at 100 MHz (10 ns), and
 the scan ports, ``scan_en`` among them, have half that period outside the
 block. ``scan_en`` drives a tree of five buffer levels inside the block. On
-run 23's routed database it reaches the test enables 263.1 to 394.1 ps after
+run 25's routed database it reaches the test enables 263.1 to 394.1 ps after
 the pin at SS and 169.3 to 285.4 ps at FF, and the block's shift mode meets
 setup and hold on it with a minimum input delay of 0 from the mean clock
 arrival. The chip may change ``scan_en`` only with that budget, between
-shift and capture cycles. On run 23 every test enable is within the 320 ps slew limit
-(138.4 ps worst at SS).
+shift and capture cycles. On run 25 every test enable is within the 320 ps
+slew limit (138.4 ps worst at SS).
 The scan flops have an inverted output only, so whether a chain's output
 repeats its input or its inverse depends on the chain. The scan shift
 simulation of each release run reports the length and polarity of every
@@ -336,18 +332,17 @@ Table 4 is the macros' stated figure.
 12 Open items
 =============
 
-Each miss of release 1.3 (run 23) stands in the pending list of the block's
-sign-off configuration. Table 8 lists the items that concern integration.
+Release 1.4 (run 25) passes sign-off with an empty pending list. Table 8
+lists the narrow margins that concern integration.
 
-.. table:: Table 8. Open items that concern integration (run 23)
+.. table:: Table 8. Open items that concern integration (run 25)
 
    ===============================  ==============================================
    Item                             Figure
    ===============================  ==============================================
-   Port register spread             ``rop_valid``'s register 55.9 ps after the
-                                    mean ``clk`` arrival at SS, against 55.6 ps;
-                                    its output budget at the port is then 0.4 ps
-                                    short at SS
+   Setup margin                     +10.0 ps at SS in the functional mode, on a
+                                    path into an operand store SRAM whose timing
+                                    view is typical only (section 11)
    Hold margin                      +2.0 ps at FF; flat timing at the top can
                                     read a block's hold a few ps worse
    Static IR drop, VDD              2.81%, within the 3% limit and 0.31 points

@@ -403,6 +403,20 @@ session of its own), where hold is the worst of all corners.
      - not run
      - 
      - 
+   * - 25
+     - 6811291 (release 1.4)
+     - one make signoff from a clean clone beside the locked limits, empty
+       build folder, 8 threads, 2 h 52 min; SIGNOFF PASS, 28 checks passed,
+       ``lock`` among them; ``rop_valid``'s register 44.4 ps after the mean
+       clock arrival at SS; compliance 0 of each rule (``25_release.rst``)
+     - 10.0
+     - 0
+     - 2.0
+     - 0
+     - 0 DRC violations; LVS clean; 0 router violations; rule 1: 0 of 816
+       trunk nets
+     - 116,454 placed, fill aside (8,622 taps)
+     - 15,034 without macros
 
 Releases are named by commit, since the repository holds no tag. A release
 is one make signoff of the release commit itself, from a clean clone on an
@@ -471,3 +485,14 @@ report's violations of each rule.
        locked limits, pending list emptied before it. Release 1.2's two
        misses pass. The port-register miss is fixed in the change orders by
        commit 6345e17 (run 24), which has not been through a full run.
+   * - 1.4
+     - 6811291
+     - 25
+     - SIGNOFF PASS, 28 checks passed, ``lock`` among them
+     - 0 of 816 trunk nets
+     - 0 of 28,925 cells
+     - 0 of 20,113 M7 shapes
+     - One make signoff of its own commit from a clean clone beside the
+       locked limits, pending list emptied before it. Release 1.3's
+       port-register miss passes (44.4 ps against 55.55 ps at SS), and every
+       own script passes. The pending list stays empty.
