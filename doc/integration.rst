@@ -140,8 +140,8 @@ budgets that the chip may use outside the block in the functional mode.
 The request port is the tight one, because the crossbar drives and samples
 from its arbiter unregistered and takes 722 ps of the 1,111 ps period. The
 reset inputs are bounded to 1,111 ps from the pin to their synchronizers,
-without clock latency, and have no hold check. In the shift mode every port
-has half its clock period, 5,000 ps, and ``scan_en`` is held at 1.
+without clock latency, and have no hold check. In the shift mode every port,
+``scan_en`` included, has half its clock period, 5,000 ps (section 9).
 
 5 Supply and power
 ==================

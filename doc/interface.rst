@@ -10,9 +10,9 @@ sends remote ops and takes their responses on its east edge, over credit links
 to the transaction layer. The register port, clocks and resets are on the south
 edge, and the scan ports on the north edge. All ports are synchronous to
 ``clk`` except the register port, which is synchronous to ``reg_clk``. Buses
-are packed, with lane or word i at bits ``[i*W +: W]``. The data outputs
-``res_data``, ``rop_addr`` and ``rop_data`` are defined only in a cycle with
-their valid high.
+are packed, with lane or word i at bits ``[i*W +: W]``. Every field of the
+``res_`` and ``rop_`` ports other than ``res_valid``, ``rop_valid`` and the
+active levels is defined only in a cycle with its valid high.
 
 1.1 West edge
 -------------
@@ -154,7 +154,9 @@ before the op. Responses may come in any order and in any cycle from the one
 after ``rop_valid``, at most one in a cycle.
 
 The op id is unique among outstanding ops. It can be used again after its
-response has been taken.
+response has been taken. An id is outstanding from the cycle in which its op
+is sent until its response is taken, and a response that carries an
+outstanding id answers that op.
 
 3.2 Credit links
 ----------------
@@ -293,11 +295,8 @@ Table 6 gives the effect of each reset when it is the only one.
                     not have been performed. The layer drops the responses of
                     ops sent before ``rop_active`` fell, and after release
                     both links start as at start-up. Counters return to
-                    zero. ``res_mask`` and ``rop_mask`` read 0, and
-                    ``res_data``, ``rop_addr`` and ``rop_data`` keep their
-                    old values until the next transfer. The register domain
-                    keeps CONTROL, and STATUS[0] reads 0 until the core is
-                    out of reset again.
+                    zero. The register domain keeps CONTROL, and STATUS[0]
+                    reads 0 until the core is out of reset again.
    ``reg_rst_n``    CONTROL returns to 0x0000_0010 and ``reg_ack`` stays low
                     during the reset and for one cycle after. Traffic is not
                     disturbed, and the counters keep their values. After the
@@ -374,13 +373,18 @@ write and after either domain leaves reset, which it detects from STATUS[0]
 rising. STATUS[1] is high from the write, or from that rise, until the core
 has taken the value. A write during a transfer starts another one when the
 first ends. After its own reset the core uses an age limit of 16 until the
-first transfer completes. After a register-domain reset the core keeps its
+first transfer that completes after the release, which may have started
+before the reset. After a register-domain reset the core keeps its
 previous value until the transfer that follows completes. After a reset of
 either domain alone the core therefore uses the register's current value,
 whatever the number of earlier writes. A new age limit applies only to
 entries that open after the core takes it. An entry that is already open
 keeps the limit that it opened with, so a lone entry opened under a limit of
 255 leaves about 255 cycles after it opened even when 4 is written soon after.
+
+After ``rst_n`` falls, STATUS[0] reads 0 within four ``reg_clk`` cycles,
+however short the reset, and reads 1 again only once the core is out of
+reset.
 
 A counter read takes a snapshot from the core by the same kind of handshake,
 and ``reg_ack`` waits for it. While STATUS[0] is low the read completes at
@@ -393,7 +397,8 @@ sent when it leaves.
 Table 8 gives the figures that the RAU must meet. They assume that the
 requester offers a beat whenever ``req_ready`` is high and that the
 transaction layer returns egress credits and responses without delay beyond
-the round trip stated.
+the round trip stated. They also assume that the requester has a free tag in
+every cycle. A tag is busy from its first beat until its last result.
 
 .. table:: Table 8. Throughput and latency
 
@@ -460,9 +465,10 @@ that open after it.
 
 Bit 8 crosses to the core with the age limit, in the same configuration
 transfer (section 6.3). The core's copy of the bit resets to 1, so after a
-core reset the RAU does not combine until the first transfer that follows
-completes. The register's bit resets to 0 with ``reg_rst_n``. Table 10 gives
-the effect of each reset alone.
+core reset the RAU does not combine until the first transfer that completes
+after the release, which may have started before the reset. The register's
+bit resets to 0 with ``reg_rst_n``. Table 10 gives the effect of each reset
+alone.
 
 .. table:: Table 10. Resets with change order 1
 
@@ -470,8 +476,8 @@ the effect of each reset alone.
    Reset            Effect on ``combine_off``
    ===============  ==========================================================
    ``rst_n``        The register keeps its value. The core does not combine
-                    from release until the transfer that follows completes,
-                    and then takes the register's value.
+                    from release until that transfer completes, and then
+                    takes the register's value.
    ``reg_rst_n``    The register returns to 0. The core keeps its value until
                     the transfer that follows completes, and then takes 0.
    ===============  ==========================================================
