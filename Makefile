@@ -206,4 +206,3 @@ model-faults:
 	  echo "$$name: counterexample found"; \
 	done
 
-include eco/co1.mk

@@ -19,7 +19,10 @@ cause of rule 1's misses, measured on run 18's trunk stage, and rows T1 to T9
 are the faults that an independent review of that measurement and of its fix
 found before release 1.2's run. Rows S10 and T10 are release 1.2's
 sign-off misses, and row S11 release 1.3's. Row S12 was found by other draws
-of sign-off's DRC windows on release 1.4. Rows E1 to E5 are the faults
+of sign-off's DRC windows on release 1.4. Rows S13 to S16 are faults of
+release 1.5 found afterwards by simulating the rules of the requirements and
+the interface, the rates with multi-pass ops and the register port around
+resets. Rows E1 to E5 are the faults
 that a review of change order 1 (specification, section 13) showed. The last
 column names the testbench runs (``+test``), the protocol models and the flow
 runs that cover each row, and a covering run that has not been made yet is
@@ -70,9 +73,9 @@ marked planned. Table 1 lists the findings.
        750 beats per 1,000 cycles, and a combined op puts its four records in
        one bank.
      - serious
-     - Banks are chosen per row at allocation (S4). A four-entry write buffer
-       shared by both banks drains in any order, and the walk may interleave
-       two ops.
+     - Banks are chosen per row at allocation (S4). An eight-entry write
+       buffer shared by both banks drains on the bank that the read leaves
+       free (S14), and the walk may interleave two ops.
      - ``+test=workload``, ``+test=rates`` with 8-lane and 24-lane warps,
        ``+test=hot``
    * - R5
@@ -190,10 +193,10 @@ marked planned. Table 1 lists the findings.
        0 takes four of every six accesses and the rate falls to about 750
        beats per 1,000 cycles.
      - serious
-     - New entries take the bank with fewer rows in use, and hits the bank
-       opposite their entry's last row, so each bank sees half of all
-       accesses and an op's records alternate banks. The pattern A, B, B, C,
-       D, D joins the rate runs.
+     - Hits take the bank opposite their entry's last row, so an op's
+       records alternate banks, and new entries take the bank opposite the
+       last row taken, or the bank that the write buffer holds fewer writes
+       for (S14). The pattern A, B, B, C, D, D joins the rate runs.
      - ``+test=rates``
    * - S5
      - A core reset alone. The requester has no sign that its outstanding
@@ -470,6 +473,64 @@ marked planned. Table 1 lists the findings.
      - run 27 (release 1.5): sign-off's DRC with the default draw and the
        other draws of the run record's Table 3, seeds 13, 15, 17 and 18
        among them, all passing, with the union of their windows
+   * - S13
+     - Response buffer. Single-sector beats every cycle on nine sectors in
+       turn, age limit 16, so each op carries two or three passes. The pop
+       was allowed only in a cycle in which E0 did not write the head slot's
+       bank, and the walk starts an op only with the pop, so the walk lost a
+       cycle at each such conflict. With ops of an even number of records
+       the pointers met on one bank again at the next op. The record and
+       context stores run at their whole capacity, so no lost cycle came
+       back; 60 ops of two passes gave 120 results in 139 cycles.
+     - serious
+     - Slots are read ahead of the walk, up to one slot past the head,
+       whenever the E0 write leaves the bank free, and the data waits at the
+       bank's output (specification, sections 4.1 and 5, item 7).
+     - ``+test=rates`` (3,000 beats in 3,000 cycles on nine and 13 sectors
+       in turn and on a pool of 20 at round trips of 16 and 64 cycles; 120
+       results in 120 cycles from ops of two and of four passes)
+   * - S14
+     - Record store. The same beats on a pool of 20 sectors. The four-entry
+       write buffer gave a bank to its oldest write whenever it was full,
+       refusing the walk's read on that bank even when a write for the other
+       bank could drain, and new entries took the bank with fewer rows in
+       use, which sent runs of writes to one bank. The walk lost hundreds of
+       reads in 3,000 cycles.
+     - serious
+     - Eight entries. A read is refused only when the buffer is full and
+       every entry waits for its bank, and a write that arrives at a full
+       buffer takes the entry that drains. New entries take the bank
+       opposite the last row taken, or the other bank when the buffer holds
+       two writes more for one bank (specification, section 4.1). The loss
+       is not bounded for every traffic (section 6.3).
+     - ``+test=rates``, as S13
+   * - S15
+     - ``reg_rst_n`` alone with the core running. The core-state
+       synchronizer took the register reset, so STATUS[0] and the counter
+       reads saw a core in reset until two ``reg_clk`` edges after the
+       release, and a read taken then returned 0.
+     - moderate
+     - The synchronizer of the core's out-of-reset level has no register
+       reset.
+     - ``+test=resets`` (BEATS, STATUS, RESPONSES and OPS read first after
+       a register reset)
+   * - S16
+     - Register port around a core reset. STATUS read 0x1 for one cycle
+       before the transfer that follows a core reset, because the pending
+       flag was set a cycle after STATUS[0] rose. A BEATS read whose
+       snapshot was acknowledged just before a short core reset let the core
+       take a new snapshot after the release while ``reg_rdata`` could still
+       load the old acknowledge's data, so the waived crossing from
+       ``snap_data`` could change under its capture.
+     - moderate
+     - STATUS[1] also reads 1 in the cycle in which STATUS[0] rises. The
+       core side of the snapshot handshake has no core reset, so a snapshot
+       stays acknowledged and held until the register domain drops its
+       request. An assertion in ``rau_regs`` fails when a snapshot loads
+       while the register domain holds the acknowledge.
+     - ``+test=config`` (STATUS after core resets of 30 to 290 cycles),
+       ``+test=resets`` (76 BEATS reads raced by short core resets, and the
+       assertion)
    * - E1
      - Change order 1, bit set, one single-sector beat a cycle on one word.
        Had the bit only entered the fourth-pass and age close terms, an

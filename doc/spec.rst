@@ -159,10 +159,10 @@ last record, a pass count of 0 to 4, an age and an open flag. The entry index
 is also its row in the operand store.
 
 Each pass takes one row of the record and context stores in C1, from the two
-rows that ``rau_rows`` keeps ready, one in each bank. A pass that opens an
-entry takes the bank with fewer rows in use. A hit takes the bank opposite its
-entry's last row, so the records of an op alternate banks and the return walk
-reads one record a cycle. A hit on an open entry links the new record to the
+rows that ``rau_rows`` keeps ready, one in each bank. A hit takes the bank
+opposite its entry's last row, so the records of an op alternate banks and the
+return walk reads one record a cycle. A pass that opens an entry takes the bank
+given in section 4.1. A hit on an open entry links the new record to the
 entry's last row and increments the count, and the fourth pass closes the
 entry. An entry whose age reaches the limit in the cycle that a pass hits it
 takes that pass and then closes. A miss needs a free entry and a free row, and
@@ -283,16 +283,20 @@ next read, and a write leaves the read data unchanged.
 --------------
 
 The record and context stores share one row address. The bank is ``row[0]``
-and the address within the bank is ``row[8:1]``. A pass that opens an entry
-takes the bank with fewer rows in use, and a hit takes the bank opposite its
-entry's last row (section 3.2). Each pass writes one record and one context
-row and is later read once, so the two banks share the accesses evenly,
-whatever the mix of op sizes, and the walk of one op alternates banks.
+and the address within the bank is ``row[8:1]``. A hit takes the bank opposite
+its entry's last row (section 3.2), so the walk of one op alternates banks. A
+pass that opens an entry takes the bank opposite the last row taken, so that
+the writes alternate as well, unless the write buffer holds at least two
+writes more for one bank than for the other, in which case it takes the other
+bank. That choice uses the buffer's counts of the cycle before.
 
-A write buffer of four entries, shared by both banks and drained oldest first
-within a bank, holds writes that meet a read on their bank. Reads win while
-the buffer has room. When the buffer is full, its oldest write wins its bank.
-A read is issued even when its row waits in the buffer. The row is compared
+A write buffer of eight entries, shared by both banks and drained oldest first
+within a bank, holds writes that meet a read on their bank. In each cycle a
+read wins its bank and the other bank drains its oldest write. When the buffer
+is full, the arriving write takes the entry that drains in that cycle. A read
+is refused only when the buffer is full and every entry waits for the read's
+bank, and then the oldest write takes the bank. A read is issued even when its
+row waits in the buffer. The row is compared
 with the buffered rows and the arriving write, and the newest match is
 registered beside the read, so the walk takes that copy in place of the
 macro's data in the next cycle. The compare ends at flops and stays out of
@@ -301,7 +305,13 @@ and registered buffer state.
 
 The response buffer slot is the write pointer. The bank is ``pointer[0]`` and
 the address is ``pointer[6:1]``. The op ids travel in a flop FIFO beside the
-buffer.
+buffer. A slot is read ahead of its pop, up to one slot past the head, in any
+cycle in which no response in E0 holds its bank, and its data waits at the
+bank's output until the walk has taken it. A response that E0 drops still
+holds its bank for that cycle, which keeps the outstanding-map lookup out of
+the walk's read path. The next read of that bank is the
+slot after next, which waits for the pop of the slot between. This relies on
+the macros holding their read data over writes (section 4).
 
 4.2 Record format
 -----------------
@@ -344,8 +354,8 @@ record's lane mask are written as zero.
 ==============================
 
 These are all the stalls and bypasses of the design. The pipeline model
-``rau_pipeline`` checks them, except the fold history and the row stalls and
-bank choice, and the message model ``rau_messages`` checks the combining
+``rau_pipeline`` checks them, except the fold history, the row stalls and bank
+choice, and the return side (items 6 and 7), and the message model ``rau_messages`` checks the combining
 protocol between the RAU and the remote side (section 11).
 
 1. Combine loop. A pass in C3 whose entry equals the previous C3 pass's takes
@@ -367,10 +377,11 @@ protocol between the RAU and the remote side (section 11).
    C4. The bank rules of section 4.1 decide between a write and a read.
 6. Return reads against pending writes. A W2 read whose row is in the write
    buffer takes the data from the buffer (section 4.1). A read waits only
-   while a full buffer gives its bank to the oldest write. The response walk
-   and the retire walk share W2 in either order.
-7. Response buffer. The E0 write always wins. A W1 read waits one cycle on a
-   bank conflict, after which reads and writes alternate banks.
+   when the buffer is full and every entry waits for its bank. The response
+   walk and the retire walk share W2 in either order.
+7. Response buffer. The E0 write always wins. Slots are read ahead of the
+   walk, so a bank conflict delays the read of a slot but not the walk,
+   unless the walk is already waiting for that slot.
 8. Resources. A miss waits for a free entry and a free row, and a hit waits for
    a free row. Rows are freed only by the return and the retire walk, which
    wait only for a full write buffer to drain, and the write buffer drains by
@@ -436,9 +447,17 @@ on each store.
    Response buffer    one write, one read         two one-port banks
    =================  ==========================  ==================================
 
-The record and context stores run at their whole capacity, so a lost cycle is
-not recovered. The bank alternation of section 4.1 and the write buffer are
-what hold the rate.
+The record and context stores run at their whole capacity, so a cycle that the
+walk loses is never recovered. The walk loses one only when the write buffer
+is full and every entry waits for the read's bank (section 4.1). The bank
+choice of new entries steers writes to the bank that the buffer holds fewer
+of, and the buffer's eight entries absorb what the choice cannot steer,
+because hits keep their banks. This bounds the loss in practice but not for
+every traffic: a long run of reads on one bank while hits write that bank can
+still fill the buffer. The testbench's single-sector workloads of nine and 13
+sectors in turn and of a pool of 20 lose no beat in 3,000 cycles. The response
+buffer costs the walk no cycle at one response a cycle, because its reads go
+ahead of the walk.
 
 Rows limit the round trip. The 512 rows must cover up to four rows in each of
 ``ENTRIES`` open entries, about 16 rows in the stages between C1 and the east

@@ -240,6 +240,8 @@ module rau
   logic                      row_bank;
   logic                      row_take;
   logic                      row_take_bank;
+  logic                      prefer_valid;
+  logic                      prefer_bank;
   logic                      row_free_valid;
   logic [ROW_W-1:0]          row_free_row;
   logic                      record_write_valid;
@@ -311,6 +313,8 @@ module rau
     .row_bank       (row_bank),
     .row_take       (row_take),
     .row_take_bank  (row_take_bank),
+    .prefer_valid   (prefer_valid),
+    .prefer_bank    (prefer_bank),
     .row_free_valid (row_free_valid),
     .row_free_row   (row_free_row)
   );
@@ -382,6 +386,8 @@ module rau
     .record_write_row     (record_write_row),
     .record_write_record  (record_write_record),
     .record_write_context (record_write_context),
+    .prefer_valid         (prefer_valid),
+    .prefer_bank          (prefer_bank),
     .row_free_valid       (row_free_valid),
     .row_free_row         (row_free_row),
     .response_accepted    (response_accepted),

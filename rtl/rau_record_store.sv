@@ -21,10 +21,14 @@ module rau_record_store
   input  logic [ROW_W-1:0]          read_row,
   output logic                      read_grant,
   output logic [RECORD_W-1:0]       read_record,
-  output logic [CONTEXT_W-1:0]      read_context
+  output logic [CONTEXT_W-1:0]      read_context,
+
+  // Balance for the bank choice of new entries
+  output logic                      prefer_valid,   // one bank holds at least two more writes
+  output logic                      prefer_bank     // the other bank
 );
 
-  localparam int BUFFER = 4;
+  localparam int BUFFER = 8;
   localparam int MACROS = CONTEXT_W / 128;
 
   // ==========================================================================
@@ -39,7 +43,7 @@ module rau_record_store
 
   logic              full;
   logic [BUFFER-1:0] entry_bank;
-  logic [BUFFER-1:0] oldest;
+  logic [BUFFER-1:0] victim;
   logic [BUFFER-1:0] oldest_in_bank [2];
   logic [BUFFER-1:0] first_free;
   logic [BUFFER-1:0] allocate;
@@ -60,16 +64,12 @@ module rau_record_store
   // entry_older[i][j] is set while entry i was written before entry j.
   always_comb begin
     for (int i = 0; i < BUFFER; i++) begin
-      oldest[i]            = entry_valid[i];
       oldest_in_bank[0][i] = entry_valid[i] && !entry_bank[i];
       oldest_in_bank[1][i] = entry_valid[i] && entry_bank[i];
       for (int j = 0; j < BUFFER; j++) begin
-        if (j != i && entry_valid[j] && entry_older[j][i]) begin
-          oldest[i] = 1'b0;
-          if (entry_bank[j] == entry_bank[i]) begin
-            oldest_in_bank[0][i] = 1'b0;
-            oldest_in_bank[1][i] = 1'b0;
-          end
+        if (j != i && entry_valid[j] && entry_older[j][i] && entry_bank[j] == entry_bank[i]) begin
+          oldest_in_bank[0][i] = 1'b0;
+          oldest_in_bank[1][i] = 1'b0;
         end
       end
     end
@@ -78,12 +78,37 @@ module rau_record_store
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       pending_bank[b] = |oldest_in_bank[b];
-      force_bank[b]   = full && |(oldest & (b == 0 ? ~entry_bank : entry_bank));
+    end
+    force_bank[0] = full && !pending_bank[1];
+    force_bank[1] = full && !pending_bank[0];
+  end
+
+  // Balance
+  logic [3:0] pending_count [2];
+
+  always_comb begin
+    pending_count[0] = '0;
+    pending_count[1] = '0;
+    for (int i = 0; i < BUFFER; i++) begin
+      if (entry_valid[i]) begin
+        pending_count[entry_bank[i]] = pending_count[entry_bank[i]] + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefer_valid <= 1'b0;
+      prefer_bank  <= 1'b0;
+    end else begin
+      prefer_valid <= pending_count[0] > pending_count[1] + 4'd1 || pending_count[1] > pending_count[0] + 4'd1;
+      prefer_bank  <= pending_count[0] > pending_count[1];
     end
   end
 
   // Bank arbitration
-  // Reads win while the buffer has room, the oldest write wins when it is full.
+  // A read wins its bank and the other bank drains. A read is refused only
+  // when the buffer is full and every entry waits for the read's bank.
   // A read is issued even while its row is buffered and takes its data from
   // the forward below. This keeps the row compare out of the macro address.
   always_comb begin
@@ -96,7 +121,8 @@ module rau_record_store
   end
 
   // Allocation
-  // When full, the new write takes the oldest entry, which drains this cycle.
+  // When full, the new write takes an entry that drains this cycle, which is
+  // never on the bank of a granted read.
   always_comb begin
     first_free = '0;
     for (int i = BUFFER - 1; i >= 0; i--) begin
@@ -105,7 +131,8 @@ module rau_record_store
         first_free[i] = 1'b1;
       end
     end
-    allocate = write_valid ? (full ? oldest : first_free) : '0;
+    victim   = drain_bank[0] ? oldest_in_bank[0] : oldest_in_bank[1];
+    allocate = write_valid ? (full ? victim : first_free) : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -240,9 +267,9 @@ module rau_record_store
   // copy is selected from the entry registers in the read-data cycle. A write
   // that arrives with the read is held by the entry it allocates. The chosen
   // entry keeps its data through the read-data cycle: a full buffer hands the
-  // new write its oldest entry, and a granted read is never on that entry's
-  // bank (force_bank), so the entry read is not the one reallocated; without
-  // a full buffer, only a free entry is allocated.
+  // new write an entry that drains on the bank that the read leaves free, so
+  // the entry read is not the one reallocated; without a full buffer, only a
+  // free entry is allocated.
   logic [BUFFER-1:0] entry_match;
   logic [BUFFER-1:0] entry_newest;
   logic              write_match;

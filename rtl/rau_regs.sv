@@ -123,19 +123,18 @@ module rau_regs
   end
 
   // Counter snapshot, sending side
+  // The handshake's core side has no core reset. A snapshot taken before a
+  // core reset stays acknowledged, and snap_data unchanged, until the register
+  // domain has loaded it and dropped its request.
   rau_sync u_snap_request_sync (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (1'b0),
     .data_in  (snap_request),
     .data_out (snap_request_core)
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      snap_ack <= 1'b0;
-    end else begin
-      snap_ack <= snap_request_core;
-    end
+    snap_ack <= snap_request_core;
   end
 
   rau_clock_gate u_snap_gate (
@@ -149,13 +148,23 @@ module rau_regs
     snap_data <= counter[snap_select];
   end
 
+  // Snapshot stability
+  // reg_rdata can sample snap_data at any reg_clk edge while the register
+  // domain holds the acknowledge, so no new snapshot may load then.
+  always_ff @(posedge clk) begin
+    assert ((snap_request_core && !snap_ack && snap_ack_reg) !== 1'b1)
+      else $error("rau_regs: snapshot loaded while the register domain holds its acknowledge");
+  end
+
   // ==========================================================================
   // Register domain
   // ==========================================================================
 
+  // No register reset, so that core_up still shows a running core in the
+  // first cycle after a register reset.
   rau_sync u_core_up_sync (
     .clk      (reg_clk),
-    .rst      (reg_rst),
+    .rst      (1'b0),
     .data_in  (core_running),
     .data_out (core_up)
   );
@@ -200,7 +209,7 @@ module rau_regs
     case (reg_addr)
       ADDR_ID:      read_value = ID_VALUE;
       ADDR_CONTROL: read_value = 32'(control);
-      ADDR_STATUS:  read_value = {30'b0, config_pending || config_request || config_ack_reg, core_up};
+      ADDR_STATUS:  read_value = {30'b0, config_pending || config_request || config_ack_reg || (core_up && !core_up_before), core_up};
       default:      read_value = '0;
     endcase
   end

@@ -11,6 +11,7 @@ module rau_response_buffer
   input  logic                  scan_en,
 
   // Push from the east pin registers, always wins its bank
+  input  logic                  write_early,     // a response is in E0 and may write
   input  logic                  write_valid,
   input  logic [ROW_W-1:0]      write_id,
   input  logic [WORDS*32-1:0]   write_data,
@@ -25,6 +26,9 @@ module rau_response_buffer
 
   logic [SLOT_IDX_W:0] write_pointer;
   logic [SLOT_IDX_W:0] read_pointer;
+  logic [SLOT_IDX_W:0] fetch_pointer;
+  logic [SLOT_IDX_W:0] fetch_distance;
+  logic                fetch;
   logic [ROW_W-1:0]    slot_id [SLOTS];
   logic                read_bank;
 
@@ -33,6 +37,7 @@ module rau_response_buffer
     if (rst) begin
       write_pointer <= '0;
       read_pointer  <= '0;
+      fetch_pointer <= '0;
     end else begin
       if (write_valid) begin
         write_pointer <= write_pointer + 1'b1;
@@ -40,13 +45,26 @@ module rau_response_buffer
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
+      if (fetch) begin
+        fetch_pointer <= fetch_pointer + 1'b1;
+      end
     end
   end
 
+  // Read ahead
+  // A slot is read up to one slot past the head and before its pop, whenever
+  // its bank is free of the E0 write, and its data waits at the bank output.
+  // The next read of that bank is the slot after next, which waits for the
+  // pop of the slot between, so the data holds until the walk has taken it.
+  // Any response in E0 holds its bank, even one that is dropped, to keep the
+  // outstanding-map lookup out of the walk's read path.
   always_comb begin
-    head_valid  = write_pointer != read_pointer;
-    head_id     = slot_id[read_pointer[SLOT_IDX_W-1:0]];
-    pop_allowed = !(write_valid && write_pointer[0] == read_pointer[0]);
+    fetch_distance = fetch_pointer - read_pointer;
+    fetch          = fetch_pointer != write_pointer && fetch_distance < 2
+                     && !(write_early && write_pointer[0] == fetch_pointer[0]);
+    head_valid     = write_pointer != read_pointer;
+    head_id        = slot_id[read_pointer[SLOT_IDX_W-1:0]];
+    pop_allowed    = fetch_distance != 0 || fetch;
   end
 
   // Op ids beside the data
@@ -91,8 +109,8 @@ module rau_response_buffer
 
     always_comb begin
       write_here = write_valid && write_pointer[0] == b[0];
-      read_here  = pop && read_pointer[0] == b[0];
-      address    = write_here ? write_pointer[SLOT_IDX_W-1:1] : read_pointer[SLOT_IDX_W-1:1];
+      read_here  = fetch && fetch_pointer[0] == b[0];
+      address    = write_here ? write_pointer[SLOT_IDX_W-1:1] : fetch_pointer[SLOT_IDX_W-1:1];
     end
 
     rau_ram_response u_response (

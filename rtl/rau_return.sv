@@ -32,6 +32,8 @@ module rau_return
   input  logic [CONTEXT_USED_W-1:0] record_write_context, // lane fields, zero bits left out
 
   // Row release
+  output logic                      prefer_valid,      // write buffer holds two more for one bank
+  output logic                      prefer_bank,       // the other bank
   output logic                      row_free_valid,    // row read, may be reused
   output logic [ROW_W-1:0]          row_free_row,      // that row
 
@@ -150,6 +152,7 @@ module rau_return
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
+    .write_early (response_valid),
     .write_valid (accept),
     .write_id    (response_id),
     .write_data  (response_data),
@@ -340,7 +343,9 @@ module rau_return
     .read_row      (request_row),
     .read_grant    (grant),
     .read_record   (record),
-    .read_context  (lane_context)
+    .read_context  (lane_context),
+    .prefer_valid  (prefer_valid),
+    .prefer_bank   (prefer_bank)
   );
 
   // Events

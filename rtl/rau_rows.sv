@@ -16,6 +16,10 @@ module rau_rows
   input  logic               row_take,       // a row is used
   input  logic               row_take_bank,  // bank it came from
 
+  // Write buffer balance
+  input  logic               prefer_valid,   // one bank holds at least two more buffered writes
+  input  logic               prefer_bank,    // the other bank
+
   // Release from return
   input  logic               row_free_valid, // row is free again
   input  logic [ROW_W-1:0]   row_free_row    // row released
@@ -27,7 +31,6 @@ module rau_rows
   logic [2*BANK_ROWS-1:0]    free_map;       // bank b at [b*BANK_ROWS +: BANK_ROWS]
   logic [1:0]                slot_valid;
   logic [1:0][BANK_W-1:0]    slot_row;
-  logic [1:0][BANK_W:0]      allocated;
   logic                      last_bank;
 
   logic [1:0]                search_found;
@@ -48,19 +51,13 @@ module rau_rows
   end
 
   // Bank choice for a new entry
-  // The bank with fewer rows out goes first, so that record writes and
-  // walk reads divide evenly over the two one-port banks. A pass that hits
-  // an entry takes the other bank than the entry's last row, so that the
-  // walk reads the records of one op from alternate banks.
+  // A new entry takes the bank opposite the last row taken, so that record
+  // writes alternate banks as the walk's reads of one op do, unless the
+  // write buffer holds two or more writes more for one bank. A pass that
+  // hits an entry takes the other bank than the entry's last row.
   always_comb begin
     if (slot_valid == 2'b11) begin
-      if (allocated[0] < allocated[1]) begin
-        row_bank = 1'b0;
-      end else if (allocated[1] < allocated[0]) begin
-        row_bank = 1'b1;
-      end else begin
-        row_bank = !last_bank;
-      end
+      row_bank = prefer_valid ? prefer_bank : !last_bank;
     end else begin
       row_bank = slot_valid[1];
     end
@@ -117,22 +114,12 @@ module rau_rows
     end
   end
 
-  // Rows out per bank
+  // Bank of the last row taken
   always_ff @(posedge clk) begin
     if (rst) begin
-      allocated <= '0;
       last_bank <= 1'b0;
-    end else begin
-      for (int bank = 0; bank < 2; bank++) begin
-        if (take[bank] && !release_row[bank]) begin
-          allocated[bank] <= allocated[bank] + 1'b1;
-        end else if (release_row[bank] && !take[bank]) begin
-          allocated[bank] <= allocated[bank] - 1'b1;
-        end
-      end
-      if (row_take) begin
-        last_bank <= row_take_bank;
-      end
+    end else if (row_take) begin
+      last_bank <= row_take_bank;
     end
   end
 

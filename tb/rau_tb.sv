@@ -223,6 +223,13 @@ module rau_tb;
   int           rsp_low_cycles;
   int           rsp_low_pulse;
 
+  // Transfers in a fixed window from the first offer
+  bit           window_armed;
+  longint       window_start;
+  int           window_length;
+  int           window_beats;
+  int           window_refused;
+
   // Remote ops by sector, kept while watched
   bit           rop_watch;
   longint       rop_seen_cycle [bit [42:0]];
@@ -448,6 +455,9 @@ module rau_tb;
       end
     end
     release_tag(item.tag);
+    if (window_start >= 0 && cycle < window_start + window_length) begin
+      window_beats++;
+    end
     total_beats++;
     beats_since_reset++;
     last_transfer_cycle = cycle;
@@ -672,6 +682,10 @@ module rau_tb;
           offering      = 1'b1;
         end
       end
+      if (window_armed && offering) begin
+        window_start = cycle;
+        window_armed = 1'b0;
+      end
       req_valid <= offering;
       req_op    <= current_offer.op;
       req_tag   <= current_offer.tag;
@@ -680,6 +694,9 @@ module rau_tb;
       req_addr  <= current_offer.address;
       req_data  <= current_offer.data;
       transfer = offering && req_ready;
+      if (offering && !req_ready && window_start >= 0 && cycle < window_start + window_length) begin
+        window_refused++;
+      end
       if (transfer && verbose) begin
         $display("%0d req tag %0d beat %0d op %0d mask %02h", cycle, current_offer.tag, current_offer.beat,
                  current_offer.op, current_offer.mask);
@@ -729,11 +746,15 @@ module rau_tb;
   // Register port
   // ==========================================================================
 
+  // With at_once the request rises without waiting for a falling edge and
+  // falls at the first acknowledge seen, so that reads run back to back.
   task automatic register_access(input bit write, input bit [9:0] address, input bit [31:0] data,
-                                 output bit [31:0] read_data);
+                                 output bit [31:0] read_data, input bit at_once = 1'b0);
     int waited;
 
-    @(negedge reg_clk);
+    if (!at_once) begin
+      @(negedge reg_clk);
+    end
     if (reg_ack !== 1'b0 && reg_rst_n) begin
       fail("reg_ack high before a request");
     end
@@ -755,9 +776,11 @@ module rau_tb;
     end
 
     // Acknowledge and read data hold while the request stays high
-    @(negedge reg_clk);
-    if (reg_ack !== 1'b1 || (!write && reg_rdata !== read_data)) begin
-      fail($sformatf("reg_ack or reg_rdata changed while reg_req was still high (address %03h)", address));
+    if (!at_once) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b1 || (!write && reg_rdata !== read_data)) begin
+        fail($sformatf("reg_ack or reg_rdata changed while reg_req was still high (address %03h)", address));
+      end
     end
     reg_req   = 1'b0;
     waited    = 0;
@@ -1289,19 +1312,19 @@ module rau_tb;
   endtask
 
   // Responses that overtake the record writes of their own ops. Responses are
-  // withheld while single-pass ops take nearly every row. Then only ops of one
-  // id parity are answered, newest first, one cycle after they leave and at
-  // most four at a time, while fresh single-pass beats arrive at 40% of the
-  // rate. Answering one parity keeps the return reading the record bank that
-  // the fresh passes write, so their writes are still pending when their
-  // responses come back.
+  // withheld while two-sector beats on half the tags take all 512 rows. Then
+  // only ops of one id parity are answered, newest first, one cycle after
+  // they leave and at most four at a time, while single-pass beats on the
+  // other tags arrive at 40% of the rate. The unanswered ops hold every row
+  // of their bank, so each fresh pass must take a row of the bank that the
+  // return reads, against the bank choice, and its write is still buffered
+  // when its response comes back.
   task automatic early_responses(input int rounds, input int length);
     longint prompt_before;
 
     register_write(REG_CONTROL, 32'd4);
     configuration_settle();
     drain();
-    shape           = SHAPE_SCATTER;
     random_op       = 1'b1;
     word_spread     = 8;
     sparse_percent  = 0;
@@ -1315,14 +1338,16 @@ module rau_tb;
 
     for (int round = 0; round < rounds; round++) begin
 
-      // Backlog, with 16 tags kept for fresh beats
-      set_tag_limit(TAGS - 16);
+      // Backlog in every row, on half the tags
+      shape                = SHAPE_PAIR;
+      set_tag_limit(ROWS / 8);
       offer_percent        = 100;
       remote.response_hold = 1'b1;
       generating           = 1'b1;
-      wait_cycles(ROWS);
+      wait_cycles(ROWS + 100);
 
       // One parity answered at once
+      shape                  = SHAPE_SCATTER;
       set_tag_limit(TAGS);
       offer_percent          = 40;
       prompt_before          = remote.prompt_responses;
@@ -1640,6 +1665,9 @@ module rau_tb;
     $display("FIGURE age255_beats_per_kcycle %0d", per_kcycle(beats, 1500));
     drain();
     check_counters("rates");
+
+    multi_pass_rates();
+    check_counters("multi-pass rates");
   endtask
 
   // Each reset alone in mid-traffic
@@ -1767,6 +1795,9 @@ module rau_tb;
       fail("no lane outstanding at the core reset");
     end
     check_counters("resets");
+
+    snapshot_race();
+    register_reset_reads();
   endtask
 
   // Credit link start-up with the sides released apart, in both orders
@@ -1981,6 +2012,8 @@ module rau_tb;
     wait_cycles(500);
     drain();
     check_counters("config");
+
+    status_after_core_reset();
   endtask
 
   // Everything mixed, from the seed
@@ -2053,6 +2086,460 @@ module rau_tb;
   endtask
 
   // ==========================================================================
+  // Rates with ops of several passes
+  // ==========================================================================
+
+  // Beats offered in every cycle from idle, counted over a window that
+  // starts at the first offer
+  task automatic offer_window(input string name, input int length, output int beats);
+    longint starved_before;
+    int     waited;
+
+    drain();
+    waited = 0;
+    while (remote.credits_unused < remote.unused_limit) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("%s: only %0d egress credits granted", name, remote.credits_unused));
+        return;
+      end
+    end
+    starved_before = tag_starved;
+    window_beats   = 0;
+    window_refused = 0;
+    window_length  = length;
+    window_start   = -1;
+    window_armed   = 1'b1;
+    generating     = 1'b1;
+    while (window_start < 0 || cycle < window_start + length) begin
+      @(negedge clk);
+    end
+    generating   = 1'b0;
+    beats        = window_beats;
+    window_start = -1;
+    $display("rate %-36s beats %0d in %0d cycles from idle, %0d cycles refused, %0d cycles without a free tag",
+             name, beats, length, window_refused, tag_starved - starved_before);
+    drain();
+  endtask
+
+  // Every response is held until all ops have left, then the layer answers
+  // one a cycle, so the return always has a response waiting.
+  task automatic held_results(input string name, input int ops, input int passes, output int span);
+    bit [42:0] sector;
+    longint    ops_before;
+    int        results;
+    int        first;
+    int        last;
+    int        waited;
+
+    drain();
+    remote.round_trip_min = 1;
+    remote.round_trip_max = 1;
+    remote.response_hold  = 1'b1;
+    ops_before = remote.total_ops;
+    for (int op = 0; op < ops; op++) begin
+      sector = spread_sector(400_000 + warp_sequence);
+      warp_sequence++;
+      for (int pass = 0; pass < passes; pass++) begin
+        offers.push_back(directed_beat(sector, 3'd0, 8'h01 << ((op + pass) % 8)));
+      end
+    end
+    offer_all(name);
+    waited = 0;
+    while (remote.total_ops - ops_before < ops) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 300) begin
+        break;
+      end
+    end
+    wait_cycles(30);
+    if (remote.total_ops - ops_before != ops) begin
+      fail($sformatf("%s: %0d beats in groups of %0d on one sector gave %0d ops, expected %0d",
+                     name, ops * passes, passes, remote.total_ops - ops_before, ops));
+      return;
+    end
+
+    // Release
+    remote.response_hold = 1'b0;
+    results = 0;
+    first   = -1;
+    last    = -1;
+    waited  = 0;
+    while (results < ops * passes) begin
+      @(negedge clk);
+      waited++;
+      if (res_valid) begin
+        if (first < 0) begin
+          first = waited;
+        end
+        last = waited;
+        results++;
+      end
+      if (waited > 2000) begin
+        fail($sformatf("%s: %0d of %0d results after the responses were released", name, results, ops * passes));
+        return;
+      end
+    end
+    span = last - first + 1;
+    $display("results %-34s %0d results in %0d cycles", name, results, span);
+    drain();
+  endtask
+
+  task automatic multi_pass_rates();
+    int    round_trips [2];
+    int    beats;
+    int    span;
+    int    cases;
+    string misses [$];
+    string name;
+
+    register_write(REG_CONTROL, 32'h10);
+    configuration_settle();
+    random_op       = 1'b0;
+    fixed_op        = 3'd0;
+    word_spread     = 8;
+    sparse_percent  = 0;
+    empty_percent   = 0;
+    warp_beats_min  = 4;
+    warp_beats_max  = 4;
+    offer_percent   = 100;
+    set_tag_limit(TAGS);
+    remote.unused_limit = 255;
+    remote.capacity     = 100_000;
+    remote.out_of_order = 1'b0;
+
+    // Sectors in turn and from a pool, each entry taking two or three passes
+    round_trips = '{16, 64};
+    cases = 0;
+    foreach (round_trips[k]) begin
+      remote.round_trip_min = round_trips[k];
+      remote.round_trip_max = round_trips[k];
+      for (int choice = 0; choice < 5; choice++) begin
+        shape        = (choice >= 2) ? SHAPE_POOL : SHAPE_ROTATE;
+        rotate_count = (choice == 0) ? 9 : 13;
+        pool_size    = 20;
+        name = (choice >= 2) ? $sformatf("pool of 20 sectors, draw %0d", choice - 1)
+                             : $sformatf("%0d sectors in turn", rotate_count);
+        name = $sformatf("%s, round trip %0d", name, round_trips[k]);
+
+        // Each draw from the pool has a seed of its own
+        if (choice >= 2) begin
+          random = new({32'd0, seed} ^ (64'h0000_2000 + 64'(choice)));
+        end
+        offer_window(name, 3000, beats);
+        cases++;
+        if (beats != 3000) begin
+          misses.push_back($sformatf("%s: %0d single-sector beats taken in 3000 cycles, expected 3000",
+                                     name, beats));
+        end
+      end
+    end
+
+    // Results of ops of two and four passes, one a cycle
+    register_write(REG_CONTROL, 32'h4);
+    configuration_settle();
+    held_results("60 ops of two passes", 60, 2, span);
+    cases++;
+    if (span != 120) begin
+      misses.push_back($sformatf("60 ops of two passes: 120 results took %0d cycles with responses queued, expected 120",
+                                 span));
+    end
+    held_results("30 ops of four passes", 30, 4, span);
+    cases++;
+    if (span != 120) begin
+      misses.push_back($sformatf("30 ops of four passes: 120 results took %0d cycles with responses queued, expected 120",
+                                 span));
+    end
+
+    register_write(REG_CONTROL, 32'h10);
+    configuration_settle();
+    remote.unused_limit   = 250;
+    remote.capacity       = 192;
+    remote.round_trip_min = 64;
+    remote.round_trip_max = 64;
+    foreach (misses[k]) begin
+      $display("miss %s", misses[k]);
+    end
+    if (misses.size() > 0) begin
+      fail($sformatf("%s (%0d of %0d multi-pass rate cases missed)", misses[0], misses.size(), cases));
+    end
+  endtask
+
+  // ==========================================================================
+  // Register port around resets
+  // ==========================================================================
+
+  task automatic status_up();
+    bit [31:0] value;
+    int        tries;
+    tries = 0;
+    do begin
+      register_access(1'b0, REG_STATUS, 32'd0, value);
+      tries++;
+      if (tries > 50) begin
+        fail($sformatf("STATUS[0] never rises after a core reset (STATUS %08h)", value));
+        return;
+      end
+    end while (value[0] !== 1'b1);
+  endtask
+
+  // Register reset alone, released between edges, with a read raised before
+  // reg_ack can first rise
+  task automatic register_reset_read(input bit [9:0] address, output bit [31:0] value);
+    @(negedge reg_clk);
+    #2.3ns;
+    reg_rst_n = 1'b0;
+    repeat (5) @(negedge reg_clk);
+    #1.1ns;
+    reg_rst_n = 1'b1;
+    #0.4ns;
+    register_access(1'b0, address, 32'd0, value, 1'b1);
+  endtask
+
+  task automatic register_reset_reads();
+    bit [31:0] beats_value;
+    bit [31:0] status_value;
+    bit [31:0] responses_value;
+    bit [31:0] ops_value;
+    int        responses_low;
+    int        responses_high;
+    int        ops_low;
+    int        ops_high;
+    string     misses [$];
+
+    // Exactly 87 beats since a core reset, then idle
+    drain();
+    @(negedge clk);
+    #0.3ns;
+    rst_n = 1'b0;
+    wait_cycles(20);
+    rst_n = 1'b1;
+    wait_link();
+    for (int count = 0; count < 87; count++) begin
+      offers.push_back(directed_beat(spread_sector(300_000 + warp_sequence), random.below(8), 8'hff));
+      warp_sequence++;
+    end
+    offer_all("87 beats");
+    drain();
+    configuration_settle();
+    if (beats_since_reset != 87) begin
+      fail($sformatf("%0d beats taken since the core reset, meant 87", beats_since_reset));
+      return;
+    end
+    register_reset_read(REG_BEATS, beats_value);
+    $display("register reset: BEATS read %0d first after the release, %0d beats counted", beats_value, beats_since_reset);
+    if (beats_value !== 32'd87) begin
+      misses.push_back($sformatf("BEATS read first after a register reset returned %0d, expected 87", beats_value));
+    end
+    configuration_settle();
+    register_reset_read(REG_STATUS, status_value);
+    $display("register reset: STATUS read %08h first after the release", status_value);
+    if (status_value[0] !== 1'b1) begin
+      misses.push_back($sformatf("STATUS read first after a register reset returned %08h with the core running, expected bit 0 set",
+                                 status_value));
+    end
+
+    // Mixed traffic
+    configuration_settle();
+    shape                 = SHAPE_MIXED;
+    pool_size             = 600;
+    multi_min             = 1;
+    multi_max             = 4;
+    warp_beats_min        = 1;
+    warp_beats_max        = 4;
+    random_op             = 1'b1;
+    remote.out_of_order   = 1'b1;
+    remote.round_trip_min = 10;
+    remote.round_trip_max = 70;
+    generating = 1'b1;
+    wait_cycles(400);
+    responses_low = remote.responses;
+    register_reset_read(REG_RESPONSES, responses_value);
+    responses_high = remote.responses;
+    $display("register reset: RESPONSES read %0d first after the release, %0d to %0d answered",
+             responses_value, responses_low, responses_high);
+    if (responses_value < responses_low || responses_value > responses_high) begin
+      misses.push_back($sformatf("RESPONSES read first after a register reset in traffic returned %0d, expected %0d to %0d",
+                                 responses_value, responses_low, responses_high));
+    end
+    wait_cycles(200);
+    ops_low = remote.ops;
+    register_reset_read(REG_OPS, ops_value);
+    ops_high = remote.ops;
+    $display("register reset: OPS read %0d first after the release, %0d to %0d sent",
+             ops_value, ops_low, ops_high);
+    if (ops_value < ops_low || ops_value > ops_high) begin
+      misses.push_back($sformatf("OPS read first after a register reset in traffic returned %0d, expected %0d to %0d",
+                                 ops_value, ops_low, ops_high));
+    end
+    drain();
+    check_counters("register reset reads");
+    foreach (misses[k]) begin
+      $display("miss %s", misses[k]);
+    end
+    if (misses.size() > 0) begin
+      fail($sformatf("%s (%0d of 4 reads missed)", misses[0], misses.size()));
+    end
+  endtask
+
+  // A BEATS read raced by a short core reset. The reset falls 12 to 46 ns
+  // after the request, from about the time the core takes the snapshot to
+  // after the register domain loads reg_rdata. Each read returns the count
+  // from before the reset or zero, and the next read is exact.
+  task automatic snapshot_race();
+    bit [31:0] value;
+    int        previous_count;
+    int        offset_ps;
+    int        length;
+    int        olds;
+    int        zeros;
+    string     misses [$];
+
+    drain();
+    olds  = 0;
+    zeros = 0;
+    for (int trial = 0; trial < 76; trial++) begin
+      offset_ps = 12_000 + trial * 450;
+      length    = 11 + trial % 3;
+
+      // A small known count
+      status_up();
+      for (int count = 0; count < 3 + trial % 5; count++) begin
+        offers.push_back(directed_beat(spread_sector(200_000 + warp_sequence), 3'd0, 8'h01 << count));
+        warp_sequence++;
+      end
+      offer_all("snapshot race beats");
+      register_expect(REG_BEATS, beats_since_reset, "BEATS after a read raced by a core reset");
+      previous_count = beats_since_reset;
+
+      fork
+        register_access(1'b0, REG_BEATS, 32'd0, value);
+        begin
+          @(negedge reg_clk);
+          #(offset_ps * 1ps);
+          rst_n = 1'b0;
+          repeat (length) @(negedge clk);
+          #0.3ns;
+          rst_n = 1'b1;
+        end
+      join
+      if (value == previous_count) begin
+        olds++;
+      end else if (value == 32'd0) begin
+        zeros++;
+      end else begin
+        misses.push_back($sformatf("BEATS read with a core reset %0d ps after the request returned %0d, expected %0d or 0",
+                                   offset_ps, value, previous_count));
+      end
+      wait_active();
+    end
+    status_up();
+    register_expect(REG_BEATS, beats_since_reset, "BEATS after the last raced read");
+    $display("snapshot race: %0d reads returned the count from before the reset, %0d returned zero, %0d neither",
+             olds, zeros, misses.size());
+    foreach (misses[k]) begin
+      $display("miss %s", misses[k]);
+    end
+    if (misses.size() > 0) begin
+      fail($sformatf("%s (%0d of 76 reads)", misses[0], misses.size()));
+    end
+  endtask
+
+  // STATUS read back to back from a core reset on
+  task automatic status_watch(output string trace, output string fault);
+    bit [31:0] value;
+    int        state;
+    int        reads;
+    int        settled;
+
+    trace   = "";
+    fault   = "";
+    state   = 0;
+    reads   = 0;
+    settled = 0;
+    @(negedge reg_clk);
+    while (fault == "" && settled < 2) begin
+      register_access(1'b0, REG_STATUS, 32'd0, value, 1'b1);
+      reads++;
+      trace = {trace, $sformatf(" %0h", value)};
+      case (state)
+        0: begin
+          if (value == 32'h0) begin
+            state = 1;
+          end else if (value != 32'h1) begin
+            fault = $sformatf("STATUS %0h before bit 0 fell", value);
+          end
+        end
+        1: begin
+          if (value == 32'h3) begin
+            state = 2;
+          end else if (value == 32'h1) begin
+            fault = "STATUS 1 before 3: bit 0 rose without a transfer pending";
+          end else if (value != 32'h0) begin
+            fault = $sformatf("STATUS %0h while the core was in reset", value);
+          end
+        end
+        2: begin
+          if (value == 32'h1) begin
+            state = 3;
+          end else if (value != 32'h3) begin
+            fault = $sformatf("STATUS %0h after 3", value);
+          end
+        end
+        default: begin
+          if (value == 32'h1) begin
+            settled++;
+          end else begin
+            fault = $sformatf("STATUS %0h after the transfer completed", value);
+          end
+        end
+      endcase
+      if (fault == "" && reads > 200) begin
+        fault = "STATUS not back to 1 after 200 reads";
+      end
+    end
+  endtask
+
+  task automatic status_after_core_reset();
+    string trace;
+    string fault;
+    string misses [$];
+    int    length;
+
+    drain();
+    for (int trial = 0; trial < 21; trial++) begin
+      length = 30 + 13 * trial;
+      configuration_settle();
+      @(negedge clk);
+      #0.2ns;
+      rst_n = 1'b0;
+      fork
+        status_watch(trace, fault);
+        begin
+          wait_cycles(length);
+          #0.3ns;
+          rst_n = 1'b1;
+        end
+      join
+      $display("STATUS from a core reset of %0d cycles:%s", length, trace);
+      if (fault != "") begin
+        misses.push_back($sformatf("%s (core reset of %0d cycles, reads%s)", fault, length, trace));
+      end
+      wait_active();
+    end
+    foreach (misses[k]) begin
+      $display("miss %s", misses[k]);
+    end
+    if (misses.size() > 0) begin
+      fail($sformatf("%s (%0d of 21 core resets)", misses[0], misses.size()));
+    end
+    configuration_settle();
+    register_expect(REG_CONTROL, 32'h10, "CONTROL after core resets");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2115,6 +2602,11 @@ module rau_tb;
     rsp_low_cycles      = 0;
     rsp_low_pulse       = 0;
     rop_watch           = 1'b0;
+    window_armed        = 1'b0;
+    window_start        = -1;
+    window_length       = 0;
+    window_beats        = 0;
+    window_refused      = 0;
     for (int key = 0; key < 512; key++) begin
       beat_open_mask[key] = 8'd0;
       beat_full_mask[key] = 8'd0;
