@@ -428,8 +428,9 @@ what the open entries and the pipeline can hold.
 8 Change order 1: combining off
 ===============================
 
-Change order 1 lets software turn combining off. It is built as a change to
-release 1.5 and is signed off on its own. Everything above holds for it,
+Change order 1 lets software turn combining off. It is specified as a change
+to release 1.5 with a sign-off of its own, and release 1.6 does not include
+it. Everything above holds for it,
 except that CONTROL gains bit 8 as given in Table 9.
 
 .. table:: Table 9. CONTROL with change order 1

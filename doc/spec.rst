@@ -1075,15 +1075,23 @@ runs, each selected by ``+test``.
                          full rate
    ``table``             Round trips up to 480 cycles, credits and then
                          responses withheld until entries, rows and slots run
-                         out
+                         out, and responses that overtake their ops' record
+                         writes
    ``rates``             8-lane and 24-lane warps, the pattern A, B, B, C, D, D,
-                         a round trip of 368 cycles, and age limit 255
+                         a round trip of 368 cycles, age limit 255, 3,000
+                         cycles of single-sector beats on nine and 13 sectors
+                         in turn and on a pool of 20 at round trips of 16 and
+                         64 cycles, and held responses of ops of two and four
+                         passes released one a cycle
    ``resets``            Each reset alone in mid-traffic, transaction-layer
-                         resets with ops in flight and after a stray response
+                         resets with ops in flight and after a stray response,
+                         counter and STATUS reads first after a register
+                         reset, and counter reads raced by short core resets
    ``startup``           The two sides of the links released apart, in both
                          orders
    ``config``            Each reset alone after even and odd numbers of
-                         CONTROL writes
+                         CONTROL writes, and STATUS read back to back after
+                         core resets of 30 to 290 cycles
    ``random``            Everything mixed, seeds 1 and 2
    ====================  ======================================================
 
@@ -1135,6 +1143,13 @@ netlist, before placement). The outline stays as frozen: the floorplan takes
 it from the block settings and reports the outline that the cell area would
 give.
 
+The RTL was changed again at commit e4ecbca, for failing tests of the rates
+with ops of several passes and of the register port around resets (design
+review, rows S13 to S16): the response buffer's read-ahead, the record store's
+write buffer and bank choice (section 4.1), and the resets of the core-state
+synchronizer and of the snapshot handshake's core side. The outline stays as
+frozen. Synthesis gives 106,640 cells against 101,303 before the change.
+
 13 Change order 1: combining off
 ================================
 
@@ -1142,7 +1157,9 @@ Change order 1 adds CONTROL bit 8, ``combine_off``, with which software
 turns combining off (interface, section 8). It is made as an ECO on the
 routed database of release 1.5, so that placement, clock tree, trunk and
 almost all routing stay as signed off, and it is signed off on its own as
-``rau_co1``.
+``rau_co1``. Its patches and ECO stage run at commit cb69f8a, on release
+1.5's RTL and database, and have not been carried to the RTL of commit
+e4ecbca.
 
 13.1 Logic
 ----------
