@@ -1148,7 +1148,7 @@ with ops of several passes and of the register port around resets (design
 review, rows S13 to S16): the response buffer's read-ahead, the record store's
 write buffer and bank choice (section 4.1), and the resets of the core-state
 synchronizer and of the snapshot handshake's core side. The outline stays as
-frozen. Synthesis gives 106,640 cells against 101,303 before the change.
+frozen. Synthesis gives 106,652 cells against 101,303 before the change (run 29).
 
 13 Change order 1: combining off
 ================================

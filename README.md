@@ -28,16 +28,31 @@ SS). Earlier releases are listed by commit in `runs/runs.rst`: 1.4
 (6811291, run 25) passed sign-off; 1.3 (69e1716, run 23) failed it on the
 port-register bound alone; 1.2 (5efe2ec, run 21) on data slew and routing;
 1.1 (a1da99f, run 18) passed but failed rule 1 on 124 of 816 trunk nets.
-The RTL is frozen at commit a811784 with the outline 208.656 x 272.160 um
+The RTL was frozen at commit a811784 with the outline 208.656 x 272.160 um
 (56,787.8 um2), derived in the specification, section 8.1, and changed after
-freeze only for the RTL-to-netlist report (specification, section 12).
+freeze for the RTL-to-netlist report and, at commit e4ecbca, to mend the
+return path's rate with ops of several passes and the register port around
+resets (specification, section 12; design review, rows S13 to S16).
+
+Release 1.5 has those four faults: single-sector beats whose ops carry two
+to four passes are not all taken, the first reads after a register reset
+return 0, STATUS reads 0x1 before the transfer after a core reset, and a
+counter read raced by a short core reset can capture a changing snapshot.
+Commit e4ecbca mends them, and sign-off's lock, design, bench, coverage and
+mutant checks pass on it (12 runs; lines 100%, branches 99.7%, mutants 30 of
+30 and 20 of 20). Release 1.6 is one `make signoff` of e4ecbca from a clean
+clone (run 29); **until its record lands, e4ecbca is not signed off** and the
+figures below are release 1.5's.
 
 Change order 1 (CONTROL bit 8, `combine_off`; specification, section 13,
-and interface, section 8) is built as an ECO on release 1.5's routed
-database and is **not signed off**: its RTL and testbench patches pass
-sign-off's design, bench, coverage and mutant checks on the patched RTL, and
-its ECO stage has been tried once (run 28), but `rau_co1` has not been
-through sign-off.
+and interface, section 8) is **not signed off** and not part of release 1.6.
+Its RTL and testbench patches, its sign-off configuration
+`signoff/rau_co1.toml` and its ECO stage (`eco/co1.mk`, `flow/rau/co1.tcl`,
+`flow/lib/change*`) run at commit cb69f8a, on release 1.5's RTL and routed
+database, where `make co1-sources co1-synth co1-eco co1-final` builds it
+(run 28). The ECO file maps release 1.5's netlist by name, so `eco/co1.mk`
+is no longer included by the Makefile, and the testbench patch no longer
+applies to the new testbench.
 
 ## Targets and results
 
@@ -79,15 +94,19 @@ reach it.
 ## What is open
 
 Release 1.5 (run 27, `runs/27_release.rst`) passes sign-off with an empty
-pending list. Sign-off's DRC judges 118 of the die's 588 windows in each
+pending list but has the faults of rows S13 to S16 of the design review,
+mended at e4ecbca, whose release run is run 29. Sign-off's DRC judges 118 of the die's 588 windows in each
 draw; the default draw and 20 others (seeds 11 to 30) judged 430 of them together (73.1%), with no marker outside the stock rules, and the windows never drawn were not judged. Release 1.4 fails V7.M7.EN.1 on seeds 13, 15, 17 and 18
-(run 26) and should not be used. Change order 1 is open:
+(run 26) and should not be used.
 
-- `rau_co1` has not been through sign-off, and `make signoff` does not yet run it after the base.
-- Run 28's final netlist failed the scan shift simulation because ten new gates had the names of their nets; the ECO file is fixed but the stage has not been run again.
-- The change order has no hand-off views target, its GDS has had no DRC draws, and its run record has no picture with the new cells marked.
-- The patched bench's extra mutant draws (seeds 2 and 3) leave eight survivors, all in base logic (issue rotation, a lane compare tree, a record-bank choice, the counter-read decode, an entry-key clock gate, `core_running`, `seen_down`, `busy`); no better test has been written for them yet.
-- The new flow scripts repeat a few short blocks of the base flow's scripts (database reading, net walks), which the frozen base scripts do not share.
+The mended design at e4ecbca:
+
+- The record store's write buffer refuses a walk read only when it is full and every entry waits for the read's bank. The bank choice and the eight entries keep that rare (none in the bench's 3,000-cycle workloads), but the loss is not bounded for every traffic (specification, section 6.3).
+- The response buffer's read-ahead relies on the macros holding their read data over writes, which the kit's macros are taken to do (specification, section 4); a macro with write-through read data would need the head's data in flops.
+- The raced counter reads of the `resets` run return a permitted value on release 1.5 as well, because the hazard is a capture of changing data that zero-delay simulation does not show; the assertion in `rau_regs` is what fails on release 1.5.
+- Coverage leaves one branch unreached: the zero of a counter read ended by a core reset before its acknowledge (`rau_regs.sv:277`).
+
+Change order 1 is open: `rau_co1` has not been through sign-off, run 28's final netlist failed the scan shift simulation on gate names (the ECO file is fixed at cb69f8a but not run again), it has no hand-off views target, no DRC draws and no picture with the new cells marked, and the patched bench's extra mutant draws (seeds 2 and 3) left eight survivors in base logic without a better test.
 
 Narrow margins and known limits of the base:
 
