@@ -463,6 +463,20 @@ session of its own), where hold is the worst of all corners.
        LVS not run
      - 116,474 placed, fill aside
      - not read
+   * - 29
+     - e4ecbca
+     - one make signoff from a clean clone beside the locked limits, empty
+       build folder, 8 threads; the mended return path and register port;
+       flow, views and own scripts pass, sign-off run unfinished at the
+       record (``29_release.rst``)
+     - 9.4
+     - 0
+     - 1.1
+     - 0
+     - 0 router violations after 6 passes; sign-off's drc (default draw)
+       and lvs pass
+     - 114,106 standard cells, taps, fill and macros aside
+     - not read
 
 Releases are named by commit, since the repository holds no tag. A release
 is one make signoff of the release commit itself, from a clean clone on an
