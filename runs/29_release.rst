@@ -137,11 +137,11 @@ FF, with hold +13.8, +8.4 and +1.1 ps; the shift mode has setup +550.6,
 +714.6 and +801.8 ps. The Vt mix is 406 SLVT of 114,106 standard cells
 (0.36%), and the final database holds 8,622 taps and 14 macros beside them.
 
-The sign-off run beside them had, by 22:07, passed lock, size, design,
+The sign-off run beside them had, by 22:33, passed lock, size, design,
 structure, bench, placement, coverage, equiv, crossings, rtl, grid, gatesim
 (24 items), lvs, power, parasitics, electrical, slack (42 items), corners,
-mutants, ir and drc (the default draw); frozen, rebuilt and antenna are not
-applicable. Routing, clocks, sdc, constrained, exceptions, goals, levels,
+mutants, ir, drc (the default draw) and sdc (21 items); frozen, rebuilt and antenna are not
+applicable. Routing, clocks, constrained, exceptions, goals, levels,
 faults and record were still running, so the run has no verdict in this
 record, and release 1.6 is not signed off by it. Other draws of sign-off's
 DRC windows were not run on this GDS.
