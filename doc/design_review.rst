@@ -488,7 +488,8 @@ marked planned. Table 1 lists the findings.
        bank's output (specification, sections 4.1 and 5, item 7).
      - ``+test=rates`` (3,000 beats in 3,000 cycles on nine and 13 sectors
        in turn and on a pool of 20 at round trips of 16 and 64 cycles; 120
-       results in 120 cycles from ops of two and of four passes)
+       results in 120 cycles from ops of two and of four passes); run 29
+       (release 1.6): sign-off's bench and gatesim pass with it
    * - S14
      - Record store. The same beats on a pool of 20 sectors. The four-entry
        write buffer gave a bank to its oldest write whenever it was full,
@@ -513,7 +514,8 @@ marked planned. Table 1 lists the findings.
      - The synchronizer of the core's out-of-reset level has no register
        reset.
      - ``+test=resets`` (BEATS, STATUS, RESPONSES and OPS read first after
-       a register reset)
+       a register reset); run 29 (release 1.6): sign-off's bench and gatesim
+       pass with it
    * - S16
      - Register port around a core reset. STATUS read 0x1 for one cycle
        before the transfer that follows a core reset, because the pending
@@ -530,7 +532,8 @@ marked planned. Table 1 lists the findings.
        while the register domain holds the acknowledge.
      - ``+test=config`` (STATUS after core resets of 30 to 290 cycles),
        ``+test=resets`` (76 BEATS reads raced by short core resets, and the
-       assertion)
+       assertion); run 29 (release 1.6): sign-off's bench and gatesim pass
+       with them
    * - E1
      - Change order 1, bit set, one single-sector beat a cycle on one word.
        Had the bit only entered the fourth-pass and age close terms, an

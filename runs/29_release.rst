@@ -2,12 +2,19 @@
 Run 29: release 1.6, one make signoff
 =====================================
 
-Run 29 is release 1.6: one ``make signoff`` of the release commit e4ecbca
+Run 29 is release 1.6: ``make signoff`` of the release commit e4ecbca
 itself, from a clean clone placed beside the locked limits, on a build folder
 that started empty, 8 threads, with the pending list empty. The release
 commit changes the RTL of the return path and of the register port, so every
-stage ran from synthesis on. No hand step came between stages. The run started at 16:07, and its
-flow stages ended at 21:11.
+stage ran from synthesis on. No hand step came between stages. The run
+started at 16:07, and its flow stages ended at 21:11. The end of the working
+session stopped it in its sign-off run, after 26 sign-off checks had passed
+and none had failed, with ``routing`` still running. The same ``make signoff`` was started
+again at 23:15 in the same clone and build folder: every flow stage and the
+views were up to date by their content keys, so it ran the own scripts and
+a whole sign-off run again. It ended at 00:44 with ``signoff: 0 failed`` and
+SIGNOFF PASS, 28 checks passed, sign-off's ``lock`` check among them. Release
+1.6 is signed off.
 
 1 Cause and fix
 ===============
@@ -123,26 +130,115 @@ reports were not compared with run 27's line by line.
    * - final
      - fill, GDS, picture (``29_final_small.png``)
      - 22.5 min
-   * - views, read-back, own scripts, sign-off run
-     - views and read-back pass, own scripts pass; sign-off run beside them
-     - see section 3
+   * - views, read-back
+     - every read-back passes
+     - 39.7 min
+   * - own scripts and sign-off run (second start)
+     - every own script passes, its planted fault fails; SIGNOFF PASS
+     - 89.6 min
 
 3 Sign-off
 ==========
 
-The views, their read-back and every own script passed, and each planted
-fault failed as it must (``make signoff``'s log). The flow's final timing
-in the functional mode is +9.4 ps of setup at SS, +108.7 at TT and +155.4 at
-FF, with hold +13.8, +8.4 and +1.1 ps; the shift mode has setup +550.6,
-+714.6 and +801.8 ps. The Vt mix is 406 SLVT of 114,106 standard cells
-(0.36%), and the final database holds 8,622 taps and 14 macros beside them.
+``29_signoff_excerpt.txt`` holds the verdict lines of the second sign-off
+run, and ``signoff.csv`` the 28 figures that it recorded (``--record``).
+The flow's timing equals sign-off's to 0.1 ps in every mode and corner
+(``29_timing_table.txt``). Table 3 gives the figures beside run 27's.
 
-The sign-off run beside them had, by 22:33, passed lock, size, design,
-structure, bench, placement, coverage, equiv, crossings, rtl, grid, gatesim
-(24 items), lvs, power, parasitics, electrical, slack (42 items), corners,
-mutants, ir, drc (the default draw) and sdc (21 items); frozen, rebuilt and antenna are not
-applicable. Routing, clocks, constrained, exceptions, goals, levels,
-faults and record were still running, so the run has no verdict in this
-record, and release 1.6 is not signed off by it. Other draws of sign-off's
-DRC windows were not run on this GDS.
+.. list-table:: Table 3. Run 29 at sign-off
+   :header-rows: 1
 
+   * - Figure
+     - Run 29
+     - Run 27
+   * - Setup, functional mode
+     - +9.4 ps at SS (9.435), +108.7 at TT, +155.4 at FF
+     - +9.9 (9.924), +99.2, +141.2
+   * - Setup, shift mode
+     - +550.6 ps at SS, +714.6 at TT, +801.8 at FF
+     - +628.0, +776.5, +855.6
+   * - Hold, both modes
+     - +13.8 ps at SS, +8.4 at TT, +1.1 at FF
+     - +12.6, +8.8, +2.0
+   * - Mean ``clk`` arrival, port registers
+     - 339.9 ps at SS; 0 of 1,568 over 55.55 ps, ``rop_data[10]`` farthest
+       at 34.7 ps at SS, 28.0 at TT, 25.2 at FF
+     - 338.3 ps; 0 of 1,570, ``rop_valid`` at 44.4, 34.9, 30.3
+   * - Clock pin slew
+     - 44.0 ps worst at TT, 0 of 18,594 pins over 60 ps
+     - 39.5 ps, 0 of 17,274
+   * - Data slew, capacitance
+     - 0 over; worst 288.5 ps at FF, 16.9 fF
+     - 0 over; 299.4 ps, 18.2 fF
+   * - Static IR drop
+     - VDD 2.83% (19.8 mV), VSS 2.20% (15.4 mV)
+     - VDD 2.81% (19.7 mV), VSS 2.18% (15.3 mV)
+   * - Power at TT, bench workload
+     - 126.6 mW
+     - 125.7 mW
+   * - DRC, LVS
+     - 0 violations (258 rules, 118 of 588 windows); clean
+     - the same
+   * - Routing
+     - 0 violations, 0 shorts, 0 opens; 1,103,727 um of wire, 1,286,513
+       vias
+     - 1,050,332 um, 1,196,039 vias
+   * - Timed endpoints, cell area
+     - 98,849; 16,030.7 um2
+     - 92,243; 15,034.3 um2
+
+The worst setup path at SS now ends at a record store SRAM's address
+(``u_return.u_response_buffer.read_pointer[0]`` to
+``g_bank[1].u_record``'s ``addr_in[0]``), the read-ahead's new path, where
+run 27's ended at an operand store SRAM's data input. The worst hold path
+at FF runs from ``u_combine.c3[363]`` to ``c4_lane_prefix[76]``. The port
+register farthest from the mean arrival is no longer ``rop_valid``. The
+change orders of run 27 gave that register's leaf buffer and its parent
+SLVT twins; this run's change orders swapped no clock driver (the eco
+stage's summary: clock drivers to SLVT 0), and every port register was
+within the bound at the clock stage and at sign-off. The skew over all ``clk`` registers
+is 93.7 ps at SS (90.7 on run 27).
+
+4 Other DRC draws
+=================
+
+Sign-off's ``drc`` alone with seeds 11 to 30, the command of ``make
+drc-draws``, was started on run 29's GDS beside the second sign-off run and
+had not ended when this record was written.
+
+5 Compliance and own scripts
+============================
+
+``29_compliance.txt``: rule 1 0 of 872 trunk nets, rule 2 0 of 32,736
+cells, rule 3 0 of 21,332 M7 shapes, COMPLIANCE PASS. The planted fault of
+each rule failed, as it must. Scan shift through every chain (31 chains of
+597 or 598 flops on ``clk``, one of 68 on ``reg_clk``), four-state reset,
+floorplan, the Vt mix (406 SLVT of 114,106 standard cells, 0.36%) and the
+views with their read-back pass, and their planted faults fail, in both
+starts of the run.
+
+6 Instances
+===========
+
+``29_final_instances.txt``: the final database holds 122,742 instances, fill
+aside: logic 87,235, flops 18,594, clock gates 333, clock buffers 2,596,
+hold buffers 2,066, other repair buffers 394, port buffers 1,631, scan
+buffers 1,023, ties 234, taps 8,622, macros 14; 0 cells without a load.
+Against run 27 that is 6,288 more. Of them 1,320 are flops: the record
+store holds 2,626 flops in the final netlist, about 319 for each of its
+eight write-buffer entries, so the four new entries account for some 1,280.
+The scan enable tree has 991 buffers (844 leaves) for 18,923 test enables,
+and the scan buffers are 405 more than on run 27.
+
+``29_final_small.png`` is the final stage's picture scaled to 800 pixels and
+256 colours by ImageMagick (``convert final.png -resize 800x -colors 256``).
+
+7 Not checked
+=============
+
+The hold margin at FF (+1.1 ps) was not timed flat inside a chip. Sign-off's
+default draw judges its 118 windows alone; the windows
+never drawn were not judged, and the rules that stock blocks also break were
+not judged in any draw (62,537 markers in 15 rules in the default draw).
+The flow stages and the views were not run again at the second start; their
+figures are those of the first.

@@ -464,19 +464,21 @@ session of its own), where hold is the worst of all corners.
      - 116,474 placed, fill aside
      - not read
    * - 29
-     - e4ecbca
-     - one make signoff from a clean clone beside the locked limits, empty
+     - e4ecbca (release 1.6)
+     - make signoff from a clean clone beside the locked limits, empty
        build folder, 8 threads; the mended return path and register port;
-       flow, views and own scripts pass, sign-off run unfinished at the
-       record (``29_release.rst``)
+       stopped by a session's end in its sign-off run and started again in
+       the same clone from the final database; SIGNOFF PASS, 28 checks
+       passed, ``lock`` among them; then other draws of sign-off's ``drc``
+       (``29_release.rst``)
      - 9.4
      - 0
      - 1.1
      - 0
-     - 0 router violations after 6 passes; sign-off's drc (default draw)
-       and lvs pass
-     - 114,106 standard cells, taps, fill and macros aside
-     - not read
+     - 0 DRC violations in the default draw; LVS clean; 0
+       router violations
+     - 122,742 placed, fill aside (8,622 taps)
+     - 16,031 without macros
 
 Releases are named by commit, since the repository holds no tag. A release
 is one make signoff of the release commit itself, from a clean clone on an
@@ -566,3 +568,16 @@ report's violations of each rule.
      - One make signoff of its own commit from a clean clone beside the
        locked limits, pending list empty. Release 1.4 with the grid's stripe
        ends fixed; the default draw and 20 other DRC draws (seeds 11 to 30) pass, 430 of 588 windows together.
+       It has the faults of design review rows S13 to S16.
+   * - 1.6
+     - e4ecbca
+     - 29
+     - SIGNOFF PASS, 28 checks passed, ``lock`` among them
+     - 0 of 872 trunk nets
+     - 0 of 32,736 cells
+     - 0 of 21,332 M7 shapes
+     - One make signoff of its own commit from a clean clone beside the
+       locked limits, pending list empty; its first start was stopped by a
+       session's end in the sign-off run, and the second found every stage
+       and the views up to date and ran the own scripts and sign-off again.
+       Release 1.5 with the faults of rows S13 to S16 mended.

@@ -10,39 +10,38 @@ have seen had the lanes run one at a time. The block is flat (level `rau`),
 built on ASAP7 for 900 MHz with 14 kit SRAM macros, and is carried twelve
 times on the chip.
 
-![routed rau, run 27](runs/27_final_small.png)
+![routed rau, run 29](runs/29_final_small.png)
 
-The block is **signed off**. Release 1.5 is commit 60c7596, run 27
-(`runs/27_release.rst`): one `make signoff` of that commit from a clean
-clone placed beside the locked limits, on an empty build folder, 3 h 41
-min, with sign-off's `lock` check passed and the pending list empty. Its
-verdict is SIGNOFF PASS, 28 checks passed, and every own script passes.
-Release 1.5 is release 1.4 with the power grid's stripe ends carried past
-their cuts, because other draws of sign-off's DRC windows failed release 1.4
-on V7.M7.EN.1 (run 26); on run 27 the default draw and 20 other draws (seeds 11 to 30) pass, judging 430 of the die's 588 windows together (73.1%). The
-compliance report shows 0 violations of each manufacturability rule, with
-all 816 trunk nets on M6 and M7. Setup and hold are met in both modes at SS,
-TT and FF (setup +9.9 ps at SS, hold +2.0 ps at FF), and every port register
-lies within the bound of the mean clock arrival (44.4 ps against 55.55 ps at
-SS). Earlier releases are listed by commit in `runs/runs.rst`: 1.4
-(6811291, run 25) passed sign-off; 1.3 (69e1716, run 23) failed it on the
+The block is **signed off**. Release 1.6 is commit e4ecbca, run 29
+(`runs/29_release.rst`): `make signoff` of that commit from a clean clone
+placed beside the locked limits, on an empty build folder, with the pending
+list empty. The end of a working session stopped its first start in the
+sign-off run, after 26 checks had passed; started again in the same clone,
+it found every flow stage and the views up to date by their content keys,
+ran the own scripts and a whole sign-off run again, and ended with SIGNOFF
+PASS, 28 checks passed, sign-off's `lock` check among them, and every own
+script passing. The flow stages took 5 h 4 min, the views and their
+read-back 40 min, and the second start 1 h 30 min. The compliance report
+shows 0 violations of each manufacturability rule, with all 872 trunk nets
+on M6 and M7. Setup and hold are met in both modes at SS, TT and FF (setup
++9.4 ps at SS, hold +1.1 ps at FF), and every port register lies within the
+bound of the mean clock arrival (34.7 ps against 55.55 ps at SS).
+
+Release 1.6 mends four faults of release 1.5 (design review, rows S13 to
+S16; specification, section 12): single-sector beats whose ops carry two to
+four passes were not all taken, the first reads after a register reset
+returned 0, STATUS read 0x1 before the transfer after a core reset, and a
+counter read raced by a short core reset could capture a changing snapshot.
+Release 1.5 (60c7596, run 27) passed sign-off but has those faults and
+should not be integrated. Earlier releases are listed by commit in
+`runs/runs.rst`: 1.4 (6811291, run 25) passed sign-off but fails V7.M7.EN.1
+on other DRC draws (run 26); 1.3 (69e1716, run 23) failed sign-off on the
 port-register bound alone; 1.2 (5efe2ec, run 21) on data slew and routing;
 1.1 (a1da99f, run 18) passed but failed rule 1 on 124 of 816 trunk nets.
 The RTL was frozen at commit a811784 with the outline 208.656 x 272.160 um
 (56,787.8 um2), derived in the specification, section 8.1, and changed after
-freeze for the RTL-to-netlist report and, at commit e4ecbca, to mend the
-return path's rate with ops of several passes and the register port around
-resets (specification, section 12; design review, rows S13 to S16).
-
-Release 1.5 has those four faults: single-sector beats whose ops carry two
-to four passes are not all taken, the first reads after a register reset
-return 0, STATUS reads 0x1 before the transfer after a core reset, and a
-counter read raced by a short core reset can capture a changing snapshot.
-Commit e4ecbca mends them, and sign-off's lock, design, bench, coverage and
-mutant checks pass on it (12 runs; lines 100%, branches 99.7%, mutants 30 of
-30 and 20 of 20). Release 1.6 is one `make signoff` of e4ecbca from a clean
-clone (run 29); **until its record lands, e4ecbca is not signed off** and the
-figures below are release 1.5's.
+freeze for the RTL-to-netlist report and, at commit e4ecbca, for the four
+mends.
 
 Change order 1 (CONTROL bit 8, `combine_off`; specification, section 13,
 and interface, section 8) is **not signed off** and not part of release 1.6.
@@ -57,34 +56,34 @@ applies to the new testbench.
 ## Targets and results
 
 Each figure names the run that gave it. Runs are described in `runs/`; the
-routed figures are from the sign-off run of run 27, release 1.5, commit
-60c7596, unless another run is named.
+routed figures are from the sign-off run of run 29, release 1.6, commit
+e4ecbca, unless another run is named.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| Beat rate, single-sector workload | 1,000 per 1,000 cycles | 1,000 (both phases) | sign-off bench, run 27, 60c7596 |
-| Remote ops and responses | 1,000 per 1,000 cycles | 1,000 and 1,000 | sign-off bench, run 27, 60c7596 |
-| Response to first lane result | at most 7 cycles | 5 | sign-off bench, run 27, 60c7596 |
-| Testbench coverage | 90% of lines and of branches | 100.0% of lines, 99.7% of branches | sign-off `coverage`, run 27, 60c7596 |
-| Mutants caught | all | 100% of the draw, 100% of control mutants | sign-off `mutants`, run 27, 60c7596 |
-| Testbench on the netlists | every run passes | synthesized and final netlist: all runs pass (`gatesim`, 24 items) | run 27, 60c7596 |
-| Core clock, setup at SS with 5% OCV | 1,111 ps, slack at least 0 | functional mode +9.9 ps at SS, +99.2 ps at TT, +141.2 ps at FF; shift mode +628.0, +776.5 and +855.6 ps | run 27, 60c7596 |
-| Hold, every corner | slack at least 0 | +12.6 ps at SS, +8.8 at TT, +2.0 at FF, both modes, no endpoint failing | run 27, 60c7596 |
-| Scan enable in shift mode | within the shift period, hold met | timed from the pin with the scan inputs' budget; routed arrival at the test enables 263.1 to 394.1 ps after the pin at SS, 169.3 to 285.4 ps at FF | run 25, 6811291 |
-| Port registers against the mean clock arrival | within 55 ps at both corners | 0 of 1,570 over; farthest `rop_valid` at 44.4 ps at SS against 55.55, 34.9 at TT, 30.3 at FF (55.9 ps at SS on run 23, before the change orders held it) | run 27, 60c7596 |
-| Clock | insertion and slew | mean `clk` arrival 338.3 ps at SS, 255.1 at TT, 208.0 at FF, skew 90.7 ps at SS; clock pin slew 39.5 ps worst at TT (limit 60), 0 of 17,274 over | run 27, 60c7596 |
-| Data slew and capacitance | within the limits | 0 over; worst slew 299.4 ps at FF (limit 320), capacitance 18.2 fF (limit 23.04) | run 27, 60c7596 |
-| Flow timing against sign-off | flow within sign-off's figures | setup and hold of both modes at SS, TT and FF equal to 0.1 ps (`runs/27_timing_table.txt`) | run 27, 60c7596 |
-| Routing | no overflow, no router violation | global 0 overflow; detailed 0 violations after 6 passes; sign-off `routing`: 0 violations, 1,050,332 um of wire, 1,196,039 vias | run 27, 60c7596 |
-| DRC, LVS | no violation | DRC: 0 violations (258 rules, 118 of 588 windows in the default draw; 20 other draws, 430 of 588 windows together, all pass); LVS: clean | run 27, 60c7596 |
-| Static IR drop | at most 3% per rail | VDD 2.81% (19.7 mV), VSS 2.18% (15.3 mV), at the operand store SRAMs | run 27, 60c7596 |
-| Power | reported | 125.7 mW at TT over the bench's workload: internal 76.4, switching 25.8, leakage 1.9 | run 27, 60c7596 |
-| Placed instances | about 50,000 | 116,454 placed, fill aside, in the final database (logic 83,129, flops 17,274, clock gates 331, clock buffers 2,358, hold buffers 1,897, other repair buffers 346, port buffers 1,631, scan buffers 618, ties 234, taps 8,622, macros 14; 0 cells without a load) | run 27, 60c7596 |
-| SRAM macros | 14 | 14 | run 27, 60c7596 |
-| Outline | height 1.3 x width, 50% utilization | 208.656 x 272.160 um (56,788 um2, within the goal of 56,700 to 56,880) | run 27, 60c7596 |
-| SLVT share | at most 35% of instances | 0.09% (102 of 107,818 standard cells) | run 27, 60c7596 |
-| Scan | 32 chains, clock gating throughout | 32 chains (31 on `clk`, one of 68 flops on `reg_clk`; 17,270 scan flops), 170 clock gates in the RTL (331 after cloning); scan shift simulation of the final netlist passes through every chain | run 27, 60c7596 |
-| Manufacturability rules | zero violations in the routed database | rule 1 (clock trunks on M6-M7): 0 of 816 trunk nets; rule 2 (padding): 0 of 28,925 cells; rule 3 (reserved M7 tracks): 0 of 20,193 shapes | run 27, 60c7596 |
+| Beat rate, single-sector workload | 1,000 per 1,000 cycles | 1,000 (both phases); 3,000 beats in 3,000 cycles in each multi-pass case of the `rates` run, and one result a cycle from queued responses | sign-off bench, run 29, e4ecbca |
+| Remote ops and responses | 1,000 per 1,000 cycles | 1,000 and 1,000 | sign-off bench, run 29, e4ecbca |
+| Response to first lane result | at most 7 cycles | 5 | sign-off bench, run 29, e4ecbca |
+| Testbench coverage | 90% of lines and of branches | 100.0% of lines, 99.7% of branches | sign-off `coverage`, run 29, e4ecbca |
+| Mutants caught | all | 100% of the draw, 100% of control mutants | sign-off `mutants`, run 29, e4ecbca |
+| Testbench on the netlists | every run passes | synthesized and final netlist: all runs pass (`gatesim`, 24 items) | run 29, e4ecbca |
+| Core clock, setup at SS with 5% OCV | 1,111 ps, slack at least 0 | functional mode +9.4 ps at SS, +108.7 ps at TT, +155.4 ps at FF; shift mode +550.6, +714.6 and +801.8 ps | run 29, e4ecbca |
+| Hold, every corner | slack at least 0 | +13.8 ps at SS, +8.4 at TT, +1.1 at FF, both modes, no endpoint failing | run 29, e4ecbca |
+| Scan enable in shift mode | within the shift period, hold met | timed from the pin with the scan inputs' budget; routed arrival at the 18,923 test enables 256.4 to 409.1 ps after the pin at SS, 172.7 to 304.9 ps at FF, slew 147.7 ps worst at SS | flow final timing, run 29, e4ecbca |
+| Port registers against the mean clock arrival | within 55 ps at both corners | 0 of 1,568 over; farthest `rop_data[10]` at 34.7 ps at SS against 55.55, 28.0 at TT, 25.2 at FF | run 29, e4ecbca |
+| Clock | insertion and slew | mean `clk` arrival 339.9 ps at SS, 256.1 at TT, 208.6 at FF, skew 93.7 ps at SS; clock pin slew 44.0 ps worst at TT (limit 60), 0 of 18,594 over | run 29, e4ecbca |
+| Data slew and capacitance | within the limits | 0 over; worst slew 288.5 ps at FF (limit 320), capacitance 16.9 fF at FF (limit 23.04) | run 29, e4ecbca |
+| Flow timing against sign-off | flow within sign-off's figures | setup and hold of both modes at SS, TT and FF equal to 0.1 ps (`runs/29_timing_table.txt`) | run 29, e4ecbca |
+| Routing | no overflow, no router violation | global 0 overflow; detailed 0 violations after 6 passes; sign-off `routing`: 0 violations, 1,103,727 um of wire, 1,286,513 vias | run 29, e4ecbca |
+| DRC, LVS | no violation | DRC: 0 violations (258 rules, 118 of 588 windows in the default draw; the other draws of release 1.5, seeds 11 to 30, are run on this GDS after the sign-off run and not yet recorded); LVS: clean | run 29, e4ecbca |
+| Static IR drop | at most 3% per rail | VDD 2.83% (19.8 mV), VSS 2.20% (15.4 mV), at the operand store SRAMs | run 29, e4ecbca |
+| Power | reported | 126.6 mW at TT over the bench's workload: internal 77.1, switching 26.0, leakage 1.9 | run 29, e4ecbca |
+| Placed instances | about 50,000 | 122,742 placed, fill aside, in the final database (logic 87,235, flops 18,594, clock gates 333, clock buffers 2,596, hold buffers 2,066, other repair buffers 394, port buffers 1,631, scan buffers 1,023, ties 234, taps 8,622, macros 14; 0 cells without a load) | run 29, e4ecbca |
+| SRAM macros | 14 | 14 | run 29, e4ecbca |
+| Outline | height 1.3 x width, 50% utilization | 208.656 x 272.160 um (56,788 um2, within the goal of 56,700 to 56,880) | run 29, e4ecbca |
+| SLVT share | at most 35% of instances | 0.36% (406 of 114,106 standard cells) | run 29, e4ecbca |
+| Scan | 32 chains, clock gating throughout | 32 chains (31 of 597 or 598 flops on `clk`, one of 68 flops on `reg_clk`; 18,590 scan flops), 174 clock gates from synthesis (333 after cloning); scan shift simulation of the final netlist passes through every chain | run 29, e4ecbca |
+| Manufacturability rules | zero violations in the routed database | rule 1 (clock trunks on M6-M7): 0 of 872 trunk nets; rule 2 (padding): 0 of 32,736 cells; rule 3 (reserved M7 tracks): 0 of 21,332 shapes | run 29, e4ecbca |
 
 `ENTRIES` is 16, the smallest accepted value, because even there the
 synthesized netlist holds 101,756 cells (run 07). The excess over the estimate
@@ -93,33 +92,34 @@ reach it.
 
 ## What is open
 
-Release 1.5 (run 27, `runs/27_release.rst`) passes sign-off with an empty
-pending list but has the faults of rows S13 to S16 of the design review,
-mended at e4ecbca, whose release run is run 29. Sign-off's DRC judges 118 of the die's 588 windows in each
-draw; the default draw and 20 others (seeds 11 to 30) judged 430 of them together (73.1%), with no marker outside the stock rules, and the windows never drawn were not judged. Release 1.4 fails V7.M7.EN.1 on seeds 13, 15, 17 and 18
-(run 26) and should not be used.
+Release 1.6 (run 29, `runs/29_release.rst`) passes sign-off with an empty
+pending list. Sign-off's DRC judges 118 of the die's 588 windows in each
+draw. On release 1.6 only the default draw is recorded so far; the other
+draws of seeds 11 to 30 run after it, and the windows never drawn were not judged. Release 1.5
+(run 27) passed the same draws but has the faults of rows S13 to S16 of the
+design review, and release 1.4 fails V7.M7.EN.1 on seeds 13, 15, 17 and 18
+(run 26): neither should be used.
 
-The mended design at e4ecbca:
+Limits of the mended design:
 
 - The record store's write buffer refuses a walk read only when it is full and every entry waits for the read's bank. The bank choice and the eight entries keep that rare (none in the bench's 3,000-cycle workloads), but the loss is not bounded for every traffic (specification, section 6.3).
 - The response buffer's read-ahead relies on the macros holding their read data over writes, which the kit's macros are taken to do (specification, section 4); a macro with write-through read data would need the head's data in flops.
 - The raced counter reads of the `resets` run return a permitted value on release 1.5 as well, because the hazard is a capture of changing data that zero-delay simulation does not show; the assertion in `rau_regs` is what fails on release 1.5.
 - Coverage leaves one branch unreached: the zero of a counter read ended by a core reset before its acknowledge (`rau_regs.sv:277`).
 
-Change order 1 is open: `rau_co1` has not been through sign-off, run 28's final netlist failed the scan shift simulation on gate names (the ECO file is fixed at cb69f8a but not run again), it has no hand-off views target, no DRC draws and no picture with the new cells marked, and the patched bench's extra mutant draws (seeds 2 and 3) left eight survivors in base logic without a better test.
+Change order 1 is open: `rau_co1` has not been through sign-off, run 28's final netlist failed the scan shift simulation on gate names (the ECO file is fixed at cb69f8a but not run again), it has no hand-off views target, no DRC draws and no picture with the new cells marked, and the patched bench's extra mutant draws (seeds 2 and 3) left eight survivors in base logic without a better test. It is built on release 1.5, not on release 1.6.
 
-Narrow margins and known limits of the base:
+Narrow margins and known limits:
 
-- Hold at FF is +2.0 ps. Flat timing of a block inside a chip has been seen to read hold a few picoseconds worse than the block alone, so the chip should time the block's boundary flat or keep that margin.
-- Manufacturability rule 1 is closed: 0 of 816 trunk nets on runs 21, 23, 25 and 27 (124 on release 1.1). The cause, measured on run 18 (`runs/18_trunk_pins.txt`), was pin windows narrowed by the M5 supply straps and by neighbouring trunk pins; the fix places every trunk cell clear of both (specification, section 8.6).
-- Setup at SS is +9.9 ps on run 27 (+10.0 on run 25, +12.9 on run 18), after 100 SLVT swaps in the change orders, on a path into an operand store SRAM whose timing view is typical only.
-- The port register of `rop_valid` is held within its bound by two SLVT clock buffers that the change orders place (44.4 ps at SS against 55.55 ps on runs 25 and 27). The clock stage estimates it within the bound, but its leaf lies about 30 um east of its group tree's upper levels, and routing adds the rest.
-- Static IR drop on VDD is 2.81%, within the 3% limit and 0.31 points over the block's 2.5% share.
+- Hold at FF is +1.1 ps (+2.0 on run 27). Flat timing of a block inside a chip has been seen to read hold a few picoseconds worse than the block alone, so the chip should time the block's boundary flat or keep that margin.
+- Manufacturability rule 1 is closed: 0 of 872 trunk nets on run 29, and 0 of 816 on runs 21, 23, 25 and 27 (124 on release 1.1). The cause, measured on run 18 (`runs/18_trunk_pins.txt`), was pin windows narrowed by the M5 supply straps and by neighbouring trunk pins; the fix places every trunk cell clear of both (specification, section 8.6).
+- Setup at SS is +9.4 ps on run 29 (+9.9 on run 27), after 406 SLVT swaps in the change orders, on a path from the response buffer's read pointer into a record store SRAM's address, whose timing view is typical only.
+- Static IR drop on VDD is 2.83%, within the 3% limit and 0.33 points over the block's 2.5% share.
 - The `reg_clk` scan chain holds the whole register domain and cannot be
   within 20% of the `clk` chains (specification, section 9).
 - The block holds more than twice the estimated 50,000 instances at the
   smallest `ENTRIES`.
-- Run time: `make signoff` took 3 h 41 min on run 27 with other work beside it, and 2 h 52 min on run 25 (trunk stage 17 min, detailed routing 48 min at a peak of 41.9 GB on 8 threads of 48 GB, views, own scripts and the sign-off run 46 min).
+- Run time: the flow stages of run 29 took 5 h 4 min on 8 threads, detailed routing 2 h 4 min of it at about 42.9 GB of 48 GB, and the views, own scripts and a sign-off run about 2 h more; `make signoff` took 3 h 41 min on run 27, whose design had 5,349 fewer synthesized cells.
 
 ## Layout of the repository
 
