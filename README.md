@@ -119,7 +119,7 @@ Narrow margins and known limits:
   within 20% of the `clk` chains (specification, section 9).
 - The block holds more than twice the estimated 50,000 instances at the
   smallest `ENTRIES`.
-- Run time: the flow stages of run 29 took 5 h 4 min on 8 threads, detailed routing 2 h 4 min of it at about 42.9 GB of 48 GB, and the views, own scripts and a sign-off run about 2 h more; `make signoff` took 3 h 41 min on run 27, whose design had 5,349 fewer synthesized cells.
+- Run time: the flow stages of run 29 took 5 h 4 min on 8 threads, detailed routing 2 h 4 min of it at about 42.9 GB of 48 GB, the views and their read-back 40 min, and the own scripts and a sign-off run 1 h 30 min at the second start; `make signoff` took 3 h 41 min on run 27, whose design had 5,349 fewer synthesized cells.
 
 ## Layout of the repository
 
