@@ -202,9 +202,45 @@ is 93.7 ps at SS (90.7 on run 27).
 4 Other DRC draws
 =================
 
-Sign-off's ``drc`` alone with seeds 11 to 30, the command of ``make
-drc-draws``, was started on run 29's GDS beside the second sign-off run and
-had not ended when this record was written.
+Sign-off's ``drc`` alone, each run with its own ``--out``, ran on run 29's
+GDS with seeds 11 to 30, the command of ``make drc-draws`` with 3 cores
+each: two side by side from 23:21 beside the second sign-off run, then up to
+five, until 03:46. Each took 39 to 49 minutes. ``make drc-windows`` then
+read the window files of those draws and of the sign-off run's default draw.
+Table 4 is its report (``29_drc_windows.txt``), cut to its per-draw lines.
+
+.. table:: Table 4. DRC draws of run 29
+
+   =========  =====  =======  ===  =====  ==========================
+   Draw       drc    Windows  New  Union  Rules beyond the stock ones
+   =========  =====  =======  ===  =====  ==========================
+   default    pass       118  118    118  -
+   11         pass       118   81    199  -
+   12         pass       118   50    249  -
+   13         pass       118   33    282  -
+   14         pass       118   30    312  -
+   15         pass       118   21    333  -
+   16         pass       118   18    351  -
+   17         pass       118   19    370  -
+   18         pass       118   14    384  -
+   19         pass       118    8    392  -
+   20         pass       118    5    397  -
+   21         pass       118    6    403  -
+   22         pass       118    6    409  -
+   23         pass       118    5    414  -
+   24         pass       118    5    419  -
+   25         pass       118    3    422  -
+   26         pass       118    2    424  -
+   27         pass       118    6    430  -
+   28         pass       118    3    433  -
+   29         pass       118    1    434  -
+   30         pass       118    3    437  -
+   =========  =====  =======  ===  =====  ==========================
+
+The 20 draws and the default one judged 437 of the die's 588 windows
+(74.3%), and all pass: no marker outside the stock rules. The 151 windows
+that no draw reached lie mostly in the bands along the north and south
+edges where the SRAM macros stand, as on run 27.
 
 5 Compliance and own scripts
 ============================
@@ -237,7 +273,7 @@ and the scan buffers are 405 more than on run 27.
 =============
 
 The hold margin at FF (+1.1 ps) was not timed flat inside a chip. Sign-off's
-default draw judges its 118 windows alone; the windows
+default draw and the others judge the windows of Table 4 alone; the windows
 never drawn were not judged, and the rules that stock blocks also break were
 not judged in any draw (62,537 markers in 15 rules in the default draw).
 The flow stages and the views were not run again at the second start; their

@@ -475,8 +475,8 @@ session of its own), where hold is the worst of all corners.
      - 0
      - 1.1
      - 0
-     - 0 DRC violations in the default draw; LVS clean; 0
-       router violations
+     - 0 DRC violations in the default draw and in 20 other draws (437 of
+       588 windows together); LVS clean; 0 router violations
      - 122,742 placed, fill aside (8,622 taps)
      - 16,031 without macros
 
@@ -580,4 +580,6 @@ report's violations of each rule.
        locked limits, pending list empty; its first start was stopped by a
        session's end in the sign-off run, and the second found every stage
        and the views up to date and ran the own scripts and sign-off again.
-       Release 1.5 with the faults of rows S13 to S16 mended.
+       Release 1.5 with the faults of rows S13 to S16 mended; the default draw
+       and 20 other DRC draws (seeds 11 to 30) pass, 437 of 588 windows
+       together.
