@@ -239,9 +239,7 @@ module rau
   logic [2*ROW_W-1:0]        row_next;
   logic                      row_bank;
   logic                      row_take;
-  logic                      row_take_bank;
-  logic                      prefer_valid;
-  logic                      prefer_bank;
+  logic [1:0][3:0]           bank_pending;
   logic                      row_free_valid;
   logic [ROW_W-1:0]          row_free_row;
   logic                      record_write_valid;
@@ -285,7 +283,6 @@ module rau
     .row_next             (row_next),
     .row_bank             (row_bank),
     .row_take             (row_take),
-    .row_take_bank        (row_take_bank),
     .record_write_valid   (record_write_valid),
     .record_write_row     (record_write_row),
     .record_write_record  (record_write_record),
@@ -312,9 +309,7 @@ module rau
     .row_next       (row_next),
     .row_bank       (row_bank),
     .row_take       (row_take),
-    .row_take_bank  (row_take_bank),
-    .prefer_valid   (prefer_valid),
-    .prefer_bank    (prefer_bank),
+    .bank_pending   (bank_pending),
     .row_free_valid (row_free_valid),
     .row_free_row   (row_free_row)
   );
@@ -386,8 +381,7 @@ module rau
     .record_write_row     (record_write_row),
     .record_write_record  (record_write_record),
     .record_write_context (record_write_context),
-    .prefer_valid         (prefer_valid),
-    .prefer_bank          (prefer_bank),
+    .bank_pending         (bank_pending),
     .row_free_valid       (row_free_valid),
     .row_free_row         (row_free_row),
     .response_accepted    (response_accepted),

@@ -30,9 +30,8 @@ module rau_combine
   // Row allocator
   input  logic [1:0]                row_available,      // a row is ready in each bank
   input  logic [2*ROW_W-1:0]        row_next,           // row of each bank
-  input  logic                      row_bank,           // bank for a new entry
+  input  logic                      row_bank,           // bank for the pass
   output logic                      row_take,           // row used by C1
-  output logic                      row_take_bank,      // bank of that row
 
   // Record and lane context to return
   output logic                      record_write_valid, // flop, one per pass
@@ -227,10 +226,7 @@ module rau_combine
     end
   end
 
-  // A hit takes the bank other than its entry's last row, so that the walk
-  // reads the records of one op from the two banks in turn.
-  assign row_take_bank = hit ? !hit_last_row[0] : row_bank;
-  assign c1_row        = row_next[row_take_bank*ROW_W +: ROW_W];
+  assign c1_row = row_next[row_bank*ROW_W +: ROW_W];
 
   // Free entry for a miss
   rau_find_first #(
@@ -250,7 +246,7 @@ module rau_combine
   // The free candidate loads its key, row and order even when the pass hits
   // elsewhere. It is not valid, so this is harmless, and it keeps the late
   // hit signal off these enables.
-  assign c1_slot        = main_valid && row_available[row_take_bank];
+  assign c1_slot        = main_valid && row_available[row_bank];
   assign candidate_load = main_valid ? alloc_candidate : '0;
   assign take_hit       = c1_slot ? match : '0;
   assign take_alloc     = (c1_slot && !hit) ? alloc_candidate : '0;

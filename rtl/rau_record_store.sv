@@ -23,9 +23,8 @@ module rau_record_store
   output logic [RECORD_W-1:0]       read_record,
   output logic [CONTEXT_W-1:0]      read_context,
 
-  // Balance for the bank choice of new entries
-  output logic                      prefer_valid,   // one bank holds at least two more writes
-  output logic                      prefer_bank     // the other bank
+  // Buffered writes of each bank, for the bank choice of new rows
+  output logic [1:0][3:0]           bank_pending
 );
 
   localparam int BUFFER = 8;
@@ -83,26 +82,15 @@ module rau_record_store
     force_bank[1] = full && !pending_bank[0];
   end
 
-  // Balance
-  logic [3:0] pending_count [2];
-
-  always_comb begin
-    pending_count[0] = '0;
-    pending_count[1] = '0;
-    for (int i = 0; i < BUFFER; i++) begin
-      if (entry_valid[i]) begin
-        pending_count[entry_bank[i]] = pending_count[entry_bank[i]] + 1'b1;
-      end
-    end
-  end
-
+  // Occupancy by bank
   always_ff @(posedge clk) begin
     if (rst) begin
-      prefer_valid <= 1'b0;
-      prefer_bank  <= 1'b0;
+      bank_pending[0] <= '0;
+      bank_pending[1] <= '0;
     end else begin
-      prefer_valid <= pending_count[0] > pending_count[1] + 4'd1 || pending_count[1] > pending_count[0] + 4'd1;
-      prefer_bank  <= pending_count[0] > pending_count[1];
+      for (int b = 0; b < 2; b++) begin
+        bank_pending[b] <= bank_pending[b] + 4'(write_valid && write_row[0] == b[0]) - 4'(drain_bank[b]);
+      end
     end
   end
 
@@ -294,6 +282,25 @@ module rau_record_store
   end
 
 `ifndef SYNTHESIS
+  // Simulation check of the occupancy counts
+  logic [3:0] pending_count [2];
+
+  always_comb begin
+    pending_count[0] = '0;
+    pending_count[1] = '0;
+    for (int i = 0; i < BUFFER; i++) begin
+      if (entry_valid[i]) begin
+        pending_count[entry_bank[i]] = pending_count[entry_bank[i]] + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && (pending_count[0] != bank_pending[0] || pending_count[1] != bank_pending[1])) begin
+      $fatal(1, "rau_record_store: bank occupancy count differs from the buffer");
+    end
+  end
+
   // Simulation check of the argument above: the entry chosen for a forward
   // is never reallocated at the grant, except by the write it forwards.
   always_ff @(posedge clk) begin

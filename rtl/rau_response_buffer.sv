@@ -28,7 +28,8 @@ module rau_response_buffer
   logic [SLOT_IDX_W:0] read_pointer;
   logic [SLOT_IDX_W:0] fetch_pointer;
   logic [SLOT_IDX_W:0] fetch_distance;
-  logic                fetch;
+  logic [SLOT_IDX_W:0] fetch_next;
+  logic [1:0]          fetch;
   logic [ROW_W-1:0]    slot_id [SLOTS];
   logic                read_bank;
 
@@ -45,26 +46,29 @@ module rau_response_buffer
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      if (fetch) begin
-        fetch_pointer <= fetch_pointer + 1'b1;
-      end
+      fetch_pointer <= fetch_pointer + (SLOT_IDX_W + 1)'(fetch[0]) + (SLOT_IDX_W + 1)'(fetch[1]);
     end
   end
 
   // Read ahead
-  // A slot is read up to one slot past the head and before its pop, whenever
-  // its bank is free of the E0 write, and its data waits at the bank output.
-  // The next read of that bank is the slot after next, which waits for the
-  // pop of the slot between, so the data holds until the walk has taken it.
-  // Any response in E0 holds its bank, even one that is dropped, to keep the
-  // outstanding-map lookup out of the walk's read path.
+  // The head and the slot after it are read before their pop, and a read's
+  // data waits at its bank output. The next read of that bank is the slot
+  // after next, which waits for the pop of the slot between, so the data
+  // holds until the walk has taken it. With the head unread, the slot after
+  // it is read in the same cycle when both banks are free, so a slot that
+  // loses its bank to the E0 write is read in the next cycle, when the
+  // write pointer has moved to the other bank. Any response in E0 holds its
+  // bank, even one that is dropped, to keep the outstanding-map lookup out
+  // of the walk's read path.
   always_comb begin
     fetch_distance = fetch_pointer - read_pointer;
-    fetch          = fetch_pointer != write_pointer && fetch_distance < 2
+    fetch_next     = fetch_pointer + 1'b1;
+    fetch[0]       = fetch_pointer != write_pointer && fetch_distance < 2
                      && !(write_early && write_pointer[0] == fetch_pointer[0]);
+    fetch[1]       = fetch[0] && !write_early && fetch_next != write_pointer && fetch_distance == 0;
     head_valid     = write_pointer != read_pointer;
     head_id        = slot_id[read_pointer[SLOT_IDX_W-1:0]];
-    pop_allowed    = fetch_distance != 0 || fetch;
+    pop_allowed    = fetch_distance != 0 || fetch[0];
   end
 
   // Op ids beside the data
@@ -109,8 +113,9 @@ module rau_response_buffer
 
     always_comb begin
       write_here = write_valid && write_pointer[0] == b[0];
-      read_here  = fetch && fetch_pointer[0] == b[0];
-      address    = write_here ? write_pointer[SLOT_IDX_W-1:1] : fetch_pointer[SLOT_IDX_W-1:1];
+      read_here  = (fetch[0] && fetch_pointer[0] == b[0]) || (fetch[1] && fetch_next[0] == b[0]);
+      address    = write_here                ? write_pointer[SLOT_IDX_W-1:1] :
+                   fetch_pointer[0] == b[0]  ? fetch_pointer[SLOT_IDX_W-1:1] : fetch_next[SLOT_IDX_W-1:1];
     end
 
     rau_ram_response u_response (

@@ -32,8 +32,7 @@ module rau_return
   input  logic [CONTEXT_USED_W-1:0] record_write_context, // lane fields, zero bits left out
 
   // Row release
-  output logic                      prefer_valid,      // write buffer holds two more for one bank
-  output logic                      prefer_bank,       // the other bank
+  output logic [1:0][3:0]           bank_pending,      // buffered record writes of each bank
   output logic                      row_free_valid,    // row read, may be reused
   output logic [ROW_W-1:0]          row_free_row,      // that row
 
@@ -344,8 +343,7 @@ module rau_return
     .read_grant    (grant),
     .read_record   (record),
     .read_context  (lane_context),
-    .prefer_valid  (prefer_valid),
-    .prefer_bank   (prefer_bank)
+    .bank_pending  (bank_pending)
   );
 
   // Events

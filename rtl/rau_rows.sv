@@ -12,13 +12,11 @@ module rau_rows
   // Allocation to combine
   output logic [1:0]         row_available,  // a row is ready in each bank
   output logic [2*ROW_W-1:0] row_next,       // row of each bank, bank b at [b*ROW_W +: ROW_W]
-  output logic               row_bank,       // bank for a pass that opens an entry
+  output logic               row_bank,       // bank for the next pass
   input  logic               row_take,       // a row is used
-  input  logic               row_take_bank,  // bank it came from
 
-  // Write buffer balance
-  input  logic               prefer_valid,   // one bank holds at least two more buffered writes
-  input  logic               prefer_bank,    // the other bank
+  // Write buffer occupancy
+  input  logic [1:0][3:0]    bank_pending,   // buffered writes of each bank
 
   // Release from return
   input  logic               row_free_valid, // row is free again
@@ -50,16 +48,41 @@ module rau_rows
     );
   end
 
-  // Bank choice for a new entry
-  // A new entry takes the bank opposite the last row taken, so that record
-  // writes alternate banks as the walk's reads of one op do, unless the
-  // write buffer holds two or more writes more for one bank. A pass that
-  // hits an entry takes the other bank than the entry's last row.
-  always_comb begin
-    if (slot_valid == 2'b11) begin
-      row_bank = prefer_valid ? prefer_bank : !last_bank;
+  // Bank choice
+  // Every pass takes the bank with fewer writes buffered or on their way
+  // from C1 to the store, the other bank than the last on a tie. The
+  // buffer then never refuses a read while both banks have a ready row.
+  // Records of one op may share a bank, since the walk reads one record a
+  // cycle from either bank.
+  logic [2:0]      flight_valid;
+  logic [2:0]      flight_bank;
+  logic [1:0][4:0] bank_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flight_valid <= '0;
     end else begin
+      flight_valid <= {flight_valid[1:0], row_take};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_bank <= {flight_bank[1:0], row_bank};
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_load[bank] = 5'(bank_pending[bank]);
+      for (int stage = 0; stage < 3; stage++) begin
+        bank_load[bank] = bank_load[bank] + 5'(flight_valid[stage] && flight_bank[stage] == bank[0]);
+      end
+    end
+    if (slot_valid != 2'b11) begin
       row_bank = slot_valid[1];
+    end else if (bank_load[0] != bank_load[1]) begin
+      row_bank = bank_load[0] > bank_load[1];
+    end else begin
+      row_bank = !last_bank;
     end
   end
 
@@ -68,7 +91,7 @@ module rau_rows
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      take[bank]        = row_take && (row_take_bank == bank[0]);
+      take[bank]        = row_take && (row_bank == bank[0]);
       refill[bank]      = (!slot_valid[bank] || take[bank]) && search_found[bank];
       release_row[bank] = row_free_valid && (row_free_row[0] == bank[0]);
     end
@@ -119,7 +142,7 @@ module rau_rows
     if (rst) begin
       last_bank <= 1'b0;
     end else if (row_take) begin
-      last_bank <= row_take_bank;
+      last_bank <= row_bank;
     end
   end
 
