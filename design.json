@@ -66,7 +66,7 @@
       "+test=opcodes",
       "+test=multisector",
       "+test=hot",
-      "+test=table",
+      "+test=table,return_lag,return_order",
       "+test=rates",
       "+test=resets",
       "+test=startup",

@@ -104,7 +104,9 @@ package rau_check_pkg;
 
   typedef struct {
     bit [8:0]   id;
+    bit [42:0]  sector;
     bit [255:0] old_sector;
+    longint     sent;
     longint     due;
   } flight_t;
 
@@ -132,6 +134,10 @@ package rau_check_pkg;
     int           answer_parity;
     bit           newest_first;
     int           response_window;
+    longint       turn_origin;
+    longint       turn_length;
+    longint       overdue_age;
+    bit [42:0]    turn_sector;
 
     // Link state
     bit           up;
@@ -152,6 +158,7 @@ package rau_check_pkg;
     longint       total_ops;
     longint       total_responses;
     longint       prompt_responses;
+    longint       slowest_answer;
 
     // Next drive values
     bit           drive_rsp_valid;
@@ -174,6 +181,10 @@ package rau_check_pkg;
       answer_parity   = -1;
       newest_first    = 1'b0;
       response_window = 0;
+      turn_origin     = -1;
+      turn_length     = 40;
+      overdue_age     = 242;
+      turn_sector     = '0;
       up              = 1'b0;
       core_active     = 1'b0;
       down_cycle      = -100;
@@ -188,6 +199,7 @@ package rau_check_pkg;
       total_ops       = 0;
       total_responses = 0;
       prompt_responses = 0;
+      slowest_answer   = 0;
       foreach (id_busy[i]) begin
         id_busy[i] = 1'b0;
       end
@@ -307,7 +319,9 @@ package rau_check_pkg;
           end
           sectors[rop_addr] = new_value;
           flight.id         = rop_id;
+          flight.sector     = rop_addr;
           flight.old_sector = old_value;
+          flight.sent       = now;
           flight.due        = now + random.between(round_trip_min, round_trip_max);
           flights.push_back(flight);
           id_busy[rop_id] = 1'b1;
@@ -333,6 +347,35 @@ package rau_check_pkg;
         end
       end
       return "";
+    endfunction
+
+    // Ops old enough to answer, in turns of turn_length cycles: fresh sectors
+    // with an even op id, then with an odd one, then two turns of turn_sector.
+    // An op of overdue_age cycles or more goes first, whatever the turn.
+    function int turn_pick(input longint now);
+      int turn;
+      bit wanted;
+
+      foreach (flights[i]) begin
+        if (now - flights[i].sent >= overdue_age) begin
+          return i;
+        end
+      end
+      if (now < turn_origin) begin
+        return -1;
+      end
+      turn = int'(((now - turn_origin) / turn_length) % 4);
+      foreach (flights[i]) begin
+        case (turn)
+          0:       wanted = flights[i].sector != turn_sector && !flights[i].id[0];
+          1:       wanted = flights[i].sector != turn_sector && flights[i].id[0];
+          default: wanted = flights[i].sector == turn_sector;
+        endcase
+        if (wanted && flights[i].due <= now) begin
+          return i;
+        end
+      end
+      return -1;
     endfunction
 
     // Next cycle's inputs
@@ -368,23 +411,27 @@ package rau_check_pkg;
                    && (response_window == 0 || 128 - slots < response_window)) begin
         pick = -1;
         first = -1;
-        foreach (flights[i]) begin
-          if (answer_parity < 0 || flights[i].id[0] == answer_parity[0]) begin
-            if (first < 0) begin
-              first = i;
-            end
-            if (flights[i].due <= now) begin
-              due_index.push_back(i);
+        if (turn_origin >= 0) begin
+          pick = turn_pick(now);
+        end else begin
+          foreach (flights[i]) begin
+            if (answer_parity < 0 || flights[i].id[0] == answer_parity[0]) begin
+              if (first < 0) begin
+                first = i;
+              end
+              if (flights[i].due <= now) begin
+                due_index.push_back(i);
+              end
             end
           end
-        end
-        if (due_index.size() > 0) begin
-          if (newest_first) begin
-            pick = due_index[due_index.size() - 1];
-          end else if (!out_of_order) begin
-            pick = (due_index[0] == first) ? first : -1;
-          end else begin
-            pick = due_index[random.below(due_index.size())];
+          if (due_index.size() > 0) begin
+            if (newest_first) begin
+              pick = due_index[due_index.size() - 1];
+            end else if (!out_of_order) begin
+              pick = (due_index[0] == first) ? first : -1;
+            end else begin
+              pick = due_index[random.below(due_index.size())];
+            end
           end
         end
         if (pick >= 0) begin
@@ -393,6 +440,9 @@ package rau_check_pkg;
           drive_rsp_data  = flights[pick].old_sector;
           if (flights[pick].due == now) begin
             prompt_responses++;
+          end
+          if (now - flights[pick].sent > slowest_answer) begin
+            slowest_answer = now - flights[pick].sent;
           end
           id_busy[flights[pick].id] = 1'b0;
           flights.delete(pick);

@@ -22,6 +22,9 @@ module rau_tb;
   localparam int     PROGRESS_LIMIT  = 3_000;
   localparam int     REGISTER_LIMIT  = 400;
 
+  // First-result latency of the built design, to which the return check holds it
+  localparam longint FIRST_RESULT_CYCLES = 5;
+
   localparam bit [9:0]  REG_ID        = 10'h000;
   localparam bit [9:0]  REG_CONTROL   = 10'h001;
   localparam bit [9:0]  REG_STATUS    = 10'h002;
@@ -42,6 +45,7 @@ module rau_tb;
   localparam int SHAPE_PATTERN   = 6;
   localparam int SHAPE_MIXED     = 7;
   localparam int SHAPE_PAIR      = 8;
+  localparam int SHAPE_ALTERNATE = 9;
 
   // ==========================================================================
   // Ports of the unit
@@ -152,7 +156,15 @@ module rau_tb;
     bit [7:0][31:0]  data;
   } beat_t;
 
+  typedef struct packed {
+    bit              taken;
+    bit [7:0]        words;
+    bit [7:0][31:0]  totals;
+  } pass_t;
+
   string        test_name;
+  string        run_tests;
+  string        test_list [$];
   bit           verbose;
   int           forced_op;
   int unsigned  seed;
@@ -235,6 +247,23 @@ module rau_tb;
   longint       rop_seen_cycle [bit [42:0]];
   bit [7:0]     rop_seen_mask  [bit [42:0]];
   bit [255:0]   rop_seen_data  [bit [42:0]];
+
+  // Return check: passes by {opcode, sector}, passes of each op id, and
+  // results owed from the cycle named beside them
+  bit           return_watch;
+  pass_t        watch_passes   [bit [45:0]][$];
+  int           rop_passes     [512];
+  longint       owed_cycle     [$];
+  longint       owed_passes    [$];
+  longint       results_owed;
+  longint       results_given;
+  int           lag_cycles;
+  int           lag_in_window;
+  longint       first_lag_cycle;
+  longint       first_lag_owed;
+  longint       most_owed;
+  string        held_misses    [$];
+  int           held_cases;
 
   // ==========================================================================
   // Failure
@@ -320,6 +349,7 @@ module rau_tb;
       end
       SHAPE_HOT_WORD: return hot_word[45:3];
       SHAPE_ROTATE:   return spread_sector(index % rotate_count);
+      SHAPE_ALTERNATE: return spread_sector(index % 2 == 0 ? index : 1);
       SHAPE_PATTERN: begin
         group = index / 3;
         return spread_sector(group * 2 + ((index % 3) == 0 ? 0 : 1));
@@ -455,6 +485,9 @@ module rau_tb;
       end
     end
     release_tag(item.tag);
+    if (return_watch) begin
+      record_passes(item.op, item.mask, item.address, item.data);
+    end
     if (window_start >= 0 && cycle < window_start + window_length) begin
       window_beats++;
     end
@@ -563,6 +596,118 @@ module rau_tb;
   endfunction
 
   // ==========================================================================
+  // Return check
+  // ==========================================================================
+
+  // Each pass of a beat, as its word mask and per-word fold
+  function automatic void record_passes(input bit [2:0]       op,
+                                        input bit [7:0]       mask,
+                                        input bit [7:0][47:0] address,
+                                        input bit [7:0][31:0] data);
+    bit [7:0]  left;
+    bit [42:0] sector;
+    bit [2:0]  word;
+    pass_t     pass;
+    int        first;
+
+    left = mask;
+    while (left != 8'd0) begin
+      first = 0;
+      while (!left[first]) begin
+        first++;
+      end
+      sector = address[first][47:5];
+      pass   = '0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (left[lane] && address[lane][47:5] == sector) begin
+          word = address[lane][4:2];
+          pass.totals[word] = pass.words[word] ? operate(op, pass.totals[word], data[lane]) : data[lane];
+          pass.words[word]  = 1'b1;
+          left[lane]        = 1'b0;
+        end
+      end
+      watch_passes[{op, sector}].push_back(pass);
+    end
+  endfunction
+
+  // An op holds one to four passes of its sector that follow one another in
+  // transfer order, and ops of one sector may leave in either order. The run
+  // is found by the op's word mask and fold; with random operands only one
+  // run matches, and the earliest is taken if several do.
+  function automatic string attribute_op();
+    bit [45:0]  key;
+    bit [7:0]   words;
+    bit [255:0] fold;
+    bit [2:0]   word;
+    pass_t      pass;
+    int         size;
+
+    key = {rop_op, rop_addr};
+    if (!watch_passes.exists(key)) begin
+      return $sformatf("remote op id %0d on sector %011h op %0d without a pass taken on it", rop_id, rop_addr, rop_op);
+    end
+    size = watch_passes[key].size();
+    for (int start = 0; start < size; start++) begin
+      words = 8'd0;
+      fold  = '0;
+      for (int count = 1; count <= 4 && start + count <= size; count++) begin
+        pass = watch_passes[key][start + count - 1];
+        if (pass.taken) begin
+          break;
+        end
+        for (int w = 0; w < 8; w++) begin
+          word = w[2:0];
+          if (pass.words[word]) begin
+            fold[w*32 +: 32] = words[word] ? operate(rop_op, fold[w*32 +: 32], pass.totals[word]) : pass.totals[word];
+          end
+        end
+        words = words | pass.words;
+        if (words == rop_mask && fold == rop_data) begin
+          for (int k = start; k < start + count; k++) begin
+            watch_passes[key][k].taken = 1'b1;
+          end
+          while (watch_passes[key].size() > 0 && watch_passes[key][0].taken) begin
+            void'(watch_passes[key].pop_front());
+          end
+          if (watch_passes[key].size() == 0) begin
+            watch_passes.delete(key);
+          end
+          rop_passes[rop_id] = count;
+          return "";
+        end
+      end
+    end
+    return $sformatf("remote op id %0d on sector %011h is no run of one to four passes on that sector (rop_mask %02h)",
+                     rop_id, rop_addr, rop_mask);
+  endfunction
+
+  // The passes of a response are owed from FIRST_RESULT_CYCLES after the edge
+  // that samples it. The walk gives one result a cycle, so a cycle without a
+  // result while any are owed is a lost cycle.
+  function automatic void watch_results();
+    while (owed_cycle.size() > 0 && owed_cycle[0] <= cycle) begin
+      results_owed += owed_passes.pop_front();
+      void'(owed_cycle.pop_front());
+    end
+    if (results_owed - results_given > most_owed) begin
+      most_owed = results_owed - results_given;
+    end
+    if (!res_valid && results_owed > results_given) begin
+      lag_cycles++;
+      if (window_start >= 0 && cycle < window_start + longint'(window_length)) begin
+        lag_in_window++;
+      end
+      if (first_lag_cycle < 0) begin
+        first_lag_cycle = cycle;
+        first_lag_owed  = results_owed - results_given;
+      end
+    end
+    if (res_valid) begin
+      results_given++;
+    end
+  endfunction
+
+  // ==========================================================================
   // Cycle process
   // ==========================================================================
 
@@ -621,6 +766,9 @@ module rau_tb;
       end
 
       // Results
+      if (return_watch) begin
+        watch_results();
+      end
       if (res_valid) begin
         if (first_result_cycle < 0) begin
           first_result_cycle = cycle;
@@ -643,6 +791,12 @@ module rau_tb;
       end
       if (rop_valid) begin
         last_rop_cycle = cycle;
+      end
+      if (rop_valid && return_watch) begin
+        text = attribute_op();
+        if (text != "") begin
+          fail(text);
+        end
       end
       if (rop_valid && rop_watch) begin
         rop_seen_cycle[rop_addr] = cycle;
@@ -667,6 +821,10 @@ module rau_tb;
       rsp_active <= remote.up;
       if (remote.drive_rsp_valid) begin
         rsp_sample_cycle = cycle + 1;
+      end
+      if (remote.drive_rsp_valid && return_watch) begin
+        owed_cycle.push_back(cycle + FIRST_RESULT_CYCLES);
+        owed_passes.push_back(longint'(rop_passes[remote.drive_rsp_id]));
       end
 
       // Requester
@@ -1002,6 +1160,15 @@ module rau_tb;
     end
     check_order();
     if (finished) begin
+      return;
+    end
+
+    // Rate misses, after every lane result has been checked
+    foreach (held_misses[k]) begin
+      $display("miss %s", held_misses[k]);
+    end
+    if (held_misses.size() > 0) begin
+      fail($sformatf("%s (%0d of %0d return cases missed)", held_misses[0], held_misses.size(), held_cases));
       return;
     end
     $display("FIGURE cycles %0d", cycle);
@@ -2268,6 +2435,136 @@ module rau_tb;
   endtask
 
   // ==========================================================================
+  // Return path rates
+  // ==========================================================================
+
+  // CONTROL at its reset value, eight-lane add beats on one sector each,
+  // four-beat warps on all 128 tags, and a layer that keeps 255 credits granted
+  task automatic return_layer();
+    register_expect(REG_CONTROL, 32'h10, "CONTROL before a return run");
+    configuration_settle();
+    drain();
+    shape_defaults();
+    random_op              = 1'b0;
+    fixed_op               = 3'd0;
+    sector_base            = 43'({random.next(), random.next()});
+    remote.unused_limit    = 255;
+    remote.capacity        = 100_000;
+    remote.out_of_order    = 1'b0;
+    remote.credit_hold     = 1'b0;
+    remote.response_hold   = 1'b0;
+    remote.credit_budget   = -1;
+    remote.answer_parity   = -1;
+    remote.newest_first    = 1'b0;
+    remote.response_window = 0;
+  endtask
+
+  // Beats offered in every cycle from idle, counted over length cycles after
+  // warm, with every cycle checked for a result while results are owed
+  task automatic return_run(input string name, input int warm, input int length, input bit turns);
+    longint starved_before;
+    int     waited;
+
+    waited = 0;
+    while (remote.credits_unused < remote.unused_limit) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("%s: only %0d egress credits granted", name, remote.credits_unused));
+        return;
+      end
+    end
+
+    // Arm
+    watch_passes.delete();
+    owed_cycle.delete();
+    owed_passes.delete();
+    foreach (rop_passes[id]) begin
+      rop_passes[id] = 0;
+    end
+    results_owed          = 0;
+    results_given         = 0;
+    lag_cycles            = 0;
+    lag_in_window         = 0;
+    first_lag_cycle       = -1;
+    first_lag_owed        = 0;
+    most_owed             = 0;
+    remote.slowest_answer = 0;
+    return_watch          = 1'b1;
+    beat_sequence         = 0;
+    window_beats          = 0;
+    window_refused        = 0;
+    window_length         = length;
+    window_start          = -1;
+    window_armed          = 1'b0;
+    if (turns) begin
+      remote.turn_origin = cycle;
+    end
+    generating = 1'b1;
+    wait_cycles(warm);
+    window_armed   = 1'b1;
+    starved_before = tag_starved;
+    while (window_start < 0 || cycle < window_start + longint'(length)) begin
+      @(negedge clk);
+    end
+
+    // Results of every op, then the verdict
+    generating = 1'b0;
+    drain();
+    return_watch       = 1'b0;
+    window_start       = -1;
+    remote.turn_origin = -1;
+    $display("return %s: beats %0d in %0d cycles after %0d of warm-up, %0d cycles refused, %0d cycles without a free tag",
+             name, window_beats, length, warm, window_refused, tag_starved - starved_before);
+    $display("return %s: %0d results, %0d cycles without one while responses sampled %0d or more cycles earlier owed results (%0d in the window), at most %0d owed, slowest answer %0d cycles",
+             name, results_given, lag_cycles, FIRST_RESULT_CYCLES, lag_in_window, most_owed, remote.slowest_answer);
+    if (results_given != results_owed) begin
+      fail($sformatf("%s: %0d results for %0d passes of the ops answered", name, results_given, results_owed));
+      return;
+    end
+    held_cases += 2;
+    if (lag_cycles > 0) begin
+      held_misses.push_back($sformatf("%s: %0d cycles without a result while responses taken %0d or more cycles earlier owed results, expected none (first in cycle %0d with %0d owed)",
+                                      name, lag_cycles, FIRST_RESULT_CYCLES, first_lag_cycle, first_lag_owed));
+    end
+    if (window_beats != length) begin
+      held_misses.push_back($sformatf("%s: %0d single-sector beats taken in %0d cycles, expected %0d (%0d cycles refused, %0d without a free tag)",
+                                      name, window_beats, length, length, window_refused, tag_starved - starved_before));
+    end
+
+    remote.unused_limit   = 250;
+    remote.capacity       = 192;
+    remote.round_trip_min = 64;
+    remote.round_trip_max = 64;
+  endtask
+
+  // Random pool of 20 sectors, each op answered 16 cycles after it leaves
+  task automatic test_return_lag();
+    return_layer();
+    shape                 = SHAPE_POOL;
+    pool_size             = 20;
+    remote.round_trip_min = 16;
+    remote.round_trip_max = 16;
+    return_run("pool of 20 sectors, round trip 16", 0, 10_000, 1'b0);
+    check_counters("return lag");
+  endtask
+
+  // Even beats on fresh sectors and odd beats on one hot sector. The layer
+  // answers fresh ops of one op id parity, then of the other, then the hot
+  // sector's, 40 cycles each, which runs the walk on one bank at a time.
+  task automatic test_return_order();
+    return_layer();
+    shape                 = SHAPE_ALTERNATE;
+    remote.round_trip_min = 100;
+    remote.round_trip_max = 100;
+    remote.overdue_age    = 242;
+    remote.turn_length    = 40;
+    remote.turn_sector    = spread_sector(1);
+    return_run("fresh and hot sectors, answers in turns", 1500, 5000, 1'b1);
+    check_counters("return order");
+  endtask
+
+  // ==========================================================================
   // Register port around resets
   // ==========================================================================
 
@@ -2539,6 +2836,19 @@ module rau_tb;
     register_expect(REG_CONTROL, 32'h10, "CONTROL after core resets");
   endtask
 
+  // Test names of a run, separated by commas
+  function automatic void split_tests(input string text);
+    int from;
+    from = 0;
+    test_list.delete();
+    for (int at = 0; at <= text.len(); at++) begin
+      if (at == text.len() || text.getc(at) == ",") begin
+        test_list.push_back(text.substr(from, at - 1));
+        from = at + 1;
+      end
+    end
+  endfunction
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2607,6 +2917,8 @@ module rau_tb;
     window_length       = 0;
     window_beats        = 0;
     window_refused      = 0;
+    return_watch        = 1'b0;
+    held_cases          = 0;
     for (int key = 0; key < 512; key++) begin
       beat_open_mask[key] = 8'd0;
       beat_full_mask[key] = 8'd0;
@@ -2626,20 +2938,38 @@ module rau_tb;
 
     $display("test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
 
+    // A run may name several tests, separated by commas. The first starts
+    // the unit; only the return tests can follow, because the others expect
+    // the state that their own start-up leaves.
+    run_tests = test_name;
+    split_tests(run_tests);
+    test_name = test_list[0];
+
     case (test_name)
-      "workload":    begin start_up(5);  test_workload();     end
-      "latency":     begin start_up(3);  test_latency();      end
-      "opcodes":     begin remote.extreme_start = 1'b1; start_up(4); test_opcodes(); end
-      "multisector": begin start_up(6);  test_multi_sector(); end
-      "hot":         begin start_up(2);  test_hot();          end
-      "table":       begin start_up(8);  test_table();        end
-      "rates":       begin start_up(5);  test_rates();        end
-      "resets":      begin start_up(4);  test_resets();       end
-      "startup":     begin               test_startup();      end
-      "config":      begin start_up(7);  test_config();       end
-      "random":      begin start_up(1 + seed % 9); test_random(); end
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":     begin start_up(5);  test_workload();     end
+      "latency":      begin start_up(3);  test_latency();      end
+      "opcodes":      begin remote.extreme_start = 1'b1; start_up(4); test_opcodes(); end
+      "multisector":  begin start_up(6);  test_multi_sector(); end
+      "hot":          begin start_up(2);  test_hot();          end
+      "table":        begin start_up(8);  test_table();        end
+      "rates":        begin start_up(5);  test_rates();        end
+      "resets":       begin start_up(4);  test_resets();       end
+      "startup":      begin               test_startup();      end
+      "config":       begin start_up(7);  test_config();       end
+      "random":       begin start_up(1 + seed % 9); test_random(); end
+      "return_lag":   begin start_up(5);  test_return_lag();   end
+      "return_order": begin start_up(5);  test_return_order(); end
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
+    for (int k = 1; k < test_list.size(); k++) begin
+      test_name = test_list[k];
+      case (test_name)
+        "return_lag":   test_return_lag();
+        "return_order": test_return_order();
+        default:        fail($sformatf("test %s cannot follow another test in one run", test_name));
+      endcase
+    end
+    test_name = run_tests;
     finish_run();
   end
 
