@@ -1279,6 +1279,22 @@ module rau_tb;
     end
   endtask
 
+  // Egress credits up to the layer's limit, within 400 cycles
+  task automatic wait_for_credits(input string name, output bit granted);
+    int waited;
+    waited  = 0;
+    granted = 1'b1;
+    while (remote.credits_unused < remote.unused_limit) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("%s: only %0d egress credits granted", name, remote.credits_unused));
+        granted = 1'b0;
+        return;
+      end
+    end
+  endtask
+
   // The layer holds back new credits while the unit spends those it has
   task automatic spend_credits();
     int count;
@@ -2260,17 +2276,12 @@ module rau_tb;
   // starts at the first offer
   task automatic offer_window(input string name, input int length, output int beats);
     longint starved_before;
-    int     waited;
+    bit     granted;
 
     drain();
-    waited = 0;
-    while (remote.credits_unused < remote.unused_limit) begin
-      @(negedge clk);
-      waited++;
-      if (waited > 400) begin
-        fail($sformatf("%s: only %0d egress credits granted", name, remote.credits_unused));
-        return;
-      end
+    wait_for_credits(name, granted);
+    if (!granted) begin
+      return;
     end
     starved_before = tag_starved;
     window_beats   = 0;
@@ -2463,16 +2474,11 @@ module rau_tb;
   // warm, with every cycle checked for a result while results are owed
   task automatic return_run(input string name, input int warm, input int length, input bit turns);
     longint starved_before;
-    int     waited;
+    bit     granted;
 
-    waited = 0;
-    while (remote.credits_unused < remote.unused_limit) begin
-      @(negedge clk);
-      waited++;
-      if (waited > 400) begin
-        fail($sformatf("%s: only %0d egress credits granted", name, remote.credits_unused));
-        return;
-      end
+    wait_for_credits(name, granted);
+    if (!granted) begin
+      return;
     end
 
     // Arm
