@@ -19,7 +19,6 @@ module rau_record_store
   // Read from the walk
   input  logic                      read_request,
   input  logic [ROW_W-1:0]          read_row,
-  output logic                      read_grant,
   output logic [RECORD_W-1:0]       read_record,
   output logic [CONTEXT_W-1:0]      read_context,
 
@@ -48,7 +47,6 @@ module rau_record_store
   logic [BUFFER-1:0] allocate;
   logic [BUFFER-1:0] drained;
   logic [1:0]        pending_bank;
-  logic [1:0]        force_bank;
   logic [1:0]        read_on_bank;
   logic [1:0]        drain_bank;
 
@@ -78,8 +76,6 @@ module rau_record_store
     for (int b = 0; b < 2; b++) begin
       pending_bank[b] = |oldest_in_bank[b];
     end
-    force_bank[0] = full && !pending_bank[1];
-    force_bank[1] = full && !pending_bank[0];
   end
 
   // Occupancy by bank
@@ -95,14 +91,14 @@ module rau_record_store
   end
 
   // Bank arbitration
-  // A read wins its bank and the other bank drains. A read is refused only
-  // when the buffer is full and every entry waits for the read's bank.
-  // A read is issued even while its row is buffered and takes its data from
-  // the forward below. This keeps the row compare out of the macro address.
+  // A read wins its bank and the other bank drains. The bank choice keeps
+  // at most seven writes for either bank, so a write that arrives at a full
+  // buffer always finds an entry draining on the other bank. A read is
+  // issued even while its row is buffered and takes its data from the
+  // forward below. This keeps the row compare out of the macro address.
   always_comb begin
-    read_grant = read_request && !force_bank[read_row[0]];
     for (int b = 0; b < 2; b++) begin
-      read_on_bank[b] = read_request && (read_row[0] == b[0]) && !force_bank[b];
+      read_on_bank[b] = read_request && (read_row[0] == b[0]);
       drain_bank[b]   = pending_bank[b] && !read_on_bank[b];
     end
     drained = (drain_bank[0] ? oldest_in_bank[0] : '0) | (drain_bank[1] ? oldest_in_bank[1] : '0);
@@ -110,7 +106,7 @@ module rau_record_store
 
   // Allocation
   // When full, the new write takes an entry that drains this cycle, which is
-  // never on the bank of a granted read.
+  // never on the bank of the read.
   always_comb begin
     first_free = '0;
     for (int i = BUFFER - 1; i >= 0; i--) begin
@@ -251,7 +247,7 @@ module rau_record_store
   // order. A row freed after a forwarded read can be written again before its
   // old entry drains, so a later match picks the newest entry.
   //
-  // Only the entry that holds the copy is registered at the grant, and the
+  // Only the entry that holds the copy is registered at the read, and the
   // copy is selected from the entry registers in the read-data cycle. A write
   // that arrives with the read is held by the entry it allocates. The chosen
   // entry keeps its data through the read-data cycle: a full buffer hands the
@@ -282,6 +278,14 @@ module rau_record_store
   end
 
 `ifndef SYNTHESIS
+  // Simulation check of the bank choice's limit: a write never meets a full
+  // buffer with nothing to drain
+  always_ff @(posedge clk) begin
+    if (!rst && write_valid && full && !drain_bank[0] && !drain_bank[1]) begin
+      $fatal(1, "rau_record_store: write arrives at a full buffer with no entry draining");
+    end
+  end
+
   // Simulation check of the occupancy counts
   logic [3:0] pending_count [2];
 
@@ -302,10 +306,10 @@ module rau_record_store
   end
 
   // Simulation check of the argument above: the entry chosen for a forward
-  // is never reallocated at the grant, except by the write it forwards.
+  // is never reallocated at the read, except by the write it forwards.
   always_ff @(posedge clk) begin
-    if (!rst && read_grant && !write_match && |(entry_newest & allocate)) begin
-      $fatal(1, "rau_record_store: forwarded entry reallocated at its grant");
+    if (!rst && read_request && !write_match && |(entry_newest & allocate)) begin
+      $fatal(1, "rau_record_store: forwarded entry reallocated at its read");
     end
   end
 `endif
@@ -321,7 +325,7 @@ module rau_record_store
       read_bank      <= 1'b0;
       forward_hit    <= 1'b0;
       forward_select <= '0;
-    end else if (read_grant) begin
+    end else if (read_request) begin
       read_bank      <= read_row[0];
       forward_hit    <= forward_match;
       forward_select <= forward_next;

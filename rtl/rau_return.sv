@@ -246,9 +246,6 @@ module rau_return
   logic                 read_pending;
   logic                 read_first;
   logic                 read_error;
-  logic                 hold_valid;
-  logic [ROW_W-1:0]     hold_row;
-  logic                 hold_error;
   logic [RECORD_W-1:0]  record;
   logic [CONTEXT_W-1:0] lane_context;
 
@@ -263,7 +260,6 @@ module rau_return
   logic                 request_error;
   logic                 request_new;
   logic                 request_response;
-  logic                 grant;
 
   // Queued read
   always_comb begin
@@ -272,11 +268,7 @@ module rau_return
     queued_error    = 1'b0;
     queued_new      = 1'b0;
     queued_response = 1'b0;
-    if (hold_valid) begin
-      queued_request = 1'b1;
-      queued_row     = hold_row;
-      queued_error   = hold_error;
-    end else if (head_valid) begin
+    if (head_valid) begin
       queued_request  = pop_allowed;
       queued_new      = 1'b1;
       queued_response = 1'b1;
@@ -290,8 +282,8 @@ module rau_return
 
   // Next read
   // A record's prev link feeds the next read address in the same cycle, so
-  // one record a cycle is sustained. The record steers only the last select,
-  // and a blocked link is parked in hold_row.
+  // one record a cycle is sustained. The record steers only the last select.
+  // The record store takes every read.
   always_comb begin
     walk_continue    = read_pending && !record[REC_FIRST];
     request          = walk_continue || queued_request;
@@ -302,8 +294,8 @@ module rau_return
   end
 
   always_comb begin
-    pop         = grant && request_response;
-    retire_take = grant && request_new && !request_response;
+    pop         = request && request_response;
+    retire_take = request && request_new && !request_response;
   end
 
   always_ff @(posedge clk) begin
@@ -311,21 +303,11 @@ module rau_return
       read_pending <= 1'b0;
       read_first   <= 1'b0;
       read_error   <= 1'b0;
-      hold_valid   <= 1'b0;
-      hold_row     <= '0;
-      hold_error   <= 1'b0;
     end else begin
-      read_pending <= grant;
-      if (grant) begin
+      read_pending <= request;
+      if (request) begin
         read_first <= request_new;
         read_error <= request_error;
-      end
-      if (grant) begin
-        hold_valid <= 1'b0;
-      end else if (walk_continue) begin
-        hold_valid <= 1'b1;
-        hold_row   <= request_row;
-        hold_error <= request_error;
       end
     end
   end
@@ -340,7 +322,6 @@ module rau_return
     .write_context (record_write_context),
     .read_request  (request),
     .read_row      (request_row),
-    .read_grant    (grant),
     .read_record   (record),
     .read_context  (lane_context),
     .bank_pending  (bank_pending)

@@ -10,7 +10,7 @@ module rau_rows
   input  logic               rst,
 
   // Allocation to combine
-  output logic [1:0]         row_available,  // a row is ready in each bank
+  output logic [1:0]         row_available,  // a row is offered in each bank
   output logic [2*ROW_W-1:0] row_next,       // row of each bank, bank b at [b*ROW_W +: ROW_W]
   output logic               row_bank,       // bank for the next pass
   input  logic               row_take,       // a row is used
@@ -50,13 +50,18 @@ module rau_rows
 
   // Bank choice
   // Every pass takes the bank with fewer writes buffered or on their way
-  // from C1 to the store, the other bank than the last on a tie. The
-  // buffer then never refuses a read while both banks have a ready row.
-  // Records of one op may share a bank, since the walk reads one record a
-  // cycle from either bank.
+  // from C1 to the store, the other bank than the last on a tie. Records of
+  // one op may share a bank, since the walk reads one record a cycle from
+  // either bank. A bank's ready row is offered only while its load is below
+  // seven, so the write buffer never holds eight writes for the bank that
+  // the walk reads. When one bank is out of rows and the walk keeps reading
+  // the other, the pass waits in C1 and the walk never does.
+  localparam int LOAD_LIMIT = 7;
+
   logic [2:0]      flight_valid;
   logic [2:0]      flight_bank;
   logic [1:0][4:0] bank_load;
+  logic [1:0]      offer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -76,9 +81,10 @@ module rau_rows
       for (int stage = 0; stage < 3; stage++) begin
         bank_load[bank] = bank_load[bank] + 5'(flight_valid[stage] && flight_bank[stage] == bank[0]);
       end
+      offer[bank] = slot_valid[bank] && bank_load[bank] < 5'(LOAD_LIMIT);
     end
-    if (slot_valid != 2'b11) begin
-      row_bank = slot_valid[1];
+    if (offer != 2'b11) begin
+      row_bank = offer[1];
     end else if (bank_load[0] != bank_load[1]) begin
       row_bank = bank_load[0] > bank_load[1];
     end else begin
@@ -86,7 +92,7 @@ module rau_rows
     end
   end
 
-  assign row_available = slot_valid;
+  assign row_available = offer;
   assign row_next      = {slot_row[1], 1'b1, slot_row[0], 1'b0};
 
   always_comb begin
