@@ -138,6 +138,19 @@ package rau_check_pkg;
     longint       turn_length;
     longint       overdue_age;
     bit [42:0]    turn_sector;
+    longint       parity_limit;
+    longint       order_cycles;
+    longint       parity_cycles;
+
+    // Parity answers
+    bit           serve_parity;
+    int           phase_parity;
+    longint       phase_start;
+    int           parity_phases;
+    longint       parity_run;
+    longint       longest_run;
+    int           last_parity;
+    longint       forced_answers;
 
     // Link state
     bit           up;
@@ -185,6 +198,10 @@ package rau_check_pkg;
       turn_length     = 40;
       overdue_age     = 242;
       turn_sector     = '0;
+      parity_limit    = 0;
+      order_cycles    = 0;
+      parity_cycles   = 0;
+      clear_parity();
       up              = 1'b0;
       core_active     = 1'b0;
       down_cycle      = -100;
@@ -378,6 +395,76 @@ package rau_check_pkg;
       return -1;
     endfunction
 
+    function void clear_parity();
+      serve_parity   = 1'b0;
+      phase_parity   = -1;
+      phase_start    = -1;
+      parity_phases  = 0;
+      parity_run     = 0;
+      longest_run    = 0;
+      last_parity    = -1;
+      forced_answers = 0;
+    endfunction
+
+    function int oldest_due(input bit parity, input longint now);
+      foreach (flights[i]) begin
+        if (flights[i].id[0] == parity && flights[i].due <= now) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    // Ops by op id parity within parity_limit cycles, and an op at the limit
+    // first. Without order_cycles the layer answers the oldest due op of the
+    // parity it serves and turns to the other parity only for an op at the
+    // limit. It waits rather than turn when the parity it serves has no op
+    // due, because turning then would answer in op order and never build the
+    // backlog that keeps the walk on one bank. With order_cycles it answers
+    // in op order for at least order_cycles and until no op is past its due
+    // cycle, then for parity_cycles only the ops of one parity whatever their
+    // age, the parity changing each phase.
+    function int parity_pick(input longint now);
+      if (flights.size() == 0) begin
+        return -1;
+      end
+      if (now - flights[0].sent >= parity_limit) begin
+        forced_answers++;
+        if (order_cycles == 0) begin
+          serve_parity = flights[0].id[0];
+        end
+        return 0;
+      end
+
+      // One parity until the other reaches the limit
+      if (order_cycles == 0) begin
+        return oldest_due(serve_parity, now);
+      end
+
+      // In-order and one-parity phases
+      if (phase_start < 0) begin
+        phase_start = now;
+      end
+      if (phase_parity < 0 && now - phase_start >= order_cycles && flights[0].due >= now) begin
+        phase_parity = int'(serve_parity);
+        phase_start  = now;
+        parity_phases++;
+      end else if (phase_parity >= 0 && now - phase_start >= parity_cycles) begin
+        phase_parity = -1;
+        phase_start  = now;
+        serve_parity = !serve_parity;
+      end
+      if (phase_parity < 0) begin
+        return (flights[0].due <= now) ? 0 : -1;
+      end
+      foreach (flights[i]) begin
+        if (flights[i].id[0] == phase_parity[0]) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
     // Next cycle's inputs
     function void drive(input longint now);
       int due_index [$];
@@ -413,6 +500,8 @@ package rau_check_pkg;
         first = -1;
         if (turn_origin >= 0) begin
           pick = turn_pick(now);
+        end else if (parity_limit > 0) begin
+          pick = parity_pick(now);
         end else begin
           foreach (flights[i]) begin
             if (answer_parity < 0 || flights[i].id[0] == answer_parity[0]) begin
@@ -443,6 +532,11 @@ package rau_check_pkg;
           end
           if (now - flights[pick].sent > slowest_answer) begin
             slowest_answer = now - flights[pick].sent;
+          end
+          parity_run  = (flights[pick].id[0] == last_parity[0] && last_parity >= 0) ? parity_run + 1 : 1;
+          last_parity = int'(flights[pick].id[0]);
+          if (parity_run > longest_run) begin
+            longest_run = parity_run;
           end
           id_busy[flights[pick].id] = 1'b0;
           flights.delete(pick);

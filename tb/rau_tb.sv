@@ -2472,8 +2472,11 @@ module rau_tb;
 
   // Beats offered in every cycle from idle, counted over length cycles after
   // warm, with every cycle checked for a result while results are owed
-  task automatic return_run(input string name, input int warm, input int length, input bit turns);
+  task automatic return_run(input string name, input int warm, input int length, input bit turns,
+                            input bit rate_required = 1'b1);
     longint starved_before;
+    longint ops_before;
+    longint ops_in_window;
     bit     granted;
 
     wait_for_credits(name, granted);
@@ -2496,6 +2499,7 @@ module rau_tb;
     first_lag_owed        = 0;
     most_owed             = 0;
     remote.slowest_answer = 0;
+    remote.clear_parity();
     return_watch          = 1'b1;
     beat_sequence         = 0;
     window_beats          = 0;
@@ -2510,9 +2514,11 @@ module rau_tb;
     wait_cycles(warm);
     window_armed   = 1'b1;
     starved_before = tag_starved;
+    ops_before     = remote.total_ops;
     while (window_start < 0 || cycle < window_start + longint'(length)) begin
       @(negedge clk);
     end
+    ops_in_window = remote.total_ops - ops_before;
 
     // Results of every op, then the verdict
     generating = 1'b0;
@@ -2520,20 +2526,22 @@ module rau_tb;
     return_watch       = 1'b0;
     window_start       = -1;
     remote.turn_origin = -1;
-    $display("return %s: beats %0d in %0d cycles after %0d of warm-up, %0d cycles refused, %0d cycles without a free tag",
-             name, window_beats, length, warm, window_refused, tag_starved - starved_before);
+    $display("return %s: beats %0d and ops %0d in %0d cycles after %0d of warm-up, %0d cycles refused, %0d cycles without a free tag",
+             name, window_beats, ops_in_window, length, warm, window_refused, tag_starved - starved_before);
     $display("return %s: %0d results, %0d cycles without one while responses sampled %0d or more cycles earlier owed results (%0d in the window), at most %0d owed, slowest answer %0d cycles",
              name, results_given, lag_cycles, FIRST_RESULT_CYCLES, lag_in_window, most_owed, remote.slowest_answer);
     if (results_given != results_owed) begin
       fail($sformatf("%s: %0d results for %0d passes of the ops answered", name, results_given, results_owed));
       return;
     end
-    held_cases += 2;
-    if (lag_cycles > 0) begin
+    if (rate_required) begin
+      held_cases += 2;
+    end
+    if (rate_required && lag_cycles > 0) begin
       held_misses.push_back($sformatf("%s: %0d cycles without a result while responses taken %0d or more cycles earlier owed results, expected none (first in cycle %0d with %0d owed)",
                                       name, lag_cycles, FIRST_RESULT_CYCLES, first_lag_cycle, first_lag_owed));
     end
-    if (window_beats != length) begin
+    if (rate_required && window_beats != length) begin
       held_misses.push_back($sformatf("%s: %0d single-sector beats taken in %0d cycles, expected %0d (%0d cycles refused, %0d without a free tag)",
                                       name, window_beats, length, length, window_refused, tag_starved - starved_before));
     end
@@ -2542,6 +2550,8 @@ module rau_tb;
     remote.capacity       = 192;
     remote.round_trip_min = 64;
     remote.round_trip_max = 64;
+    remote.parity_limit   = 0;
+    remote.order_cycles   = 0;
   endtask
 
   // Random pool of 20 sectors, each op answered 16 cycles after it leaves
@@ -2568,6 +2578,51 @@ module rau_tb;
     remote.turn_sector    = spread_sector(1);
     return_run("fresh and hot sectors, answers in turns", 1500, 5000, 1'b1);
     check_counters("return order");
+  endtask
+
+  // Every beat on a new sector, answered by op id parity between 88 cycles
+  // and the any-order bound of 256 - 4 x ENTRIES - 16 cycles, to keep the
+  // walk on one record bank as long as that bound allows
+  task automatic test_return_bound();
+    string name;
+
+    return_layer();
+    shape                 = SHAPE_SCATTER;
+    remote.round_trip_min = 88;
+    remote.round_trip_max = 88;
+    remote.parity_limit   = 256 - 4 * ENTRIES - 16;
+    name = $sformatf("new sectors by parity, round trip 88 to %0d", remote.parity_limit);
+    return_run(name, 600, 4000, 1'b0);
+    $display("return %s: longest run of one parity %0d answers, slowest answer %0d cycles, %0d answered at the bound",
+             name, remote.longest_run, remote.slowest_answer, remote.forced_answers);
+    check_counters("return bound");
+  endtask
+
+  // The same traffic beyond that bound: in op order at a round trip of 288,
+  // then 144 cycles of one parity only, so that no op waits past the in-order
+  // bound of 512 - 4 x ENTRIES - 16 cycles while response slots are free.
+  // A bank runs out of rows, passes take the bank that the walk reads and the
+  // write buffer refuses walk reads. Results must be correct, and the rate is
+  // only reported.
+  task automatic test_return_beyond();
+    string name;
+    int    window;
+
+    return_layer();
+    shape                 = SHAPE_SCATTER;
+    remote.round_trip_min = 288;
+    remote.round_trip_max = 288;
+    remote.parity_limit   = 512 - 4 * ENTRIES - 16;
+    remote.order_cycles   = 400;
+    remote.parity_cycles  = 144;
+    name   = $sformatf("new sectors beyond the bound, round trip 288 to %0d", remote.parity_limit);
+    window = 4000;
+    return_run(name, 800, window, 1'b0, 1'b0);
+    $display("return %s: %0d phases of one parity, longest run of one parity %0d answers, slowest answer %0d cycles",
+             name, remote.parity_phases, remote.longest_run, remote.slowest_answer);
+    $display("return %s: %0d beats taken and %0d cycles without a result in the %0d-cycle window",
+             name, window_beats, lag_in_window, window);
+    check_counters("return beyond");
   endtask
 
   // ==========================================================================
@@ -2952,27 +3007,31 @@ module rau_tb;
     test_name = test_list[0];
 
     case (test_name)
-      "workload":     begin start_up(5);  test_workload();     end
-      "latency":      begin start_up(3);  test_latency();      end
-      "opcodes":      begin remote.extreme_start = 1'b1; start_up(4); test_opcodes(); end
-      "multisector":  begin start_up(6);  test_multi_sector(); end
-      "hot":          begin start_up(2);  test_hot();          end
-      "table":        begin start_up(8);  test_table();        end
-      "rates":        begin start_up(5);  test_rates();        end
-      "resets":       begin start_up(4);  test_resets();       end
-      "startup":      begin               test_startup();      end
-      "config":       begin start_up(7);  test_config();       end
-      "random":       begin start_up(1 + seed % 9); test_random(); end
-      "return_lag":   begin start_up(5);  test_return_lag();   end
-      "return_order": begin start_up(5);  test_return_order(); end
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":      begin start_up(5);  test_workload();      end
+      "latency":       begin start_up(3);  test_latency();       end
+      "opcodes":       begin remote.extreme_start = 1'b1; start_up(4); test_opcodes(); end
+      "multisector":   begin start_up(6);  test_multi_sector();  end
+      "hot":           begin start_up(2);  test_hot();           end
+      "table":         begin start_up(8);  test_table();         end
+      "rates":         begin start_up(5);  test_rates();         end
+      "resets":        begin start_up(4);  test_resets();        end
+      "startup":       begin               test_startup();       end
+      "config":        begin start_up(7);  test_config();        end
+      "random":        begin start_up(1 + seed % 9); test_random(); end
+      "return_lag":    begin start_up(5);  test_return_lag();    end
+      "return_order":  begin start_up(5);  test_return_order();  end
+      "return_bound":  begin start_up(5);  test_return_bound();  end
+      "return_beyond": begin start_up(5);  test_return_beyond(); end
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
     for (int k = 1; k < test_list.size(); k++) begin
       test_name = test_list[k];
       case (test_name)
-        "return_lag":   test_return_lag();
-        "return_order": test_return_order();
-        default:        fail($sformatf("test %s cannot follow another test in one run", test_name));
+        "return_lag":    test_return_lag();
+        "return_order":  test_return_order();
+        "return_bound":  test_return_bound();
+        "return_beyond": test_return_beyond();
+        default:         fail($sformatf("test %s cannot follow another test in one run", test_name));
       endcase
     end
     test_name = run_tests;
