@@ -14,6 +14,7 @@ JOBS      := 8
 all: place
 
 include flow/flow.mk
+include tests/formal/formal.mk
 
 # ============================================================================
 # Function
@@ -154,7 +155,7 @@ model-self-test:
 
 # The function checks and the flow through placement run side by side. CI
 # places without timing weights, in a build folder of its own.
-CI_FUNCTION := check-function model-self-test check-reset-x check-reset-x-fault
+CI_FUNCTION := check-function model-self-test check-reset-x check-reset-x-fault check-formal check-formal-fault
 CI_FLOW     := place check-early check-floorplan check-floorplan-fault
 CI_BUILD    := build/ci
 

@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------------
+// fakeram_256x128.sv
+// Lane context macro with free read data, for the formal proofs
+// ----------------------------------------------------------------------------
+
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [255:0] any_data;
+
+  formal_anyseq u_data (
+    .value (any_data)
+  );
+
+  assign rd_out = any_data[127:0];
+
+endmodule
