@@ -22,7 +22,8 @@ sign-off misses, and row S11 release 1.3's. Row S12 was found by other draws
 of sign-off's DRC windows on release 1.4. Rows S13 to S16 are faults of
 release 1.5 found afterwards by simulating the rules of the requirements and
 the interface, the rates with multi-pass ops and the register port around
-resets. Rows E1 to E5 are the faults
+resets, and row S17 a fault of release 1.6 found the same way with responses
+in an order that the interface allows. Rows E1 to E5 are the faults
 that a review of change order 1 (specification, section 13) showed. The last
 column names the testbench runs (``+test``), the protocol models and the flow
 runs that cover each row, and a covering run that has not been made yet is
@@ -158,8 +159,10 @@ marked planned. Table 1 lists the findings.
        to stay under about 88 cycles.
      - moderate
      - Rows replace op ids (S3). The round-trip bound,
-       512 - 4 x ``ENTRIES`` - 16 cycles (432 at 16 entries), is stated in
-       the interface specification, section 7.
+       512 - 4 x ``ENTRIES`` - 16 cycles (432 at 16 entries) with responses
+       in the order of their ops and 256 - 4 x ``ENTRIES`` - 16 cycles (176)
+       in any order (S17), is stated in the interface specification,
+       section 7.
      - ``+test=workload`` at 64 cycles and ``+test=rates`` at the bound of
        432 cycles
    * - S1
@@ -500,10 +503,10 @@ marked planned. Table 1 lists the findings.
      - serious
      - Eight entries. A read is refused only when the buffer is full and
        every entry waits for its bank, and a write that arrives at a full
-       buffer takes the entry that drains. New entries take the bank
-       opposite the last row taken, or the other bank when the buffer holds
-       two writes more for one bank (specification, section 4.1). The loss
-       is not bounded for every traffic (section 6.3).
+       buffer takes the entry that drains. New entries took the bank
+       opposite the last row taken, or the other bank when the buffer held
+       two writes more for one bank, which left the loss unbounded for some
+       orders of responses; the bank choice of row S17 replaces it.
      - ``+test=rates``, as S13
    * - S15
      - ``reg_rst_n`` alone with the core running. The core-state
@@ -534,6 +537,35 @@ marked planned. Table 1 lists the findings.
        ``+test=resets`` (76 BEATS reads raced by short core resets, and the
        assertion); run 29 (release 1.6): sign-off's bench and gatesim pass
        with them
+   * - S17
+     - Return walk with responses in orders that the interface allows.
+       Single-sector beats every cycle on a pool of 20 sectors, each op
+       answered 16 cycles after it leaves: the response buffer read one
+       slot a cycle, so after pops in two consecutive cycles the new head
+       could meet the E0 write on its bank and the walk waited, 43 cycles
+       without a result in 10,000. Beats alternating between fresh sectors
+       and one hot sector, answered in turns of 40 cycles by op id parity
+       and then the hot sector's ops: hits took the bank opposite their
+       entry's last row, so while the walk read one bank the hot sector's
+       hits wrote it every other pass, the write buffer filled and refused
+       walk reads, 338 cycles without a result and 4,943 beats taken in
+       5,000.
+     - serious
+     - The response buffer reads the slot after an unread head in the same
+       cycle when no response is in E0. Every pass takes the record bank
+       with the smaller load of buffered and in-flight writes, and a bank's
+       row is offered only while that load is below seven, so the write
+       buffer takes every walk read and a pass that cannot be placed waits
+       in C1 (specification, section 4.1). The rules are proved (section
+       11.3). Results come one a cycle for any order and round trip, and
+       every beat is taken in any order up to a round trip of
+       256 - 4 x ``ENTRIES`` - 16 cycles; no bank choice takes every beat
+       for every order much further (section 6.3).
+     - ``+test=table,...``: return_lag and return_order (no cycle without a
+       result, 10,000 and 5,000 beats), return_bound (no cycle without a
+       result, 4,000 beats) and return_beyond (no cycle without a result,
+       3,774 beats in 4,000); ``make check-formal``; run 31 (release 1.7):
+       sign-off's bench and gatesim (planned)
    * - E1
      - Change order 1, bit set, one single-sector beat a cycle on one word.
        Had the bit only entered the fourth-pass and age close terms, an

@@ -406,12 +406,22 @@ every cycle. A tag is busy from its first beat until its last result.
    Figure              Condition                                 Requirement
    ==================  ========================================  ================
    Beats accepted      Single-sector beats offered each cycle,   one a cycle
+                       responses in the order of their ops,
                        round trip from ``rop_valid`` to
                        ``rsp_valid`` at most
                        512 - 4 x ``ENTRIES`` - 16 cycles
                        (432 at 16 entries)
-   Remote ops sent     As above, each beat on a new sector       one a cycle
-   Responses taken     As above                                  one a cycle
+   Beats accepted      As above, responses in any order          one a cycle
+                       (section 3.1), round trip at most
+                       256 - 4 x ``ENTRIES`` - 16 cycles
+                       (176 at 16 entries)
+   Remote ops sent     As either of the above, each beat on a    one a cycle
+                       new sector
+   Responses taken     As either of the above                    one a cycle
+   Results             Responses in any order at any round       one a cycle
+                       trip, while responses taken still hold
+                       passes without results, after the
+                       first-result latency
    Multi-sector beats  A beat touching n sectors                 n cycles a beat
    First result        From the edge that samples ``rsp_valid``  at most 7 cycles
                        to the first cycle with ``res_valid``
@@ -420,10 +430,16 @@ every cycle. A tag is busy from its first beat until its last result.
 
 The built design gives the first result in five cycles.
 
-The RAU holds 512 pass records. With responses withheld and credits
-available, passes keep being accepted until exactly 512 records are held by
-ops in flight and open entries, so the bound above is the record count less
-what the open entries and the pipeline can hold.
+The RAU holds 512 pass records, 256 in each of two banks. With responses
+withheld and credits available, passes keep being accepted until exactly 512
+records are held by ops in flight and open entries, so the first bound above
+is the record count less what the open entries and the pipeline can hold.
+With responses in any order, a bank can run out of records while the other
+has many, so the second bound counts one bank's records. Beyond it an order
+that answers the ops of one bank for long can leave beats waiting, but never
+the results (specification, section 6.3). A response that the RAU drops still
+holds a bank of its response buffer for a cycle, which can delay the next
+result by one cycle.
 
 8 Change order 1: combining off
 ===============================

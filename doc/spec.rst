@@ -159,12 +159,9 @@ last record, a pass count of 0 to 4, an age and an open flag. The entry index
 is also its row in the operand store.
 
 Each pass takes one row of the record and context stores in C1, from the two
-rows that ``rau_rows`` keeps ready, one in each bank. A hit takes the bank
-opposite its entry's last row, so the records of an op alternate banks and the
-return walk reads one record a cycle. A pass that opens an entry takes the bank
-given in section 4.1. A hit on an open entry links the new record to the
-entry's last row and increments the count, and the fourth pass closes the
-entry. An entry whose age reaches the limit in the cycle that a pass hits it
+rows that ``rau_rows`` keeps ready, one in each bank, in the bank that section
+4.1 gives. A hit on an open entry links the new record to the entry's last row
+and increments the count, and the fourth pass closes the entry. An entry whose age reaches the limit in the cycle that a pass hits it
 takes that pass and then closes. A miss needs a free entry and a free row, and
 marks its record as the first of the op. A pass that cannot get what it needs
 waits in C1 with ``pass_ready`` low.
@@ -283,20 +280,24 @@ next read, and a write leaves the read data unchanged.
 --------------
 
 The record and context stores share one row address. The bank is ``row[0]``
-and the address within the bank is ``row[8:1]``. A hit takes the bank opposite
-its entry's last row (section 3.2), so the walk of one op alternates banks. A
-pass that opens an entry takes the bank opposite the last row taken, so that
-the writes alternate as well, unless the write buffer holds at least two
-writes more for one bank than for the other, in which case it takes the other
-bank. That choice uses the buffer's counts of the cycle before.
+and the address within the bank is ``row[8:1]``. Every pass takes the bank
+with the smaller load, which is the number of writes that the write buffer
+holds for the bank plus the passes that took the bank in the three cycles
+before and have not yet reached the store. On a tie the pass takes the bank
+opposite the last row taken. A bank's ready row is offered only while the
+bank's load is below seven, and when only one bank offers a row the pass takes
+that bank, or waits in C1 when neither does. The records of one op may share a
+bank, because the walk reads one record a cycle from either bank.
 
 A write buffer of eight entries, shared by both banks and drained oldest first
 within a bank, holds writes that meet a read on their bank. In each cycle a
 read wins its bank and the other bank drains its oldest write. When the buffer
-is full, the arriving write takes the entry that drains in that cycle. A read
-is refused only when the buffer is full and every entry waits for the read's
-bank, and then the oldest write takes the bank. A read is issued even when its
-row waits in the buffer. The row is compared
+is full, the arriving write takes the entry that drains in that cycle. The
+load limit keeps at most seven writes for either bank, so that entry always
+exists and the walk's read is never refused. While both banks have a ready row
+in every cycle, the bank choice holds at most five writes for either bank, so
+the limit never holds a pass back (section 11.3). A read is issued even when
+its row waits in the buffer. The row is compared
 with the buffered rows and the arriving write, and the newest match is
 registered beside the read, so the walk takes that copy in place of the
 macro's data in the next cycle. The compare ends at flops and stays out of
@@ -307,11 +308,16 @@ The response buffer slot is the write pointer. The bank is ``pointer[0]`` and
 the address is ``pointer[6:1]``. The op ids travel in a flop FIFO beside the
 buffer. A slot is read ahead of its pop, up to one slot past the head, in any
 cycle in which no response in E0 holds its bank, and its data waits at the
-bank's output until the walk has taken it. A response that E0 drops still
-holds its bank for that cycle, which keeps the outstanding-map lookup out of
-the walk's read path. The next read of that bank is the
-slot after next, which waits for the pop of the slot between. This relies on
-the macros holding their read data over writes (section 4).
+bank's output until the walk has taken it. While the head is unread and no
+response is in E0, the slot after it is read from the other bank in the same
+cycle. A slot that loses its bank to an E0 write is therefore read in the next
+cycle, when the next write goes to the other bank, so the walk never waits for
+a slot written in an earlier cycle (section 11.3). A response that E0 drops
+still holds its bank for that cycle, which keeps the outstanding-map lookup
+out of the walk's read path, and only such a response can delay the walk. The
+next read of that bank is the slot after next, which waits for the pop of the
+slot between. This relies on the macros holding their read data over writes
+(section 4).
 
 4.2 Record format
 -----------------
@@ -376,16 +382,17 @@ protocol between the RAU and the remote side (section 11).
 5. Record and context writes. Each pass writes its record and context row in
    C4. The bank rules of section 4.1 decide between a write and a read.
 6. Return reads against pending writes. A W2 read whose row is in the write
-   buffer takes the data from the buffer (section 4.1). A read waits only
-   when the buffer is full and every entry waits for its bank. The response
-   walk and the retire walk share W2 in either order.
+   buffer takes the data from the buffer (section 4.1). A read never waits,
+   because a pass that would load a bank past the limit of section 4.1 waits
+   in C1 instead. The response walk and the retire walk share W2 in either
+   order.
 7. Response buffer. The E0 write always wins. Slots are read ahead of the
-   walk, so a bank conflict delays the read of a slot but not the walk,
-   unless the walk is already waiting for that slot.
+   walk, two in a cycle when no response is in E0, so a bank conflict delays
+   the read of a slot by one cycle but never the walk.
 8. Resources. A miss waits for a free entry and a free row, and a hit waits for
-   a free row. Rows are freed only by the return and the retire walk, which
-   wait only for a full write buffer to drain, and the write buffer drains by
-   itself. No resource cycle can deadlock.
+   a free row within the load limit. Rows are freed only by the return and the
+   retire walk, which never wait, and the write buffer drains whenever the
+   walk leaves a bank free. No resource cycle can deadlock.
 
 6 Budgets
 =========
@@ -448,23 +455,32 @@ on each store.
    =================  ==========================  ==================================
 
 The record and context stores run at their whole capacity, so a cycle that the
-walk loses is never recovered. The walk loses one only when the write buffer
-is full and every entry waits for the read's bank (section 4.1). The bank
-choice of new entries steers writes to the bank that the buffer holds fewer
-of, and the buffer's eight entries absorb what the choice cannot steer,
-because hits keep their banks. This bounds the loss in practice but not for
-every traffic: a long run of reads on one bank while hits write that bank can
-still fill the buffer. The testbench's single-sector workloads of nine and 13
-sectors in turn and of a pool of 20 lose no beat in 3,000 cycles. The response
-buffer costs the walk no cycle at one response a cycle, because its reads go
-ahead of the walk.
+walk loses is never recovered. The walk loses none, whatever the order of the
+responses and the round trip, because a pass that would load a bank past the
+limit of section 4.1 waits in C1 instead. The response buffer costs the walk no
+cycle either, because its reads go ahead of the walk and take both banks when
+no response arrives.
 
 Rows limit the round trip. The 512 rows must cover up to four rows in each of
 ``ENTRIES`` open entries, about 16 rows in the stages between C1 and the east
 pins and between the east pins and W2, and one row for each cycle of the round
 trip from ``rop_valid`` to ``rsp_valid``. The round trip may therefore reach
 512 - 4 x ``ENTRIES`` - 16 cycles at full rate, which is 432 cycles at 16
-entries.
+entries, with responses in the order of their ops.
+
+With responses in any order, one bank can run out of rows while the other has
+many. Passes must then take the bank that the walk reads, and they wait in C1
+at the load limit. The same count for one bank's 256 rows gives a round trip
+of 256 - 4 x ``ENTRIES`` - 16 cycles, 176 at 16 entries, within which the rows
+in use never fill a bank, so every beat is taken in any order. No choice of
+banks takes every beat much further. With R ops of one pass in flight, half in
+each bank, the transaction layer can answer the R / 2 ops of one bank one a
+cycle while it holds the others, which takes a round trip of 1.5 R. A bank
+that is read in every cycle takes no write, so beyond the few writes that a
+buffer holds, the other bank must hold its R / 2 waiting rows and nearly R / 2
+new ones, and it has 256 rows less those of the open entries. At 16 entries
+this order costs beats from a round trip of about 370 cycles, while the
+results still come one a cycle (``table`` run, Table 19).
 
 The response to the first lane result takes five cycles in the built design,
 against a limit of seven. The cycles are E0, W1, the W2 read of the record,
@@ -1076,7 +1092,18 @@ runs, each selected by ``+test``.
    ``table``             Round trips up to 480 cycles, credits and then
                          responses withheld until entries, rows and slots run
                          out, and responses that overtake their ops' record
-                         writes
+                         writes. Then, with a result required in every cycle
+                         in which responses sampled five or more cycles
+                         earlier still owe results: a pool of 20 sectors at a
+                         16-cycle round trip (``return_lag``), fresh sectors
+                         and one hot sector answered in 40-cycle turns by op
+                         id parity and then the hot sector's ops at round
+                         trips of 100 to 250 cycles (``return_order``), and
+                         new sectors answered by op id parity at round trips
+                         of 88 to 176 cycles (``return_bound``), each with
+                         every beat taken; and the same beyond the bound at
+                         round trips of 288 to 432 cycles
+                         (``return_beyond``), whose beats are printed only
    ``rates``             8-lane and 24-lane warps, the pattern A, B, B, C, D, D,
                          a round trip of 368 cycles, age limit 255, 3,000
                          cycles of single-sector beats on nine and 13 sectors
@@ -1098,6 +1125,23 @@ runs, each selected by ``+test``.
 The four-state reset check (``tests/reset_x``) runs a short Icarus simulation
 from reset and fails when any control output is unknown after reset. A planted
 fault, kept as a patch among the test cases, must make it fail.
+
+Two proofs (``tests/formal``, ``make check-formal``) hold the bank rules of
+section 4.1 by k-induction with SymbiYosys and Yices. The response buffer's
+head can be popped in every cycle while every response in E0 is accepted, and
+the popped slot's data is at its bank's output in the next cycle, which
+assumes that the macro holds its read data over writes. With the record store
+and ``rau_rows`` as built, and record writes arriving three cycles after their
+pass takes its row, a write never meets a full buffer without an entry that
+drains, neither bank's load passes seven, the occupancy counts match the
+buffer, and a row is always offered while both banks have one ready. While
+both banks have a ready row in every cycle, neither holds more than five
+buffered writes. The proofs start the row allocator with any rows in use, and
+cover points show a full buffer, a bank at seven writes and a bank at five
+with both rows ready. The same run shows a counterexample of seven cycles in
+which dropped responses in E0 hold the head's bank and the walk waits. Planted
+faults, kept as patches among the test cases, must each give a
+counterexample (``make check-formal-fault``).
 
 11.4 Scripts of the project at sign-off
 ---------------------------------------
@@ -1149,6 +1193,14 @@ review, rows S13 to S16): the response buffer's read-ahead, the record store's
 write buffer and bank choice (section 4.1), and the resets of the core-state
 synchronizer and of the snapshot handshake's core side. The outline stays as
 frozen. Synthesis gives 106,652 cells against 101,303 before the change (run 29).
+
+The RTL was changed a third time at commits 554dd5c and 11dd563, for failing
+tests of the result rate with responses in orders that the interface allows
+(design review, row S17): the response buffer reads two slots in a cycle when
+no response is in E0, every pass takes the record bank with the smaller load,
+and a bank's row is offered only below the load limit, so the record store
+takes every read (section 4.1). The outline stays as frozen. Synthesis gives
+106,776 cells (run 31).
 
 13 Change order 1: combining off
 ================================

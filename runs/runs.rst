@@ -479,6 +479,20 @@ session of its own), where hold is the worst of all corners.
        588 windows together); LVS clean; 0 router violations
      - 122,742 placed, fill aside (8,622 taps)
      - 16,031 without macros
+   * - 30
+     - 554dd5c
+     - make signoff from a clean clone beside the locked limits, empty
+       build folder, 8 threads; the response buffer's double read-ahead and
+       the record bank choice by load; stopped in the trunk stage, because
+       the load limit of commit 11dd563 changed the RTL; clock stage setup
+       +3.1 ps and hold +1.7 ps; the figures are the global route's summary
+     - 1.8
+     - 0
+     - 3.9
+     - not read
+     - not run
+     - 106,887 synthesized
+     - not read
 
 Releases are named by commit, since the repository holds no tag. A release
 is one make signoff of the release commit itself, from a clean clone on an

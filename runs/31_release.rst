@@ -1,0 +1,67 @@
+=================================
+Run 31: release 1.7, make signoff
+=================================
+
+Run 31 lays out release 1.7. It started at 06:55 as ``make signoff`` of commit
+11dd563 from a clean clone placed beside the locked limits, on a build folder
+that started empty, 8 threads, with the pending list empty. The commit
+changes the RTL of the return path, so every stage runs from synthesis on.
+Run 30, the same of commit 554dd5c from 05:19, was stopped in its trunk stage
+when the load limit changed the RTL again (run table, row 30). The commits
+after 11dd563 change only the bench, the proofs and the documents, none of
+which is an input of a flow stage, so the release's own sign-off is
+``make signoff`` in the same clone brought to the release commit, with the
+flow stages up to date by their content keys. This record has no sign-off
+result yet.
+
+1 Cause and fix
+===============
+
+Release 1.6 lost result cycles with responses in orders that the interface
+allows (design review, row S17), and the requester's tags then ran out, so
+beats were lost too. The walk reads one record a cycle and the record and
+context stores run at their whole capacity, so a lost cycle never comes back.
+It lost cycles in two places. The response buffer read one slot a cycle ahead
+of the walk, so after pops in two consecutive cycles the new head could meet
+the E0 write on its bank. The record store's write buffer refused a walk read
+when it was full and every entry waited for the read's bank, and hits took
+the bank opposite their entry's last row, so a hot sector's hits kept writing
+the bank that the walk read.
+
+The response buffer now reads the slot after an unread head in the same cycle
+when no response is in E0. Every pass takes the record bank with the smaller
+load, which counts the buffered writes and the passes of the three cycles
+before, and a bank's row is offered only while its load is below seven. The
+write buffer then takes every read, and a pass that cannot be placed waits in
+C1. The rules are proved by ``make check-formal`` (specification, section
+11.3).
+
+The new cases of the ``table`` run fail on release 1.6's RTL and pass on
+11dd563 (Table 1, sign-off's ``bench`` with the bench of this release in
+both columns). At 554dd5c, which lacked the load limit, the first three
+pass and ``return_beyond`` gives 1,868 cycles without a result and 2,274
+beats.
+
+.. list-table:: Table 1. New tests before and after
+   :header-rows: 1
+
+   * - Case of the ``table`` run
+     - Release 1.6 RTL
+     - 11dd563
+   * - ``return_lag``: pool of 20 sectors, 16-cycle round trip, 10,000
+       cycles
+     - 47 cycles without a result
+     - none; 10,000 beats
+   * - ``return_order``: fresh and hot sectors in turns by op id parity,
+       5,000 cycles after 1,500
+     - 339 cycles without a result; 4,927 beats
+     - none; 5,000 beats
+   * - ``return_bound``: new sectors by op id parity, round trips of 88 to
+       176 cycles, 4,000 cycles
+     - 55 cycles without a result
+     - none; 4,000 beats
+   * - ``return_beyond``: the same at 288 to 432 cycles, rate printed only,
+       4,000-cycle window
+     - 1,859 cycles without a result; 2,284 beats; answers up to 707
+       cycles late
+     - none; 3,774 beats; answers within 432 cycles

@@ -33,7 +33,22 @@ four passes were not all taken, the first reads after a register reset
 returned 0, STATUS read 0x1 before the transfer after a core reset, and a
 counter read raced by a short core reset could capture a changing snapshot.
 Release 1.5 (60c7596, run 27) passed sign-off but has those faults and
-should not be integrated. Earlier releases are listed by commit in
+should not be integrated.
+
+Release 1.6 loses result cycles, and beats once the requester's tags all wait
+for results, with responses in some orders that the interface allows (design
+review, row S17). Commits 554dd5c and 11dd563 mend the return path: the
+response buffer reads two slots in a cycle when no response arrives, every
+pass takes the record bank with the smaller load, and a pass that would load a
+bank past seven writes waits in C1 instead of the walk. Results now come one
+a cycle for any order of responses, every beat is taken in any order for
+round trips of up to 176 cycles at 16 entries (interface, Table 8), and the
+bank rules are proved (specification, section 11.3). At commit c1b3954
+sign-off's lock, design, bench, coverage and mutant checks pass (all 50
+mutants caught), and its gatesim runs pass on run 31's synthesized netlist.
+Run 31 lays out the
+mended design for release 1.7, which is not signed off until its record
+lands. Earlier releases are listed by commit in
 `runs/runs.rst`: 1.4 (6811291, run 25) passed sign-off but fails V7.M7.EN.1
 on other DRC draws (run 26); 1.3 (69e1716, run 23) failed sign-off on the
 port-register bound alone; 1.2 (5efe2ec, run 21) on data slew and routing;
@@ -103,10 +118,11 @@ design review, and release 1.4 fails V7.M7.EN.1 on seeds 13, 15, 17 and 18
 
 Limits of the mended design:
 
-- The record store's write buffer refuses a walk read only when it is full and every entry waits for the read's bank. The bank choice and the eight entries keep that rare (none in the bench's 3,000-cycle workloads), but the loss is not bounded for every traffic (specification, section 6.3).
+- With responses in any order every beat is taken for round trips of up to 256 - 4 x `ENTRIES` - 16 cycles (176 at 16 entries), and in the order of their ops up to 432. Beyond 176 a bank can run out of rows, and an order that keeps the walk on one bank then leaves beats waiting in C1, which no choice of banks avoids for every order (specification, section 6.3); the results still come one a cycle, and the bench's `return_beyond` case takes 3,774 beats in 4,000.
+- A response that the RAU drops for an unknown or repeated id still holds its bank in E0, so the walk can wait a cycle behind it (specification, section 4.1); `make check-formal` shows a counterexample of seven cycles.
 - The response buffer's read-ahead relies on the macros holding their read data over writes, which the kit's macros are taken to do (specification, section 4); a macro with write-through read data would need the head's data in flops.
 - The raced counter reads of the `resets` run return a permitted value on release 1.5 as well, because the hazard is a capture of changing data that zero-delay simulation does not show; the assertion in `rau_regs` is what fails on release 1.5.
-- Coverage leaves one branch unreached: the zero of a counter read ended by a core reset before its acknowledge (`rau_regs.sv:277`).
+- Coverage leaves two branches unreached (341 of 343, sign-off's `coverage` at commit c1b3954): the zero of a counter read ended by a core reset before its acknowledge (`rau_regs.sv:277`), and a record write that arrives at a full write buffer (`rau_record_store.sv:119`), which a cover point of `make check-formal` reaches and no bench run does.
 
 Change order 1 is open: `rau_co1` has not been through sign-off, run 28's final netlist failed the scan shift simulation on gate names (the ECO file is fixed at cb69f8a but not run again), it has no hand-off views target, no DRC draws and no picture with the new cells marked, and the patched bench's extra mutant draws (seeds 2 and 3) left eight survivors in base logic without a better test. It is built on release 1.5, not on release 1.6.
 
@@ -134,13 +150,13 @@ Narrow margins and known limits:
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records, layout picture |
-| `tests/` | four-state reset check, floorplan and scan target check, planted faults in `tests/cases/` |
+| `tests/` | four-state reset check, floorplan and scan target check, formal proofs of the bank rules (`tests/formal/`), planted faults in `tests/cases/` |
 
 ## Tools
 
 The project needs the machine's `signoff` command (version 1.6d), which is its
 sign-off: only `SIGNOFF PASS` from it is signed off. It also needs Verilator,
-Icarus Verilog, Yosys with `read_slang`, OpenROAD, KLayout, rumur (Debian
+Icarus Verilog, Yosys with `read_slang`, SymbiYosys with Yices, OpenROAD, KLayout, rumur (Debian
 package, for `make model` only) and the ASAP7 platform of
 OpenROAD-flow-scripts, all used where they are installed.
 
@@ -152,7 +168,7 @@ The test command, which `.ci/run` calls:
 
 It runs the lock, design, bench, mutant and coverage checks of `signoff`, the
 reference model's self-test, the four-state reset simulation and its planted fault, the
-flow through placement, `signoff run --early` on the placed database, and the
+formal proofs of the bank rules and their planted faults, the flow through placement, `signoff run --early` on the placed database, and the
 floorplan and scan target check with its planted faults. It ends with a line
 that counts the steps passed and failed. The function checks and the flow run
 side by side. CI places the block in `build/ci/rau` without the timing
@@ -173,4 +189,5 @@ the timing-driven placement. Other targets:
 | `make signoff` | the whole flow from a clean checkout, then `signoff run signoff/rau.toml --record` and the project's own scripts: scan shift simulation through every chain, four-state reset simulation, utilization and outline, Vt mix and the compliance report, each script with its planted fault; the block is flat, so no timing across a hierarchy is run. Release 1.0 (run 16) is one `make signoff` from a clean checkout, 2 h 25 min; it ends `signoff: 2 failed` (the sign-off run on clock pin slew, and the compliance report on rule 1) |
 | `make model` | both Murphi models (outside CI) |
 | `make model-faults` | planted model faults, each must give a counterexample |
+| `make check-formal` | proofs of the response buffer's read-ahead and of the record bank choice (specification, section 11.3); `check-formal-fault` plants a fault in each, and each must give a counterexample |
 | `make lint` | Verilator lint of the RTL |
