@@ -65,3 +65,40 @@ beats.
      - 1,859 cycles without a result; 2,284 beats; answers up to 707
        cycles late
      - none; 3,774 beats; answers within 432 cycles
+
+2 Stages
+========
+
+Times are from the stage stamps of the build folder. The record was written
+while detailed routing ran, after its second pass.
+
+.. list-table:: Table 2. Run 31 by stage, so far
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+     - Time
+   * - synthesis, scan, rules
+     - 106,776 cells
+     - 4.1 min
+   * - floorplan
+     - 208.656 x 272.160 um, as frozen
+     - 2.8 min
+   * - placement
+     - 52% utilization
+     - 34.0 min
+   * - clock
+     - setup +7.2 ps, hold +3.8 ps; 2,063 hold buffers; 0 port registers
+       outside the bound at either corner
+     - 20.4 min
+   * - global route
+     - no overflow; setup -15.1 ps, the worst on the combine fold's
+       operand store write data, hold +5.0 ps
+     - 22.7 min
+   * - trunk
+     - 880 trunk nets held, 0 left to detailed routing
+     - 45.5 min
+   * - detailed route
+     - 41,581 violations after the first pass and 7,601 after the second;
+       running
+     - 
