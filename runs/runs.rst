@@ -493,6 +493,19 @@ session of its own), where hold is the worst of all corners.
      - not run
      - 106,887 synthesized
      - not read
+   * - 31
+     - 11dd563
+     - make signoff from a clean clone beside the locked limits, empty
+       build folder, 8 threads; the load limit added; in detailed routing
+       when recorded, the figures are the global route's summary
+       (``31_release.rst``)
+     - -15.1
+     - -118.1
+     - 5.0
+     - 0
+     - not yet
+     - 106,776 synthesized
+     - not read
 
 Releases are named by commit, since the repository holds no tag. A release
 is one make signoff of the release commit itself, from a clean clone on an
