@@ -14,6 +14,9 @@ which is an input of a flow stage, so the release's own sign-off is
 flow stages up to date by their content keys. This record has no sign-off
 result yet.
 
+.. image:: 31_final_small.png
+   :alt: routed rau, run 31
+
 1 Cause and fix
 ===============
 
@@ -69,10 +72,14 @@ beats.
 2 Stages
 ========
 
-Times are from the stage stamps of the build folder. The record was written
-while detailed routing ran, after its second pass.
+Times are from the stage stamps of the build folder. The flow stages ended
+at 11:37. That first start was then stopped, the clone was brought to commit
+3762aa3, and ``make signoff`` was started again at 11:38: every flow stage
+was up to date by its content key, so it went on with the views, the own
+scripts and the sign-off run, which were still running when this record was
+written.
 
-.. list-table:: Table 2. Run 31 by stage, so far
+.. list-table:: Table 2. Run 31 by stage
    :header-rows: 1
 
    * - Stage
@@ -99,6 +106,27 @@ while detailed routing ran, after its second pass.
      - 880 trunk nets held, 0 left to detailed routing
      - 45.5 min
    * - detailed route
-     - 41,581 violations after the first pass and 7,601 after the second;
-       running
-     - 
+     - 0 violations after 8 passes (41,581, 7,601, 5,624, 276, 3, 1, 1, 0)
+     - 121.3 min
+   * - change orders
+     - 197 SLVT swaps and 1 RVT swap, setup +9.2 ps, hold +1.6 ps, clock
+       pin slew 44.5 ps at TT, no net routed again
+     - 9.5 min
+   * - final
+     - fill, GDS, picture (``31_final_small.png``)
+     - 22.5 min
+
+The flow's final timing (Table 3) is the flow's own, before sign-off.
+
+.. table:: Table 3. Flow timing of the final database, ps
+
+   =====  =======  ========  ========
+   Mode   Corner   Setup     Hold
+   =====  =======  ========  ========
+   func   SS       +9.2      +15.9
+   func   TT       +94.7     +8.4
+   func   FF       +140.0    +1.6
+   shift  SS       +670.2    +15.9
+   shift  TT       +805.7    +8.4
+   shift  FF       +870.5    +1.6
+   =====  =======  ========  ========

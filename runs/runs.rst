@@ -496,14 +496,15 @@ session of its own), where hold is the worst of all corners.
    * - 31
      - 11dd563
      - make signoff from a clean clone beside the locked limits, empty
-       build folder, 8 threads; the load limit added; in detailed routing
-       when recorded, the figures are the global route's summary
-       (``31_release.rst``)
-     - -15.1
-     - -118.1
-     - 5.0
+       build folder, 8 threads; the load limit added; flow stages ended,
+       then started again in the same clone at commit 3762aa3 for the
+       views and sign-off, still running when recorded; the figures are the
+       flow's final timing (``31_release.rst``)
+     - 9.2
      - 0
-     - not yet
+     - 1.6
+     - 0
+     - 0 router violations after 8 passes; DRC and LVS not yet run
      - 106,776 synthesized
      - not read
 
