@@ -130,3 +130,17 @@ The flow's final timing (Table 3) is the flow's own, before sign-off.
    shift  TT       +805.7    +8.4
    shift  FF       +870.5    +1.6
    =====  =======  ========  ========
+
+3 Sign-off so far
+=================
+
+When this record was written at 12:38, the sign-off run of the second start
+had passed 22 checks and failed none: ``lock``, ``size``, ``structure``,
+``design``, ``bench``, ``placement``, ``equiv``, ``coverage``,
+``crossings``, ``grid``, ``rtl``, ``lvs``, ``gatesim``, ``power``,
+``macros``, ``electrical``, ``parasitics``, ``corners``, ``slack``, ``ir``,
+``mutants`` and ``drc``. ``routing`` and the remaining checks were still
+running, so release 1.7 is not signed off. Of the own scripts, the views and
+their read-back with the planted renamed pin, the compliance report and the
+scan shift simulation with its planted fault had passed, and the four-state
+reset check was running.
