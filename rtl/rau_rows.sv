@@ -49,19 +49,29 @@ module rau_rows
   end
 
   // Bank choice
-  // Every pass takes the bank with fewer writes buffered or on their way
-  // from C1 to the store, the other bank than the last on a tie. Records of
-  // one op may share a bank, since the walk reads one record a cycle from
-  // either bank. A bank's ready row is offered only while its load is below
-  // seven, so the write buffer never holds eight writes for the bank that
-  // the walk reads. When one bank is out of rows and the walk keeps reading
-  // the other, the pass waits in C1 and the walk never does.
+  // Every pass takes the bank with fewer rows in use, so that neither bank
+  // runs out of rows while the other has many. With equal rows in use it
+  // takes the bank with fewer writes buffered or on their way from C1 to the
+  // store, and the other bank than the last on a tie. Records of one op may
+  // share a bank, since the walk reads one record a cycle from either bank.
+  // A bank's ready row is offered only while its load is below seven, so the
+  // write buffer never holds eight writes for the bank that the walk reads;
+  // a pass then takes the other bank. When one bank is out of rows and the
+  // walk keeps reading the other, the pass waits in C1 and the walk never
+  // does.
   localparam int LOAD_LIMIT = 7;
 
   logic [2:0]      flight_valid;
   logic [2:0]      flight_bank;
   logic [1:0][4:0] bank_load;
   logic [1:0]      offer;
+
+  // Rows in use in bank 0 less those in bank 1: taken by a pass and not yet
+  // released by the return or retire walk. A ready row counts as free.
+  localparam int USE_W = ROW_W + 1;
+
+  logic signed [USE_W-1:0] use_surplus;
+  logic signed [USE_W-1:0] use_released;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -85,6 +95,8 @@ module rau_rows
     end
     if (offer != 2'b11) begin
       row_bank = offer[1];
+    end else if (use_surplus != '0) begin
+      row_bank = !use_surplus[USE_W-1];
     end else if (bank_load[0] != bank_load[1]) begin
       row_bank = bank_load[0] > bank_load[1];
     end else begin
@@ -100,6 +112,29 @@ module rau_rows
       take[bank]        = row_take && (row_bank == bank[0]);
       refill[bank]      = (!slot_valid[bank] || take[bank]) && search_found[bank];
       release_row[bank] = row_free_valid && (row_free_row[0] == bank[0]);
+    end
+  end
+
+  // The release is known at the start of the cycle and the pass late in C1,
+  // so the pass only selects between precomputed counts
+  always_comb begin
+    use_released = use_surplus;
+    if (release_row[0]) begin
+      use_released = use_released - USE_W'(1);
+    end else if (release_row[1]) begin
+      use_released = use_released + USE_W'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      use_surplus <= '0;
+    end else if (take[0]) begin
+      use_surplus <= use_released + USE_W'(1);
+    end else if (take[1]) begin
+      use_surplus <= use_released - USE_W'(1);
+    end else begin
+      use_surplus <= use_released;
     end
   end
 
