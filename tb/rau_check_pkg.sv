@@ -502,6 +502,8 @@ package rau_check_pkg;
           pick = turn_pick(now);
         end else if (parity_limit > 0) begin
           pick = parity_pick(now);
+        end else if (!out_of_order && !newest_first && answer_parity < 0) begin
+          pick = (flights[0].due <= now) ? 0 : -1;
         end else begin
           foreach (flights[i]) begin
             if (answer_parity < 0 || flights[i].id[0] == answer_parity[0]) begin

@@ -241,6 +241,7 @@ module rau_tb;
   int           window_length;
   int           window_beats;
   int           window_refused;
+  longint       first_refusal;
 
   // Remote ops by sector, kept while watched
   bit           rop_watch;
@@ -853,6 +854,9 @@ module rau_tb;
       req_data  <= current_offer.data;
       transfer = offering && req_ready;
       if (offering && !req_ready && window_start >= 0 && cycle < window_start + window_length) begin
+        if (window_refused == 0) begin
+          first_refusal = cycle - window_start;
+        end
         window_refused++;
       end
       if (transfer && verbose) begin
@@ -2286,6 +2290,7 @@ module rau_tb;
     starved_before = tag_starved;
     window_beats   = 0;
     window_refused = 0;
+    first_refusal  = -1;
     window_length  = length;
     window_start   = -1;
     window_armed   = 1'b1;
@@ -2504,6 +2509,7 @@ module rau_tb;
     beat_sequence         = 0;
     window_beats          = 0;
     window_refused        = 0;
+    first_refusal         = -1;
     window_length         = length;
     window_start          = -1;
     window_armed          = 1'b0;
@@ -2623,6 +2629,35 @@ module rau_tb;
     $display("return %s: %0d beats taken and %0d cycles without a result in the %0d-cycle window",
              name, window_beats, lag_in_window, window);
     check_counters("return beyond");
+  endtask
+
+  // Even beats on fresh sectors and odd beats on one hot sector, answered in
+  // op order at the in-order bound of 512 - 4 x ENTRIES - 16 cycles. Most
+  // rows are then in use, so they must stay split evenly between the banks.
+  // The window runs 16% past the first refusal of a bank choice by write
+  // load alone, which came 22,348 cycles into it.
+  task automatic test_return_rows();
+    int    round_trip;
+    string name;
+    string refusal;
+
+    return_layer();
+    round_trip            = 512 - 4 * ENTRIES - 16;
+    shape                 = SHAPE_ALTERNATE;
+    remote.round_trip_min = round_trip;
+    remote.round_trip_max = round_trip;
+    name = $sformatf("fresh and hot sectors in op order, round trip %0d", round_trip);
+    return_run(name, 0, 26_000, 1'b0);
+    refusal = (first_refusal < 0) ? "none" : $sformatf("%0d cycles into the window", first_refusal);
+    $display("return %s: first refusal %s, slowest answer %0d cycles", name, refusal, remote.slowest_answer);
+
+    // A later answer means that the layer waited for a response slot
+    held_cases++;
+    if (remote.slowest_answer > round_trip) begin
+      held_misses.push_back($sformatf("%s: an answer %0d cycles after its op, expected %0d with response slots free",
+                                      name, remote.slowest_answer, round_trip));
+    end
+    check_counters("return rows");
   endtask
 
   // ==========================================================================
@@ -2978,6 +3013,7 @@ module rau_tb;
     window_length       = 0;
     window_beats        = 0;
     window_refused      = 0;
+    first_refusal       = -1;
     return_watch        = 1'b0;
     held_cases          = 0;
     for (int key = 0; key < 512; key++) begin
@@ -3022,6 +3058,7 @@ module rau_tb;
       "return_order":  begin start_up(5);  test_return_order();  end
       "return_bound":  begin start_up(5);  test_return_bound();  end
       "return_beyond": begin start_up(5);  test_return_beyond(); end
+      "return_rows":   begin start_up(5);  test_return_rows();   end
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     for (int k = 1; k < test_list.size(); k++) begin
@@ -3031,6 +3068,7 @@ module rau_tb;
         "return_order":  test_return_order();
         "return_bound":  test_return_bound();
         "return_beyond": test_return_beyond();
+        "return_rows":   test_return_rows();
         default:         fail($sformatf("test %s cannot follow another test in one run", test_name));
       endcase
     end
