@@ -98,7 +98,8 @@ module rau_bank_choice_formal
   // The allocator is left out of the first reset, so it starts idle with any
   // set of rows in use, as after a long run whose rows are not yet freed. A
   // bank can then run out of rows within a few cycles, where a full reset
-  // would need 256 passes on that bank first.
+  // would need 256 passes on that bank first. Its count of rows in use starts
+  // at any value, which covers every bank choice between two offered banks.
   assign rows_rst = rst && started;
 
   // A freed row must be in use, neither free nor held ready
@@ -125,7 +126,9 @@ module rau_bank_choice_formal
   end
 
 `ifdef BOTH_READY
-  // Both banks keep a ready row, except in the cycle after a reset
+  // Both banks keep a ready row, except in the cycle after a reset. The
+  // choice by rows in use can still fill the bank that the walk reads up to
+  // the load limit.
   always_comb begin
     if (!reset_before) begin
       assume (u_rows.slot_valid == 2'b11);
@@ -166,18 +169,6 @@ module rau_bank_choice_formal
       flight_bank: assert (((u_rows.flight_bank ^ pass_bank) & pass_valid) == '0);
     end
   end
-
-`ifdef BOTH_READY
-  // With both banks offered, a pass goes to a bank whose load is not above
-  // the other's, and the bank that no read takes drains unless it holds only
-  // passes in flight. Neither load passes five and together they stay below
-  // ten, so neither reaches the limit.
-  always_comb begin
-    if (started) begin
-      load_bound: assert (load[0] <= 5'd5 && load[1] <= 5'd5 && load[0] + load[1] <= 5'd9);
-    end
-  end
-`endif
 
   // Age order is a total order on the valid entries
   logic [BUFFER-1:0] valid;
@@ -245,23 +236,16 @@ module rau_bank_choice_formal
     end
   end
 
-`ifdef BOTH_READY
-  // Neither bank holds more than five buffered writes
-  always_comb begin
-    if (started) begin
-      pending_margin: assert (bank_pending[0] <= 4'd5 && bank_pending[1] <= 4'd5);
-    end
-  end
-`endif
-
 `ifdef COVER
   // Reachable cases
   always_comb begin
     if (started) begin
       write_held: cover (write_valid && read_request && read_row[0] == write_row[0]);
 `ifdef BOTH_READY
-      bank_five: cover (bank_pending[0] == 4'd5);
+      bank_seven: cover (bank_pending[0] == 4'd7);
 `else
+      use_over_load: cover (row_take && row_available == 2'b11 && u_rows.use_surplus != '0
+                            && load[row_bank] > load[!row_bank]);
       full_write: cover (!rst && write_valid && u_store.full);
       bank_limit: cover (bank_pending[0] == 4'd7 && read_request && !read_row[0]);
       offer_held: cover (u_rows.slot_valid[0] && !row_available[0] && row_take);

@@ -20,9 +20,10 @@ PROOFS = [
     ("response_buffer", "data", ["last_read", "popped_data"]),
     ("response_buffer", "cover", []),
     ("bank_choice", "prove", ["no_overflow", "pending_limit", "pending_count", "both_offered"]),
-    ("bank_choice", "margin", ["pending_margin"]),
     ("bank_choice", "cover", []),
-    ("bank_choice", "margin_cover", []),
+    ("bank_choice", "ready_cover", []),
+    ("rows", "count", ["free_count", "use_count", "balance_step", "use_range"]),
+    ("rows", "cover", []),
 ]
 
 # Configuration, task, property that the design does not hold: a response
@@ -39,6 +40,7 @@ FAULTS = [
     ("formal_bank_choice_no_flight", "bank_choice", "prove", "pending_limit"),
     ("formal_bank_choice_hits", "bank_choice", "prove", "pending_limit"),
     ("formal_record_store_pending", "bank_choice", "prove", "pending_count"),
+    ("formal_rows_take_release", "rows", "count", "use_count"),
 ]
 
 # Tool time limit for one task, beyond the timeout in the configurations
