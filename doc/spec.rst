@@ -281,22 +281,27 @@ next read, and a write leaves the read data unchanged.
 
 The record and context stores share one row address. The bank is ``row[0]``
 and the address within the bank is ``row[8:1]``. Every pass takes the bank
-with the smaller load, which is the number of writes that the write buffer
-holds for the bank plus the passes that took the bank in the three cycles
-before and have not yet reached the store. On a tie the pass takes the bank
-opposite the last row taken. A bank's ready row is offered only while the
-bank's load is below seven, and when only one bank offers a row the pass takes
-that bank, or waits in C1 when neither does. The records of one op may share a
-bank, because the walk reads one record a cycle from either bank.
+with fewer rows in use, so that neither bank runs out of rows while the other
+has many. A row is in use from the pass that takes it until the walk releases
+it, and ``rau_rows`` counts the difference between the banks. With equal rows
+in use the pass takes the bank with the smaller load, which is the number of
+writes that the write buffer holds for the bank plus the passes that took the
+bank in the three cycles before and have not yet reached the store, and on a
+tie the bank opposite the last row taken. A bank's ready row is offered only
+while the bank's load is below seven, and when only one bank offers a row the
+pass takes that bank, or waits in C1 when neither does. The records of one op
+may share a bank, because the walk reads one record a cycle from either bank.
 
 A write buffer of eight entries, shared by both banks and drained oldest first
 within a bank, holds writes that meet a read on their bank. In each cycle a
 read wins its bank and the other bank drains its oldest write. When the buffer
 is full, the arriving write takes the entry that drains in that cycle. The
 load limit keeps at most seven writes for either bank, so that entry always
-exists and the walk's read is never refused. While both banks have a ready row
-in every cycle, the bank choice holds at most five writes for either bank, so
-the limit never holds a pass back (section 11.3). A read is issued even when
+exists and the walk's read is never refused. Passes go to the bank that the
+walk reads until its load reaches the limit, and then to the other bank. The
+two loads together never exceed the eight buffered writes and three passes in
+flight, so both cannot reach seven at once, and a pass never waits while both
+banks have a ready row (section 11.3). A read is issued even when
 its row waits in the buffer. The row is compared
 with the buffered rows and the arriving write, and the newest match is
 registered beside the read, so the walk takes that copy in place of the
@@ -467,6 +472,18 @@ pins and between the east pins and W2, and one row for each cycle of the round
 trip from ``rop_valid`` to ``rsp_valid``. The round trip may therefore reach
 512 - 4 x ``ENTRIES`` - 16 cycles at full rate, which is 432 cycles at 16
 entries, with responses in the order of their ops.
+
+That count needs the two banks to fill alike. The bank choice of section 4.1
+sends each pass to the bank with fewer rows in use. At one pass a cycle the
+difference between the banks can then grow only while that bank is at the
+load limit, which needs the walk to have read it in most of the cycles before,
+and once the walk reads the other bank the difference shrinks by one or two
+rows a cycle. Open entries also hold fewer rows than the four set aside for each,
+because an entry closes at its fourth pass and the age limit closes the rest,
+and those rows take up the difference. The bench holds the bound with fresh
+and hot sectors in op order at 432 cycles (Table 19), the traffic that drove
+the banks apart under a choice by load alone. The margin is not proved for
+every traffic.
 
 With responses in any order, one bank can run out of rows while the other has
 many. Passes must then take the bank that the walk reads, and they wait in C1
@@ -1101,9 +1118,13 @@ runs, each selected by ``+test``.
                          trips of 100 to 250 cycles (``return_order``), and
                          new sectors answered by op id parity at round trips
                          of 88 to 176 cycles (``return_bound``), each with
-                         every beat taken; and the same beyond the bound at
+                         every beat taken; the same beyond the bound at
                          round trips of 288 to 432 cycles
-                         (``return_beyond``), whose beats are printed only
+                         (``return_beyond``), whose beats are printed only;
+                         and fresh and hot sectors answered in op order at
+                         the in-order bound of 432 cycles for 26,000 cycles
+                         (``return_rows``), with every beat taken and no
+                         answer later than the bound
    ``rates``             8-lane and 24-lane warps, the pattern A, B, B, C, D, D,
                          a round trip of 368 cycles, age limit 255, 3,000
                          cycles of single-sector beats on nine and 13 sectors
@@ -1126,7 +1147,7 @@ The four-state reset check (``tests/reset_x``) runs a short Icarus simulation
 from reset and fails when any control output is unknown after reset. A planted
 fault, kept as a patch among the test cases, must make it fail.
 
-Two proofs (``tests/formal``, ``make check-formal``) hold the bank rules of
+Three proofs (``tests/formal``, ``make check-formal``) hold the bank rules of
 section 4.1 by k-induction with SymbiYosys and Yices. The response buffer's
 head can be popped in every cycle while every response in E0 is accepted, and
 the popped slot's data is at its bank's output in the next cycle, which
@@ -1134,14 +1155,21 @@ assumes that the macro holds its read data over writes. With the record store
 and ``rau_rows`` as built, and record writes arriving three cycles after their
 pass takes its row, a write never meets a full buffer without an entry that
 drains, neither bank's load passes seven, the occupancy counts match the
-buffer, and a row is always offered while both banks have one ready. While
-both banks have a ready row in every cycle, neither holds more than five
-buffered writes. The proofs start the row allocator with any rows in use, and
-cover points show a full buffer, a bank at seven writes and a bank at five
-with both rows ready. The same run shows a counterexample of seven cycles in
-which dropped responses in E0 hold the head's bank and the walk waits. Planted
-faults, kept as patches among the test cases, must each give a
-counterexample (``make check-formal-fault``).
+buffer, and a row is always offered while both banks have one ready. These
+proofs start the row allocator with any rows in use and its count of rows in
+use at any value, so they hold for every bank choice between two offered
+banks. A third proof takes ``rau_rows`` alone with any buffered-write counts:
+the count equals the difference of the banks' rows in use, and a pass taken
+with both banks offered goes to the bank with fewer rows in use, so that the
+pass never widens the difference. The free rows of each bank are counted there
+by a tree of counters, each node checked against the rows below it, because a
+sum of 256 bits does not close by induction in useful time. Cover points show
+a full buffer, a bank at seven writes while both banks keep a ready row, and a
+pass that takes the bank with fewer rows in use against the larger load. The
+same run shows a counterexample of seven cycles in which dropped responses in
+E0 hold the head's bank and the walk waits. Planted faults, kept as patches
+among the test cases, must each give a counterexample (``make
+check-formal-fault``).
 
 11.4 Scripts of the project at sign-off
 ---------------------------------------
@@ -1201,6 +1229,11 @@ no response is in E0, every pass takes the record bank with the smaller load,
 and a bank's row is offered only below the load limit, so the record store
 takes every read (section 4.1). The outline stays as frozen. Synthesis gives
 106,776 cells (run 31).
+
+The RTL was changed a fourth time at commit 8fca10a, for a failing test of the
+beat rate with responses in the order of their ops (design review, row S18):
+every pass takes the record bank with fewer rows in use before the one with
+the smaller load (section 4.1). The outline stays as frozen.
 
 13 Change order 1: combining off
 ================================

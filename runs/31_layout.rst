@@ -1,18 +1,17 @@
-=================================
-Run 31: release 1.7, make signoff
-=================================
+=========================================
+Run 31: layout of commit 11dd563, stopped
+=========================================
 
-Run 31 lays out release 1.7. It started at 06:55 as ``make signoff`` of commit
-11dd563 from a clean clone placed beside the locked limits, on a build folder
-that started empty, 8 threads, with the pending list empty. The commit
-changes the RTL of the return path, so every stage runs from synthesis on.
-Run 30, the same of commit 554dd5c from 05:19, was stopped in its trunk stage
-when the load limit changed the RTL again (run table, row 30). The commits
-after 11dd563 change only the bench, the proofs and the documents, none of
-which is an input of a flow stage, so the release's own sign-off is
-``make signoff`` in the same clone brought to the release commit, with the
-flow stages up to date by their content keys. This record has no sign-off
-result yet.
+Run 31 laid out commit 11dd563 for release 1.7. It started at 06:55 as
+``make signoff`` of that commit from a clean clone placed beside the locked
+limits, on a build folder that started empty, 8 threads, with the pending
+list empty. The commit changes the RTL of the return path, so every stage ran
+from synthesis on. Run 30, the same of commit 554dd5c from 05:19, was stopped
+in its trunk stage when the load limit changed the RTL again (run table, row
+30). Every flow stage ended, and the views, the own scripts and part of the
+sign-off run passed, but the run was stopped before a verdict when commit
+8fca10a changed the record bank choice (design review, row S18). That commit
+is laid out as run 32, so run 31 is no release.
 
 .. image:: 31_final_small.png
    :alt: routed rau, run 31
@@ -76,8 +75,7 @@ Times are from the stage stamps of the build folder. The flow stages ended
 at 11:37. That first start was then stopped, the clone was brought to commit
 3762aa3, and ``make signoff`` was started again at 11:38: every flow stage
 was up to date by its content key, so it went on with the views, the own
-scripts and the sign-off run, which were still running when this record was
-written.
+scripts and the sign-off run (section 3).
 
 .. list-table:: Table 2. Run 31 by stage
    :header-rows: 1
@@ -131,16 +129,24 @@ The flow's final timing (Table 3) is the flow's own, before sign-off.
    shift  FF       +870.5    +1.6
    =====  =======  ========  ========
 
-3 Sign-off so far
-=================
+3 Sign-off
+==========
 
-When this record was written at 12:38, the sign-off run of the second start
-had passed 22 checks and failed none: ``lock``, ``size``, ``structure``,
-``design``, ``bench``, ``placement``, ``equiv``, ``coverage``,
-``crossings``, ``grid``, ``rtl``, ``lvs``, ``gatesim``, ``power``,
-``macros``, ``electrical``, ``parasitics``, ``corners``, ``slack``, ``ir``,
-``mutants`` and ``drc``. ``routing`` and the remaining checks were still
-running, so release 1.7 is not signed off. Of the own scripts, the views and
-their read-back with the planted renamed pin, the compliance report and the
-scan shift simulation with its planted fault had passed, and the four-state
-reset check was running.
+The end of a working session stopped the second start at 12:40. By then the
+sign-off run had passed 22 checks and failed none: ``lock``, ``size``,
+``structure``, ``design``, ``bench``, ``placement``, ``equiv``,
+``coverage``, ``crossings``, ``grid``, ``rtl``, ``lvs``, ``gatesim``,
+``power``, ``macros``, ``electrical``, ``parasitics``, ``corners``,
+``slack``, ``ir``, ``mutants`` and ``drc``. ``routing`` and the remaining
+checks had not ended.
+
+A third start, ``make signoff`` in a new clone of commit 922403a on the same
+build folder, began at 13:20 with every flow stage and the views up to date.
+Its own scripts all passed, each with its planted fault failing: the scan
+shift simulation through every chain, the four-state reset check, the final
+floorplan, the Vt mix, the compliance report and the views with their
+read-back. Its sign-off run was stopped at 13:45, 25 minutes in, when commit
+8fca10a changed the RTL, after ``lock``, ``size``, ``structure``, ``design``,
+``bench``, ``placement``, ``coverage``, ``equiv``, ``grid``, ``crossings``,
+``rtl`` and ``gatesim`` had passed and none had failed. ``routing``,
+``clocks`` and the other checks that follow were never run on this layout.

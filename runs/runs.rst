@@ -496,17 +496,31 @@ session of its own), where hold is the worst of all corners.
    * - 31
      - 11dd563
      - make signoff from a clean clone beside the locked limits, empty
-       build folder, 8 threads; the load limit added; flow stages ended,
-       then started again in the same clone at commit 3762aa3 for the
-       views and sign-off, still running when recorded; the figures are the
-       flow's final timing (``31_release.rst``)
+       build folder, 8 threads; the load limit added; flow stages ended;
+       started again twice for the views and sign-off with the stages up
+       to date, and stopped without a verdict when commit 8fca10a changed
+       the RTL; the figures are the flow's final timing
+       (``31_layout.rst``)
      - 9.2
      - 0
      - 1.6
      - 0
-     - 0 router violations after 8 passes; DRC and LVS not yet run
+     - 0 router violations after 8 passes; DRC (default draw) and LVS
+       passed in the stopped sign-off run
      - 106,776 synthesized
      - not read
+   * - 32
+     - 8fca10a
+     - make signoff from a clean clone beside the locked limits, empty
+       build folder, 8 threads; the record bank choice by rows in use;
+       running when recorded (``32_release.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Releases are named by commit, since the repository holds no tag. A release
 is one make signoff of the release commit itself, from a clean clone on an
