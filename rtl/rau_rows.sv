@@ -49,17 +49,19 @@ module rau_rows
   end
 
   // Bank choice
-  // Every pass takes the bank with fewer rows in use, so that neither bank
-  // runs out of rows while the other has many. With equal rows in use it
-  // takes the bank with fewer writes buffered or on their way from C1 to the
-  // store, and the other bank than the last on a tie. Records of one op may
-  // share a bank, since the walk reads one record a cycle from either bank.
-  // A bank's ready row is offered only while its load is below seven, so the
-  // write buffer never holds eight writes for the bank that the walk reads;
-  // a pass then takes the other bank. When one bank is out of rows and the
-  // walk keeps reading the other, the pass waits in C1 and the walk never
-  // does.
+  // Passes take the two banks in turn, so that writes and, with responses in
+  // op order, the walk's reads spread evenly over them. Once the banks' rows
+  // in use differ by USE_SPREAD or more, every pass takes the bank with fewer
+  // until they are closer. Steering every pass by rows in use instead lets
+  // the banks swing apart when the emptier bank sits at the load limit, and
+  // steering by load alone lets them drift. Records of one op may share a
+  // bank, since the walk reads one record a cycle from either bank. A bank's
+  // ready row is offered only while its load is below seven, so the write
+  // buffer never holds eight writes for the bank that the walk reads; a pass
+  // then takes the other bank. When one bank is out of rows and the walk
+  // keeps reading the other, the pass waits in C1 and the walk never does.
   localparam int LOAD_LIMIT = 7;
+  localparam int USE_SPREAD = 8;
 
   logic [2:0]      flight_valid;
   logic [2:0]      flight_bank;
@@ -95,10 +97,8 @@ module rau_rows
     end
     if (offer != 2'b11) begin
       row_bank = offer[1];
-    end else if (use_surplus != '0) begin
+    end else if (use_surplus >= USE_W'(USE_SPREAD) || use_surplus <= -USE_W'(USE_SPREAD)) begin
       row_bank = !use_surplus[USE_W-1];
-    end else if (bank_load[0] != bank_load[1]) begin
-      row_bank = bank_load[0] > bank_load[1];
     end else begin
       row_bank = !last_bank;
     end
