@@ -127,8 +127,8 @@ module rau_bank_choice_formal
 
 `ifdef BOTH_READY
   // Both banks keep a ready row, except in the cycle after a reset. The
-  // choice by rows in use can still fill the bank that the walk reads up to
-  // the load limit.
+  // bank choice can still fill the bank that the walk reads up to the load
+  // limit.
   always_comb begin
     if (!reset_before) begin
       assume (u_rows.slot_valid == 2'b11);
@@ -244,8 +244,12 @@ module rau_bank_choice_formal
 `ifdef BOTH_READY
       bank_seven: cover (bank_pending[0] == 4'd7);
 `else
-      use_over_load: cover (row_take && row_available == 2'b11 && u_rows.use_surplus != '0
-                            && load[row_bank] > load[!row_bank]);
+      spread_fewer: cover (row_take && row_available == 2'b11 && row_bank == u_rows.last_bank
+                           && (u_rows.use_surplus == 10'sd8 ? row_bank
+                               : u_rows.use_surplus == -10'sd8 && !row_bank));
+      turn_fuller: cover (row_take && row_available == 2'b11 && row_bank != u_rows.last_bank
+                          && (u_rows.use_surplus == 10'sd7 ? !row_bank
+                              : u_rows.use_surplus == -10'sd7 && row_bank));
       full_write: cover (!rst && write_valid && u_store.full);
       bank_limit: cover (bank_pending[0] == 4'd7 && read_request && !read_row[0]);
       offer_held: cover (u_rows.slot_valid[0] && !row_available[0] && row_take);

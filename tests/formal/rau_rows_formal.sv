@@ -180,23 +180,63 @@ module rau_rows_formal
     end
   end
 
-  // A pass offered both banks takes the one with fewer rows in use, so the
-  // pass moves the count one step towards zero from where the release of its
-  // cycle leaves it. The choice reads the count before that release, so a
-  // count of one that the release brings to zero ends at one on the other
-  // side, and the count never grows past its value before the cycle.
-  logic              balance_check = 1'b0;
-  logic              balance_fewer;
-  logic signed [9:0] balance_before;
-  logic signed [9:0] balance_expected;
+  // A pass is never refused while either bank is offered
+  always_comb begin
+    if (started && row_available != 2'b00) begin
+      offer_taken: assert (row_available[row_bank]);
+    end
+  end
+
+  // Bank of the last pass. The allocator starts as after a pass on the bank
+  // that it holds as the last, and after a reset the first pass may take
+  // either bank.
+  logic previous_valid = 1'b1;
+  logic previous_bank;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      previous_valid <= 1'b0;
+    end else if (row_take) begin
+      previous_valid <= 1'b1;
+      previous_bank  <= row_bank;
+    end
+  end
+
+  always_comb begin
+    if (!started) begin
+      assume (previous_bank == u_rows.last_bank);
+    end
+    if (started && previous_valid) begin
+      last_pass: assert (previous_bank == u_rows.last_bank);
+    end
+  end
+
+  // A pass offered both banks while their rows in use differ by eight or more
+  // takes the one with fewer, so the pass moves the count one step towards
+  // zero from where the release of its cycle leaves it, and the count never
+  // grows past its value before the cycle. Closer than eight, the pass takes
+  // the bank opposite the last pass.
+  localparam int SPREAD = 8;
 
   function automatic logic [9:0] magnitude(logic signed [9:0] value);
     return value < 0 ? 10'(-value) : 10'(value);
   endfunction
 
+  logic              spread;
+  logic              balance_check = 1'b0;
+  logic              balance_spread;
+  logic              balance_fewer;
+  logic              balance_opposite;
+  logic signed [9:0] balance_before;
+  logic signed [9:0] balance_expected;
+
+  assign spread = magnitude(surplus) >= 10'(SPREAD);
+
   always_ff @(posedge clk) begin
-    balance_check    <= started && !rst && row_take && row_available == 2'b11 && surplus != '0;
+    balance_check    <= started && !rst && row_take && row_available == 2'b11;
+    balance_spread   <= spread;
     balance_fewer    <= in_use[row_bank] < in_use[!row_bank];
+    balance_opposite <= !previous_valid || row_bank != previous_bank;
     balance_before   <= surplus;
     balance_expected <= surplus
                         + (row_bank ? -10'sd1 : 10'sd1)
@@ -205,8 +245,27 @@ module rau_rows_formal
 
   always_comb begin
     if (started && balance_check) begin
-      balance_step: assert (balance_fewer && surplus == balance_expected
-                            && magnitude(surplus) <= magnitude(balance_before));
+      balance_step: assert (balance_spread ? balance_fewer && surplus == balance_expected
+                                             && magnitude(surplus) <= magnitude(balance_before)
+                                           : balance_opposite);
+    end
+  end
+
+  // Passes in two following cycles, each offered both banks at a difference
+  // below eight, take different banks
+  logic turn_check = 1'b0;
+  logic turn_bank;
+  logic turn_now;
+
+  always_ff @(posedge clk) begin
+    turn_check <= started && turn_now;
+    turn_bank  <= row_bank;
+  end
+
+  always_comb begin
+    turn_now = !rst && row_take && row_available == 2'b11 && !spread;
+    if (started && turn_check && turn_now) begin
+      use_turns: assert (row_bank != turn_bank);
     end
   end
 
@@ -214,9 +273,11 @@ module rau_rows_formal
   // Reachable cases
   always_comb begin
     if (started) begin
-      balance_taken: cover (balance_check);
-      balance_crossed: cover (balance_check && magnitude(balance_before) == 10'd1
-                              && surplus == -balance_before);
+      balance_spread_taken: cover (balance_check && balance_spread);
+      balance_turn_taken: cover (balance_check && !balance_spread);
+      turns_taken: cover (turn_check && turn_now);
+      spread_released: cover (balance_check && balance_spread
+                              && magnitude(balance_before) == 10'(SPREAD) && surplus == balance_before);
     end
   end
 `endif

@@ -22,7 +22,8 @@ PROOFS = [
     ("bank_choice", "prove", ["no_overflow", "pending_limit", "pending_count", "both_offered"]),
     ("bank_choice", "cover", []),
     ("bank_choice", "ready_cover", []),
-    ("rows", "count", ["free_count", "use_count", "balance_step", "use_range"]),
+    ("rows", "count", ["free_count", "use_count", "use_range", "offer_taken", "last_pass",
+                       "balance_step", "use_turns"]),
     ("rows", "cover", []),
 ]
 
@@ -41,6 +42,8 @@ FAULTS = [
     ("formal_bank_choice_hits", "bank_choice", "prove", "pending_limit"),
     ("formal_record_store_pending", "bank_choice", "prove", "pending_count"),
     ("formal_rows_take_release", "rows", "count", "use_count"),
+    ("formal_rows_spread_strict", "rows", "count", "balance_step"),
+    ("formal_rows_turn_same", "rows", "count", "use_turns"),
 ]
 
 # Tool time limit for one task, beyond the timeout in the configurations
@@ -66,7 +69,7 @@ def run_task(source, config, task, work):
         result = subprocess.run(command, cwd=source, capture_output=True, text=True, timeout=LIMIT)
         output = result.stdout + result.stderr
     except subprocess.TimeoutExpired:
-        return {"status": "TIMEOUT", "failures": {}, "reached": [], "seconds": float(LIMIT)}
+        return {"status": "TIMEOUT", "failures": {}, "inductive": set(), "reached": [], "seconds": float(LIMIT)}
     seconds = time.monotonic() - start
     work.mkdir(parents=True, exist_ok=True)
     (work / "run.log").write_text(output)
@@ -78,6 +81,7 @@ def run_task(source, config, task, work):
     summary = work / status
     lines = summary.read_text().splitlines() if summary.is_file() else []
     failures = {}
+    inductive = set()
     reached = []
     trace = None
     for line in lines:
@@ -91,10 +95,14 @@ def run_task(source, config, task, work):
             cycles = int(found.group(2)) + 1
             if name not in failures or cycles < failures[name][0]:
                 failures[name] = (cycles, trace)
+        found = re.match(r"\s*failed assertion \S*?([A-Za-z_]\w*) at \S+$", line)
+        if found:
+            inductive.add(found.group(1))
         found = re.match(r"\s*reached cover statement \S+ at \S+ step (\d+)$", line)
         if found:
             reached.append(int(found.group(1)) + 1)
-    return {"status": status, "failures": failures, "reached": reached, "seconds": seconds}
+    return {"status": status, "failures": failures, "inductive": inductive, "reached": reached,
+            "seconds": seconds}
 
 
 def relative(path):
@@ -128,8 +136,10 @@ def proofs(build):
                 print(f"FORMAL FAIL {name} {prop}: counterexample of {cycles} cycles, {relative(trace)}, {seconds}")
             else:
                 others = ", ".join(sorted(result["failures"])) or "none"
+                unclosed = ", ".join(sorted(result["inductive"])) or "none"
                 print(f"FORMAL FAIL {name} {prop}: {result['status']}, not proved at depth "
-                      f"{depth_of(config, task)}, assertions failed: {others}, {seconds}")
+                      f"{depth_of(config, task)}, assertions failed: {others}, "
+                      f"induction failed: {unclosed}, {seconds}")
 
     # A witness passes only with its counterexample
     for config, task, prop in WITNESSES:
