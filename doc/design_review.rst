@@ -23,9 +23,10 @@ of sign-off's DRC windows on release 1.4. Rows S13 to S16 are faults of
 release 1.5 found afterwards by simulating the rules of the requirements and
 the interface, the rates with multi-pass ops and the register port around
 resets, and row S17 a fault of release 1.6 found the same way with responses
-in an order that the interface allows. Row S18 is a fault of row S17's first
-fix, found by simulating the first bound of the interface's Table 8 with
-responses in op order. Rows E1 to E5 are the faults
+in an order that the interface allows. Row S18 is a fault of row S17's fix,
+found by simulating the first bound of the interface's Table 8 with
+responses in op order, and row S19 a fault of row S18's first fix, found by a
+search of in-order workloads within that bound. Rows E1 to E5 are the faults
 that a review of change order 1 (specification, section 13) showed. The last
 column names the testbench runs (``+test``), the protocol models and the flow
 runs that cover each row, and a covering run that has not been made yet is
@@ -558,16 +559,16 @@ marked planned. Table 1 lists the findings.
        with the smaller load of buffered and in-flight writes, and a bank's
        row is offered only while that load is below seven, so the write
        buffer takes every walk read and a pass that cannot be placed waits
-       in C1 (specification, section 4.1). Row S18 puts rows in use ahead
-       of the load in that choice. The rules are proved (section 11.3).
-       Results come one a cycle for any order and round trip, and every
+       in C1 (specification, section 4.1). Rows S18 and S19 replace that
+       choice: passes now take the banks in turn, under the same limit. The
+       rules are proved (section 11.3). Results come one a cycle for any order and round trip, and every
        beat is taken in any order up to a round trip of
        256 - 4 x ``ENTRIES`` - 16 cycles; no bank choice takes every beat
        for every order much further (section 6.3).
      - ``+test=table,...``: return_lag and return_order (no cycle without a
        result, 10,000 and 5,000 beats), return_bound (no cycle without a
        result, 4,000 beats) and return_beyond (no cycle without a result,
-       3,758 beats in 4,000); ``make check-formal``; run 32 (release 1.7):
+       3,753 beats in 4,000); ``make check-formal``; run 33 (release 1.7):
        sign-off's bench and gatesim (planned)
    * - S18
      - Record banks with responses in op order. Even beats on fresh
@@ -579,14 +580,29 @@ marked planned. Table 1 lists the findings.
        the load limit waited in C1: 12 beats refused in the first 26,000
        cycles, the first after 22,348.
      - serious
-     - Every pass takes the bank with fewer rows in use, then the one with
-       the smaller load, under the same load limit (specification, section
-       4.1). The difference between the banks can grow only while the
-       bank with fewer rows is at the limit (section 6.3). This is measured
-       on the bench's workloads and not proved for every traffic.
+     - The bank choice counts the rows in use of each bank (specification,
+       section 4.1), and row S19 gives the rule that uses the count.
      - ``+test=table,...``: return_rows (26,000 beats in 26,000 cycles,
        none refused); ``make check-formal`` (the count of rows in use); run
-       32 (release 1.7): sign-off's bench and gatesim (planned)
+       33 (release 1.7): sign-off's bench and gatesim (planned)
+   * - S19
+     - Record banks, first fix of row S18. Every pass took the bank with
+       fewer rows in use. Four-beat warps on 13 sectors in turn, age limit
+       64, every op answered 423 cycles after it leaves: the emptier bank
+       sat at the load limit, so each pass took whichever bank the walk did
+       not read, the difference followed the walk's bank sequence, and one
+       bank ran out of rows while the other, with 30 free, was at the
+       limit. 2 beats refused in 50,000 cycles; 12 sectors in turn at 429
+       cycles likewise.
+     - serious
+     - Passes take the banks in turn, and the bank with fewer rows in use
+       once the banks differ by eight (specification, section 4.1). In op
+       order this spreads both the writes and the walk's reads evenly, and
+       the spread corrects what turns alone leave. Shown on the bench's
+       workloads, not proved for every traffic (section 6.3).
+     - ``+test=table,...``: return_turns (planned figures); ``make
+       check-formal`` (the rule); run 33 (release 1.7): sign-off's bench
+       and gatesim (planned)
    * - E1
      - Change order 1, bit set, one single-sector beat a cycle on one word.
        Had the bit only entered the fourth-pass and age close terms, an

@@ -434,8 +434,9 @@ The RAU holds 512 pass records, 256 in each of two banks. With responses
 withheld and credits available, passes keep being accepted until exactly 512
 records are held by ops in flight and open entries, so the first bound above
 is the record count less what the open entries and the pipeline can hold.
-Each pass takes the bank with fewer records in use, which keeps the two banks
-alike with responses in the order of their ops (specification, section 6.3).
+Passes take the two banks in turn, and the bank with fewer records in use once
+the banks differ by eight, which keeps them alike with responses in the order
+of their ops (specification, section 6.3).
 With responses in any order, a bank can run out of records while the other
 has many, so the second bound counts one bank's records. Beyond it an order
 that answers the ops of one bank for long can leave beats waiting, but never

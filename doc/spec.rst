@@ -280,28 +280,29 @@ next read, and a write leaves the read data unchanged.
 --------------
 
 The record and context stores share one row address. The bank is ``row[0]``
-and the address within the bank is ``row[8:1]``. Every pass takes the bank
-with fewer rows in use, so that neither bank runs out of rows while the other
-has many. A row is in use from the pass that takes it until the walk releases
-it, and ``rau_rows`` counts the difference between the banks. With equal rows
-in use the pass takes the bank with the smaller load, which is the number of
-writes that the write buffer holds for the bank plus the passes that took the
-bank in the three cycles before and have not yet reached the store, and on a
-tie the bank opposite the last row taken. A bank's ready row is offered only
-while the bank's load is below seven, and when only one bank offers a row the
-pass takes that bank, or waits in C1 when neither does. The records of one op
-may share a bank, because the walk reads one record a cycle from either bank.
+and the address within the bank is ``row[8:1]``. Passes take the two banks in
+turn, so that the writes and, with responses in op order, the walk's reads
+spread evenly over them. Once the banks' rows in use differ by eight or more,
+every pass takes the bank with fewer until they are closer. A row is in use
+from the pass that takes it until the walk releases it, and ``rau_rows``
+counts the difference between the banks. A bank's ready row is offered only
+while the bank's load is below seven. The load is the number of writes that
+the write buffer holds for the bank plus the passes that took the bank in the
+three cycles before and have not yet reached the store. When only one bank
+offers a row the pass takes that bank, or waits in C1 when neither does. The
+records of one op may share a bank, because the walk reads one record a cycle
+from either bank.
 
 A write buffer of eight entries, shared by both banks and drained oldest first
 within a bank, holds writes that meet a read on their bank. In each cycle a
 read wins its bank and the other bank drains its oldest write. When the buffer
 is full, the arriving write takes the entry that drains in that cycle. The
 load limit keeps at most seven writes for either bank, so that entry always
-exists and the walk's read is never refused. Passes go to the bank that the
-walk reads until its load reaches the limit, and then to the other bank. The
-two loads together never exceed the eight buffered writes and three passes in
-flight, so both cannot reach seven at once, and a pass never waits while both
-banks have a ready row (section 11.3). A read is issued even when
+exists and the walk's read is never refused. A pass that finds the bank that
+the walk reads at the limit takes the other. The two loads together never
+exceed the eight buffered writes and three passes in flight, so both cannot
+reach seven at once, and a pass never waits while both banks have a ready row
+(section 11.3). A read is issued even when
 its row waits in the buffer. The row is compared
 with the buffered rows and the arriving write, and the newest match is
 registered beside the read, so the walk takes that copy in place of the
@@ -473,17 +474,18 @@ trip from ``rop_valid`` to ``rsp_valid``. The round trip may therefore reach
 512 - 4 x ``ENTRIES`` - 16 cycles at full rate, which is 432 cycles at 16
 entries, with responses in the order of their ops.
 
-That count needs the two banks to fill alike. The bank choice of section 4.1
-sends each pass to the bank with fewer rows in use. At one pass a cycle the
-difference between the banks can then grow only while that bank is at the
-load limit, which needs the walk to have read it in most of the cycles before,
-and once the walk reads the other bank the difference shrinks by one or two
-rows a cycle. Open entries also hold fewer rows than the four set aside for each,
-because an entry closes at its fourth pass and the age limit closes the rest,
-and those rows take up the difference. The bench holds the bound with fresh
-and hot sectors in op order at 432 cycles (Table 19), the traffic that drove
-the banks apart under a choice by load alone. The margin is not proved for
-every traffic.
+That count needs the two banks to fill alike. Passes take the banks in turn,
+so the rows that come into use split evenly between them. In op order the walk
+reads them back in nearly the order in which they were written, so its reads
+split evenly too, and neither bank's load stays at the limit. The walk reads
+the records of one op together although they were written apart, which moves
+reads between the banks by up to the rows that open entries hold, and the
+spread of eight rows, beyond which passes take the emptier bank, corrects what
+that leaves. Open entries also hold fewer rows than the four set aside for
+each, because an entry closes at its fourth pass and the age limit closes the
+rest, and those rows take up the difference. The bench holds the bound in op
+order near 432 cycles with fresh and hot sectors and with sectors in turn
+(Table 19). The margin is not proved for every traffic.
 
 With responses in any order, one bank can run out of rows while the other has
 many. Passes must then take the bank that the walk reads, and they wait in C1
@@ -1159,14 +1161,16 @@ buffer, and a row is always offered while both banks have one ready. These
 proofs start the row allocator with any rows in use and its count of rows in
 use at any value, so they hold for every bank choice between two offered
 banks. A third proof takes ``rau_rows`` alone with any buffered-write counts:
-the count equals the difference of the banks' rows in use, and a pass taken
-with both banks offered goes to the bank with fewer rows in use, so that the
-pass never widens the difference. The free rows of each bank are counted there
-by a tree of counters, each node checked against the rows below it, because a
-sum of 256 bits does not close by induction in useful time. Cover points show
-a full buffer, a bank at seven writes while both banks keep a ready row, and a
-pass that takes the bank with fewer rows in use against the larger load. The
-same run shows a counterexample of seven cycles in which dropped responses in
+the count equals the difference of the banks' rows in use, a pass takes an
+offered bank whenever one is offered, and with both banks offered a pass takes
+the bank with fewer rows in use once they differ by eight, without widening
+the difference, and otherwise the bank opposite the last pass, so that two
+such passes in consecutive cycles take different banks. The free rows of each
+bank are counted there by a tree of counters, each node checked against the
+rows below it, because a sum of 256 bits does not close by induction in useful
+time. Cover points show a full buffer, a bank at seven writes while both banks
+keep a ready row, and at spreads of seven and eight the two rules taking
+different banks. The same run shows a counterexample of seven cycles in which dropped responses in
 E0 hold the head's bank and the walk waits. Planted faults, kept as patches
 among the test cases, must each give a counterexample (``make
 check-formal-fault``).
@@ -1230,10 +1234,10 @@ and a bank's row is offered only below the load limit, so the record store
 takes every read (section 4.1). The outline stays as frozen. Synthesis gives
 106,776 cells (run 31).
 
-The RTL was changed a fourth time at commit 8fca10a, for a failing test of the
-beat rate with responses in the order of their ops (design review, row S18):
-every pass takes the record bank with fewer rows in use before the one with
-the smaller load (section 4.1). The outline stays as frozen.
+The RTL was changed a fourth time at commits 8fca10a and 4a2ee16, for failing
+tests of the beat rate with responses in the order of their ops (design
+review, rows S18 and S19): passes take the record banks in turn unless their
+rows in use differ by eight (section 4.1). The outline stays as frozen.
 
 13 Change order 1: combining off
 ================================

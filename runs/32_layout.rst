@@ -1,16 +1,15 @@
-=====================================
-Run 32: release 1.7, one make signoff
-=====================================
+=========================================
+Run 32: layout of commit 8fca10a, stopped
+=========================================
 
-Run 32 lays out release 1.7: ``make signoff`` of commit 8fca10a from a clean
-clone placed beside the locked limits, on a build folder that started empty,
-8 threads, with the pending list empty. The commit changes the RTL of the
-record bank choice, so every stage ran from synthesis on. The run started at
-13:45. The commits after 8fca10a change only the bench, the proofs and the
-documents, none of which is an input of a flow stage, so the release's own
-sign-off is ``make signoff`` in the same clone brought to the release commit,
-with the flow stages up to date by their content keys. This record has no
-sign-off result yet.
+Run 32 laid out commit 8fca10a for release 1.7: ``make signoff`` of that
+commit from a clean clone placed beside the locked limits, on a build folder
+that started empty, 8 threads, with the pending list empty. The commit changes
+the RTL of the record bank choice, so every stage ran from synthesis on. The
+run started at 13:45 and was stopped at 16:43 in its detailed routing, when a
+search of in-order workloads found traffic that 8fca10a refuses (design
+review, row S19) and commit 4a2ee16 changed the bank choice again. That
+commit is laid out as run 33, so run 32 is no release.
 
 1 Cause and fix
 ===============
@@ -28,14 +27,15 @@ responses in op order (row S18). While the walk read one bank, the passes went
 to the other, and nothing moved the rows back, so at a round trip of 432
 cycles one bank ran out of rows while the other had many, and passes waited in
 C1. Commit 8fca10a sends every pass to the bank with fewer rows in use, then
-to the one with the smaller load, under the same limit (specification,
-section 4.1). ``rau_rows`` counts the difference of the rows in use in a
+to the one with the smaller load, under the same limit. ``rau_rows`` counts the difference of the rows in use in a
 10-bit register, and the pass selects between counts precomputed from the
 release.
 
 The bench's ``return_rows`` case (fresh and hot sectors in op order at a
 round trip of 432 cycles, 26,000 cycles) fails on 11dd563 and passes on
-8fca10a (Table 1). The other return cases pass on both.
+8fca10a (Table 1). The other return cases pass on both. A later search of
+in-order workloads found sectors in turn at round trips of 423 and 429 cycles
+that 8fca10a refuses (design review, row S19), which stopped this run.
 
 .. list-table:: Table 1. New test before and after
    :header-rows: 1
@@ -62,7 +62,8 @@ on 8fca10a neither bank fell below 22 free rows at 432.
 2 Stages
 ========
 
-Times are from the stage stamps of the build folder.
+Times are from the stage stamps of the build folder. No own script and no
+sign-off check ran on this layout.
 
 .. list-table:: Table 2. Run 32 by stage
    :header-rows: 1
@@ -72,19 +73,27 @@ Times are from the stage stamps of the build folder.
      - Time
    * - synthesis, scan, rules
      - 107,018 cells
-     - 
+     - 4.0 min
    * - floorplan
      - 208.656 x 272.160 um, as frozen
-     - 
+     - 3.0 min
    * - placement
      - 52% utilization; setup -35.2 ps at ideal clocks, on the walk's path
        from a record macro's read data to the next record's chip enable
-     - 
+     - 34.5 min
    * - clock
      - setup +5.9 ps, hold +1.2 ps; 0 port registers outside the bound at
        either corner
-     - 
+     - 16.8 min
    * - global route
      - no overflow; setup +9.0 ps, hold +5.2 ps; clock pin slew 46.4 ps at
        TT
+     - 13.9 min
+   * - trunk
+     - 818 trunk nets, 812 held in the first round and 6 in the second, 0
+       left to detailed routing
+     - 43.0 min
+   * - detailed route
+     - stopped after 62 min in its second pass (41,514 violations after
+       the first)
      - 

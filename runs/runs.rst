@@ -513,7 +513,20 @@ session of its own), where hold is the worst of all corners.
      - 8fca10a
      - make signoff from a clean clone beside the locked limits, empty
        build folder, 8 threads; the record bank choice by rows in use;
-       running when recorded (``32_release.rst``)
+       stopped in detailed routing when commit 4a2ee16 changed the choice;
+       the figures are the global route's summary (``32_layout.rst``)
+     - 9.0
+     - 0
+     - 5.2
+     - 0
+     - not run
+     - 107,018 synthesized
+     - not read
+   * - 33
+     - 4a2ee16
+     - make signoff from a clean clone beside the locked limits, empty
+       build folder, 8 threads; the record banks taken in turn with a
+       spread of eight; running when recorded (``33_release.rst``)
      - 
      - 
      - 

@@ -1,0 +1,83 @@
+=====================================
+Run 33: release 1.7, one make signoff
+=====================================
+
+Run 33 lays out release 1.7: ``make signoff`` of commit 4a2ee16 from a clean
+clone placed beside the locked limits, on a build folder that started empty,
+8 threads, with the pending list empty. The commit changes the RTL of the
+record bank choice, so every stage runs from synthesis on. The run started at
+16:44. The commits after 4a2ee16 change only the bench, the proofs and the
+documents, none of which is an input of a flow stage, so the release's own
+sign-off is ``make signoff`` in the same clone brought to the release commit,
+with the flow stages up to date by their content keys. This record has no
+sign-off result yet.
+
+1 Cause and fix
+===============
+
+Release 1.6 lost result cycles with responses in orders that the interface
+allows (design review, row S17). Commits 554dd5c and 11dd563 mended the
+return path: the response buffer reads two slots in a cycle when no response
+is in E0, and a bank's row is offered only while its load is below seven, so
+the write buffer takes every walk read and a pass that cannot be placed waits
+in C1. Run 31 laid that out with every pass taking the bank with the smaller
+load.
+
+That choice let the rows in use drift between the banks with responses in op
+order (row S18): while the walk read one bank the passes went to the other,
+and nothing moved the rows back. Commit 8fca10a sent every pass to the bank
+with fewer rows in use (run 32). A search of in-order workloads then found
+that this choice lets the banks swing apart too (row S19): the emptier bank
+sat at the load limit, so each pass took whichever bank the walk did not read,
+and the difference followed the walk's bank sequence.
+
+Commit 4a2ee16 lets passes take the banks in turn, and the bank with fewer
+rows in use once the banks differ by eight (specification, section 4.1). In
+op order the walk reads the rows back in nearly the order in which they were
+written, so turns spread both the writes and the reads evenly, and the spread
+of eight corrects what turns alone leave. The load now enters only the offer.
+
+Table 1 gives the bench's cases of the bank choice on the three commits.
+
+Table 2 gives the in-order search, run with a probe bench that is kept
+outside the project. It reads the free-row maps inside the unit, which the
+project's bench may not do. Each workload ran 50,000 to 150,000 cycles in op
+order at a fixed round trip, with rotations of 5 to 20 sectors, pools of 10
+to 64, fresh and hot mixes, ops of two to four passes in chosen orders, round
+trips of 400 to 432 cycles and age limits of 4 to 255.
+
+.. list-table:: Table 2. In-order search, 471 workloads
+   :header-rows: 1
+
+   * - Bank choice
+     - Workloads with beats refused
+     - Of those, with a free tag in every cycle
+     - Largest difference of the banks' free rows
+     - Fewest free rows of either bank
+   * - smaller load (11dd563)
+     - 202
+     - 111
+     - 70
+     - 0
+   * - fewer rows in use (8fca10a)
+     - 29
+     - 18
+     - 38
+     - 0
+   * - turns alone (not committed)
+     - 18
+     - 12
+     - 63
+     - 0
+   * - turns with a spread of eight (4a2ee16)
+     - 0
+     - 0
+     - 37
+     - 4
+
+Turns alone failed on random pools of 10 to 18 sectors, whose ops gather
+records written far apart, and the spread of eight takes that up. The fewest
+free rows under 4a2ee16, 4, came in workloads whose requester also ran out of
+tags, which Table 8's condition excludes; with a free tag in every cycle the
+fewest was 7, in random pools of 12 to 16 sectors at 432 cycles. The search is not a proof, and its
+workloads are not in the project's bench, whose cases are those of Table 1.

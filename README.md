@@ -37,19 +37,18 @@ should not be integrated.
 
 Release 1.6 loses result cycles, and beats once the requester's tags all wait
 for results, with responses in some orders that the interface allows (design
-review, row S17). Commits 554dd5c, 11dd563 and 8fca10a mend the return path:
-the response buffer reads two slots in a cycle when no response arrives, every
-pass takes the record bank with fewer rows in use and then the one with the
-smaller load, and a pass that would load a bank past seven writes waits in C1
-instead of the walk (design review, rows S17 and S18). Results now come one a
+review, row S17). Commits 554dd5c, 11dd563, 8fca10a and 4a2ee16 mend the
+return path: the response buffer reads two slots in a cycle when no response
+arrives, passes take the record banks in turn unless their rows in use differ
+by eight, and a pass that would load a bank past seven writes waits in C1
+instead of the walk (design review, rows S17 to S19). Results now come one a
 cycle for any order of responses, every beat is taken in any order for round
 trips of up to 176 cycles at 16 entries and in op order up to 432 (interface,
-Table 8), and the bank rules are proved (specification, section 11.3). At
-commit 550926d sign-off's lock, design, bench, coverage and mutant checks
-pass (all 50 mutants caught). Run 32 lays out commit 8fca10a for release
-1.7, which is not signed off until its record lands. Run 31 laid out commit
-11dd563 and was stopped before its verdict, when 8fca10a changed the bank
-choice (`runs/31_layout.rst`).
+Table 8), and the bank rules are proved (specification, section 11.3). Run 33
+lays out commit 4a2ee16 for release 1.7, which is not signed off until its
+record lands. Runs 31 and 32 laid out commits 11dd563 and 8fca10a and were
+stopped before a verdict when the bank choice changed (`runs/31_layout.rst`,
+`runs/32_layout.rst`).
 Earlier releases are listed by commit in
 `runs/runs.rst`: 1.4 (6811291, run 25) passed sign-off but fails V7.M7.EN.1
 on other DRC draws (run 26); 1.3 (69e1716, run 23) failed sign-off on the
@@ -120,9 +119,9 @@ design review, and release 1.4 fails V7.M7.EN.1 on seeds 13, 15, 17 and 18
 
 Limits of the mended design:
 
-- With responses in any order every beat is taken for round trips of up to 256 - 4 x `ENTRIES` - 16 cycles (176 at 16 entries), and in the order of their ops up to 432. Beyond 176 a bank can run out of rows, and an order that keeps the walk on one bank then leaves beats waiting in C1, which no choice of banks avoids for every order (specification, section 6.3); the results still come one a cycle, and the bench's `return_beyond` case takes 3,758 beats in 4,000.
-- The in-order bound of 432 cycles needs the two record banks to fill alike. The bank choice keeps them close, and the rows that open entries leave unused take up the difference, but that is shown by the bench's workloads (`return_rows` and the other return cases), not proved for every traffic (specification, section 6.3). The `return_rows` case catches the earlier choice by load alone at a round trip of exactly 432 cycles; the same choice refused no beat in 60,000 cycles at 433.
-- The proofs of the count of rows in use assume that the walk releases only rows in use, which is not proved. They show that a pass with both banks offered never widens the difference between the banks; a pass that finds one bank at the load limit can, and no bound on the difference is proved.
+- With responses in any order every beat is taken for round trips of up to 256 - 4 x `ENTRIES` - 16 cycles (176 at 16 entries), and in the order of their ops up to 432. Beyond 176 a bank can run out of rows, and an order that keeps the walk on one bank then leaves beats waiting in C1, which no choice of banks avoids for every order (specification, section 6.3); the results still come one a cycle, and the bench's `return_beyond` case takes 3,753 beats in 4,000.
+- The in-order bound of 432 cycles needs the two record banks to fill alike. Taking the banks in turn, with the spread of eight, keeps them close, and the rows that open entries leave unused take up the difference, but that is shown by workloads, not proved for every traffic (specification, section 6.3). The bench's `return_rows` and `return_turns` cases each catch an earlier bank choice at one round trip only (432, and 429 or 423 cycles); a neighbouring round trip did not show those faults.
+- The proofs of the count of rows in use assume that the walk releases only rows in use, which is not proved. They show the bank rule as built, not a bound on the difference between the banks.
 - A response that the RAU drops for an unknown or repeated id still holds its bank in E0, so the walk can wait a cycle behind it (specification, section 4.1); `make check-formal` shows a counterexample of seven cycles.
 - The response buffer's read-ahead relies on the macros holding their read data over writes, which the kit's macros are taken to do (specification, section 4); a macro with write-through read data would need the head's data in flops.
 - The raced counter reads of the `resets` run return a permitted value on release 1.5 as well, because the hazard is a capture of changing data that zero-delay simulation does not show; the assertion in `rau_regs` is what fails on release 1.5.
