@@ -66,7 +66,7 @@
       "+test=opcodes",
       "+test=multisector",
       "+test=hot",
-      "+test=table,return_lag,return_order,return_bound,return_beyond,return_rows",
+      "+test=table,return_lag,return_order,return_bound,return_beyond,return_rows,return_turns",
       "+test=rates",
       "+test=resets",
       "+test=startup",

@@ -242,6 +242,7 @@ module rau_tb;
   int           window_beats;
   int           window_refused;
   longint       first_refusal;
+  int           fewest_free_tags;
 
   // Remote ops by sector, kept while watched
   bit           rop_watch;
@@ -844,6 +845,9 @@ module rau_tb;
       if (window_armed && offering) begin
         window_start = cycle;
         window_armed = 1'b0;
+      end
+      if (window_start >= 0 && cycle < window_start + window_length && tag_free.size() < fewest_free_tags) begin
+        fewest_free_tags = tag_free.size();
       end
       req_valid <= offering;
       req_op    <= current_offer.op;
@@ -2510,6 +2514,7 @@ module rau_tb;
     window_beats          = 0;
     window_refused        = 0;
     first_refusal         = -1;
+    fewest_free_tags      = TAGS;
     window_length         = length;
     window_start          = -1;
     window_armed          = 1'b0;
@@ -2532,8 +2537,8 @@ module rau_tb;
     return_watch       = 1'b0;
     window_start       = -1;
     remote.turn_origin = -1;
-    $display("return %s: beats %0d and ops %0d in %0d cycles after %0d of warm-up, %0d cycles refused, %0d cycles without a free tag",
-             name, window_beats, ops_in_window, length, warm, window_refused, tag_starved - starved_before);
+    $display("return %s: beats %0d and ops %0d in %0d cycles after %0d of warm-up, %0d cycles refused, %0d cycles without a free tag, at least %0d tags free",
+             name, window_beats, ops_in_window, length, warm, window_refused, tag_starved - starved_before, fewest_free_tags);
     $display("return %s: %0d results, %0d cycles without one while responses sampled %0d or more cycles earlier owed results (%0d in the window), at most %0d owed, slowest answer %0d cycles",
              name, results_given, lag_cycles, FIRST_RESULT_CYCLES, lag_in_window, most_owed, remote.slowest_answer);
     if (results_given != results_owed) begin
@@ -2658,6 +2663,46 @@ module rau_tb;
                                       name, remote.slowest_answer, round_trip));
     end
     check_counters("return rows");
+  endtask
+
+  // Every beat on one of 12 sectors taken in turn, with an age limit of 64
+  // so that every op carries four passes, answered in op order 429 cycles
+  // after it leaves. A bank choice by rows in use alone refused a beat here
+  // first 23,852 cycles into the window, and at no other round trip from 380
+  // to 432 within 60,000 cycles. The window runs 17% past that refusal.
+  task automatic test_return_turns();
+    int    round_trip;
+    string name;
+    string refusal;
+
+    return_layer();
+    register_write(REG_CONTROL, 32'h40);
+    configuration_settle();
+    round_trip            = 429;
+    shape                 = SHAPE_ROTATE;
+    rotate_count          = 12;
+    remote.round_trip_min = round_trip;
+    remote.round_trip_max = round_trip;
+    name = $sformatf("%0d sectors in turn in op order, round trip %0d", rotate_count, round_trip);
+    return_run(name, 0, 28_000, 1'b0);
+    refusal = (first_refusal < 0) ? "none" : $sformatf("%0d cycles into the window", first_refusal);
+    $display("return %s: first refusal %s, slowest answer %0d cycles", name, refusal, remote.slowest_answer);
+
+    // The rate is owed only while a tag is free in every cycle
+    if (fewest_free_tags == 0) begin
+      fail($sformatf("%s: every tag busy in some cycle of the window, outside the condition of the rate", name));
+      return;
+    end
+
+    held_cases++;
+    if (remote.slowest_answer > round_trip) begin
+      held_misses.push_back($sformatf("%s: an answer %0d cycles after its op, expected %0d with response slots free",
+                                      name, remote.slowest_answer, round_trip));
+    end
+
+    register_write(REG_CONTROL, 32'h10);
+    configuration_settle();
+    check_counters("return turns");
   endtask
 
   // ==========================================================================
@@ -3014,6 +3059,7 @@ module rau_tb;
     window_beats        = 0;
     window_refused      = 0;
     first_refusal       = -1;
+    fewest_free_tags    = TAGS;
     return_watch        = 1'b0;
     held_cases          = 0;
     for (int key = 0; key < 512; key++) begin
@@ -3059,6 +3105,7 @@ module rau_tb;
       "return_bound":  begin start_up(5);  test_return_bound();  end
       "return_beyond": begin start_up(5);  test_return_beyond(); end
       "return_rows":   begin start_up(5);  test_return_rows();   end
+      "return_turns":  begin start_up(5);  test_return_turns();  end
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     for (int k = 1; k < test_list.size(); k++) begin
@@ -3069,6 +3116,7 @@ module rau_tb;
         "return_bound":  test_return_bound();
         "return_beyond": test_return_beyond();
         "return_rows":   test_return_rows();
+        "return_turns":  test_return_turns();
         default:         fail($sformatf("test %s cannot follow another test in one run", test_name));
       endcase
     end
