@@ -592,15 +592,17 @@ marked planned. Table 1 lists the findings.
        sat at the load limit, so each pass took whichever bank the walk did
        not read, the difference followed the walk's bank sequence, and one
        bank ran out of rows while the other, with 30 free, was at the
-       limit. 2 beats refused in 50,000 cycles; 12 sectors in turn at 429
-       cycles likewise.
+       limit. 2 beats refused in 50,000 cycles, although every tag was
+       busy in some cycles of that run; 12 sectors in turn at 429 cycles,
+       with a tag free throughout, refused 2 in the first 28,000 cycles.
      - serious
      - Passes take the banks in turn, and the bank with fewer rows in use
        once the banks differ by eight (specification, section 4.1). In op
        order this spreads both the writes and the walk's reads evenly, and
        the spread corrects what turns alone leave. Shown on the bench's
        workloads, not proved for every traffic (section 6.3).
-     - ``+test=table,...``: return_turns (planned figures); ``make
+     - ``+test=table,...``: return_turns (12 sectors in turn at 429
+       cycles: 28,000 beats in 28,000 cycles, none refused); ``make
        check-formal`` (the rule); run 33 (release 1.7): sign-off's bench
        and gatesim (planned)
    * - E1

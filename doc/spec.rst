@@ -1123,10 +1123,13 @@ runs, each selected by ``+test``.
                          every beat taken; the same beyond the bound at
                          round trips of 288 to 432 cycles
                          (``return_beyond``), whose beats are printed only;
-                         and fresh and hot sectors answered in op order at
-                         the in-order bound of 432 cycles for 26,000 cycles
-                         (``return_rows``), with every beat taken and no
-                         answer later than the bound
+                         fresh and hot sectors answered in op order at the
+                         in-order bound of 432 cycles for 26,000 cycles
+                         (``return_rows``); and 12 sectors in turn at age
+                         limit 64, answered in op order at 429 cycles for
+                         28,000 cycles (``return_turns``), each with every
+                         beat taken, no answer later than its round trip and,
+                         in ``return_turns``, a tag free in every cycle
    ``rates``             8-lane and 24-lane warps, the pattern A, B, B, C, D, D,
                          a round trip of 368 cycles, age limit 255, 3,000
                          cycles of single-sector beats on nine and 13 sectors

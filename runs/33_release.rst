@@ -39,6 +39,34 @@ of eight corrects what turns alone leave. The load now enters only the offer.
 
 Table 1 gives the bench's cases of the bank choice on the three commits.
 
+.. list-table:: Table 1. Cases of the table run before and after
+   :header-rows: 1
+
+   * - Case
+     - 11dd563 (commit 922403a)
+     - 8fca10a
+     - 4a2ee16
+   * - ``return_rows``: even beats on new sectors and odd beats on one hot
+       sector, in op order at 432 cycles, 26,000 cycles from idle
+     - 25,988 beats, 12 cycles refused, the first 22,348 cycles in
+     - 26,000 beats, none refused
+     - 26,000 beats, none refused
+   * - ``return_turns``: 12 sectors in turn, age limit 64, in op order at
+       429 cycles, 28,000 cycles from idle
+     - not run
+     - 27,998 beats, 2 cycles refused, the first 23,852 cycles in
+     - 28,000 beats, none refused
+   * - ``return_beyond``: new sectors by op id parity at 288 to 432 cycles,
+       rate printed only, 4,000-cycle window
+     - 3,774 beats
+     - 3,758 beats
+     - 3,753 beats
+
+The ``return_rows`` and ``return_turns`` figures of 11dd563 and 8fca10a were
+taken with the bench of the commit that added each case (550926d and
+7a17ddb); the other return cases pass on all three commits, each with a
+result in every cycle.
+
 Table 2 gives the in-order search, run with a probe bench that is kept
 outside the project. It reads the free-row maps inside the unit, which the
 project's bench may not do. Each workload ran 50,000 to 150,000 cycles in op

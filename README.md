@@ -44,8 +44,9 @@ by eight, and a pass that would load a bank past seven writes waits in C1
 instead of the walk (design review, rows S17 to S19). Results now come one a
 cycle for any order of responses, every beat is taken in any order for round
 trips of up to 176 cycles at 16 entries and in op order up to 432 (interface,
-Table 8), and the bank rules are proved (specification, section 11.3). Run 33
-lays out commit 4a2ee16 for release 1.7, which is not signed off until its
+Table 8), and the bank rules are proved (specification, section 11.3). At
+commit 7a17ddb sign-off's lock, design, bench, coverage and mutant checks
+pass (all 50 mutants caught). Run 33 lays out commit 4a2ee16 for release 1.7, which is not signed off until its
 record lands. Runs 31 and 32 laid out commits 11dd563 and 8fca10a and were
 stopped before a verdict when the bank choice changed (`runs/31_layout.rst`,
 `runs/32_layout.rst`).
@@ -125,7 +126,7 @@ Limits of the mended design:
 - A response that the RAU drops for an unknown or repeated id still holds its bank in E0, so the walk can wait a cycle behind it (specification, section 4.1); `make check-formal` shows a counterexample of seven cycles.
 - The response buffer's read-ahead relies on the macros holding their read data over writes, which the kit's macros are taken to do (specification, section 4); a macro with write-through read data would need the head's data in flops.
 - The raced counter reads of the `resets` run return a permitted value on release 1.5 as well, because the hazard is a capture of changing data that zero-delay simulation does not show; the assertion in `rau_regs` is what fails on release 1.5.
-- Coverage leaves one branch unreached (350 of 351, sign-off's `coverage` at commit 550926d): the zero of a counter read ended by a core reset before its acknowledge (`rau_regs.sv:277`).
+- Coverage leaves one branch unreached (349 of 350, sign-off's `coverage` at commit 7a17ddb): the zero of a counter read ended by a core reset before its acknowledge (`rau_regs.sv:277`).
 
 Change order 1 is open: `rau_co1` has not been through sign-off, run 28's final netlist failed the scan shift simulation on gate names (the ECO file is fixed at cb69f8a but not run again), it has no hand-off views target, no DRC draws and no picture with the new cells marked, and the patched bench's extra mutant draws (seeds 2 and 3) left eight survivors in base logic without a better test. It is built on release 1.5, not on release 1.6.
 
