@@ -109,3 +109,48 @@ free rows under 4a2ee16, 4, came in workloads whose requester also ran out of
 tags, which Table 8's condition excludes; with a free tag in every cycle the
 fewest was 7, in random pools of 12 to 16 sectors at 432 cycles. The search is not a proof, and its
 workloads are not in the project's bench, whose cases are those of Table 1.
+
+2 Stages
+========
+
+Times are from the stage stamps of the build folder. The end of the working
+session stops the run. Its stages are keyed by the content of their inputs,
+so ``make signoff`` in a clone of the release commit on the same build folder
+goes on from the last stage that ended.
+
+.. list-table:: Table 3. Run 33 by stage
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+     - Time
+   * - synthesis, scan, rules
+     - 106,746 cells
+     - 3.6 min
+   * - floorplan
+     - 208.656 x 272.160 um, as frozen
+     - 2.7 min
+   * - placement
+     - setup +10.6 ps at ideal clocks, on the sort stage's ``s1``
+       registers; hold -10.3 ps before the tree
+     - 36.8 min
+   * - clock
+     - setup +8.0 ps, hold -0.9 ps (repaired at global route); 0 port
+       registers outside the bound at either corner (1,512 ``clk``
+       registers against 55.6 ps)
+     - 19.0 min
+   * - global route
+     - no overflow; setup +1.2 ps, hold +5.0 ps; clock pin slew 56.0 ps
+       at TT, none over 60
+     - 18.8 min
+   * - trunk
+     - 847 trunk nets, 839 held in the first round and 8 in the second, 0
+       left to detailed routing
+     - 47.7 min
+   * - detailed route
+     - started at 18:53; running when recorded
+     - 
+
+The detailed routing, change orders, final stage, views, own scripts and
+sign-off run had not run when this record was written, so release 1.7 is not
+signed off.

@@ -526,14 +526,15 @@ session of its own), where hold is the worst of all corners.
      - 4a2ee16
      - make signoff from a clean clone beside the locked limits, empty
        build folder, 8 threads; the record banks taken in turn with a
-       spread of eight; running when recorded (``33_release.rst``)
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+       spread of eight; in detailed routing when recorded; the figures are
+       the global route's summary (``33_release.rst``)
+     - 1.2
+     - 0
+     - 5.0
+     - 0
+     - not yet run
+     - 106,746 synthesized
+     - not read
 
 Releases are named by commit, since the repository holds no tag. A release
 is one make signoff of the release commit itself, from a clean clone on an
