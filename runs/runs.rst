@@ -526,12 +526,25 @@ session of its own), where hold is the worst of all corners.
      - 4a2ee16
      - make signoff from a clean clone beside the locked limits, empty
        build folder, 8 threads; the record banks taken in turn with a
-       spread of eight; in detailed routing when recorded; the figures are
-       the global route's summary (``33_release.rst``)
+       spread of eight; stopped in detailed routing by a session's end,
+       and its build folder lost with the machine; the figures are the
+       global route's summary (``33_layout.rst``)
      - 1.2
      - 0
      - 5.0
      - 0
+     - not run
+     - 106,746 synthesized
+     - not read
+   * - 34
+     - 4a2ee16's RTL (release 1.7)
+     - make signoff from a clean clone beside the locked limits, empty
+       build folder, 8 threads; run 33 again from synthesis; running when
+       recorded (``34_release.rst``)
+     - not yet read
+     - not yet read
+     - not yet read
+     - not yet read
      - not yet run
      - 106,746 synthesized
      - not read

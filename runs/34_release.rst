@@ -1,16 +1,17 @@
 =====================================
-Run 33: release 1.7, one make signoff
+Run 34: release 1.7, one make signoff
 =====================================
 
-Run 33 lays out release 1.7: ``make signoff`` of commit 4a2ee16 from a clean
-clone placed beside the locked limits, on a build folder that started empty,
-8 threads, with the pending list empty. The commit changes the RTL of the
-record bank choice, so every stage runs from synthesis on. The run started at
-16:44. The commits after 4a2ee16 change only the bench, the proofs and the
-documents, none of which is an input of a flow stage, so the release's own
-sign-off is ``make signoff`` in the same clone brought to the release commit,
-with the flow stages up to date by their content keys. This record has no
-sign-off result yet.
+Run 34 lays out release 1.7: ``make signoff`` from a clean clone placed
+beside the locked limits, on a build folder that started empty, 8 threads,
+with the pending list empty. The RTL is that of commit 4a2ee16, which changes
+the record bank choice, so every stage runs from synthesis on. Run 33 laid out
+the same commit and was stopped in detailed routing (``33_layout.rst``). The
+flow stages ran in a clone of commit 71a143c, whose changes after 4a2ee16
+touch only the bench, the proofs and the documents, none of them an input of
+a flow stage. The clone was then brought to the release commit, and
+``make signoff`` there found every flow stage up to date by its content key.
+The run started at 00:19.
 
 1 Cause and fix
 ===============
@@ -113,44 +114,20 @@ workloads are not in the project's bench, whose cases are those of Table 1.
 2 Stages
 ========
 
-Times are from the stage stamps of the build folder. The end of the working
-session stops the run. Its stages are keyed by the content of their inputs,
-so ``make signoff`` in a clone of the release commit on the same build folder
-goes on from the last stage that ended.
+Times are from the stage stamps of the build folder.
 
-.. list-table:: Table 3. Run 33 by stage
+.. list-table:: Table 3. Run 34 by stage beside run 33
    :header-rows: 1
 
    * - Stage
-     - Figures
+     - Run 34
      - Time
+     - Run 33
    * - synthesis, scan, rules
      - 106,746 cells
-     - 3.6 min
-   * - floorplan
-     - 208.656 x 272.160 um, as frozen
-     - 2.7 min
-   * - placement
-     - setup +10.6 ps at ideal clocks, on the sort stage's ``s1``
-       registers; hold -10.3 ps before the tree
-     - 36.8 min
-   * - clock
-     - setup +8.0 ps, hold -0.9 ps (repaired at global route); 0 port
-       registers outside the bound at either corner (1,512 ``clk``
-       registers against 55.6 ps)
-     - 19.0 min
-   * - global route
-     - no overflow; setup +1.2 ps, hold +5.0 ps; clock pin slew 56.0 ps
-       at TT, none over 60
-     - 18.8 min
-   * - trunk
-     - 847 trunk nets, 839 held in the first round and 8 in the second, 0
-       left to detailed routing
-     - 47.7 min
-   * - detailed route
-     - started at 18:53; running when recorded
+     - 2.8 min
+     - 106,746 cells, 3.6 min
+   * - floorplan and later stages
+     - running when recorded
      - 
-
-The detailed routing, change orders, final stage, views, own scripts and
-sign-off run had not run when this record was written, so release 1.7 is not
-signed off.
+     - ``33_layout.rst``, Table 1

@@ -46,9 +46,13 @@ cycle for any order of responses, every beat is taken in any order for round
 trips of up to 176 cycles at 16 entries and in op order up to 432 (interface,
 Table 8), and the bank rules are proved (specification, section 11.3). At
 commit 7a17ddb sign-off's lock, design, bench, coverage and mutant checks
-pass (all 50 mutants caught). Run 33 lays out commit 4a2ee16 for release 1.7, which is not signed off until its
-record lands. Runs 31 and 32 laid out commits 11dd563 and 8fca10a and were
-stopped before a verdict when the bank choice changed (`runs/31_layout.rst`,
+pass (all 50 mutants caught). Run 34 lays out the RTL of commit 4a2ee16 for
+release 1.7, which is not signed off until its record lands
+(`runs/34_release.rst`). Until then the last signed-off layout is release 1.6,
+with the fault of row S17. Run 33 laid out the same commit and was stopped
+in detailed routing by the end of a working session (`runs/33_layout.rst`).
+Runs 31 and 32 laid out commits 11dd563 and 8fca10a and were stopped before
+a verdict when the bank choice changed (`runs/31_layout.rst`,
 `runs/32_layout.rst`).
 Earlier releases are listed by commit in
 `runs/runs.rst`: 1.4 (6811291, run 25) passed sign-off but fails V7.M7.EN.1
