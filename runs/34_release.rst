@@ -111,12 +111,51 @@ tags, which Table 8's condition excludes; with a free tag in every cycle the
 fewest was 7, in random pools of 12 to 16 sectors at 432 cycles. The search is not a proof, and its
 workloads are not in the project's bench, whose cases are those of Table 1.
 
+Beyond the any-order bound the rate is only reported (specification, section
+6.3), and 4a2ee16's is lower in some orders than 11dd563's. A response layer
+that answers by op id parity answers by record bank, since an op's id is its
+last record row. During a phase of one parity the walk reads one bank every
+cycle, that bank stays at the load limit, and every pass must take the other,
+so a phase loses beats once the other bank runs out of free rows. Turns with
+a spread of eight bring the banks level in each stretch of op order, and
+every phase then loses some beats. The load choice left them apart, so a
+phase that needed the fuller bank lost none and one that needed the emptier
+bank lost more. Table 3 gives probe runs of both commits (Verilator, the
+probe bench kept outside the project, the same traffic as ``return_beyond``
+with other windows, and a workload of phases of 144 cycles of one parity,
+round trips of 288 to 432 cycles, a warm-up of 1,500 cycles and four streams
+that shift the phases' origin). The bench's own window is one in which the
+load choice does well. The phase workload's loss is not mended. Of the bank
+choices tried in the probe, the ones that reached the load choice's figure
+there either refused beats in op order or took fewer beats in the bench's
+window (3,733), and none of them is in the RTL.
+
+.. list-table:: Table 3. Beats beyond the any-order bound, probe runs
+   :header-rows: 1
+
+   * - Workload
+     - 11dd563
+     - 4a2ee16
+   * - ``return_beyond``, the bench's 4,000-cycle window
+     - 3,774
+     - 3,753
+   * - the same traffic, eight 4,000-cycle windows after warm-ups of 800
+       to 3,600 cycles
+     - 3,628 to 3,800 (mean 3,725)
+     - 3,728 to 3,762 (mean 3,754)
+   * - the same traffic, 20,000 cycles, four warm-ups
+     - 18,386 to 18,461
+     - 18,752 to 18,762
+   * - phases of 144 cycles by op id parity, 8,000 cycles
+     - 7,278 to 7,303
+     - 6,801 to 6,929
+
 2 Stages
 ========
 
 Times are from the stage stamps of the build folder.
 
-.. list-table:: Table 3. Run 34 by stage beside run 33
+.. list-table:: Table 4. Run 34 by stage beside run 33
    :header-rows: 1
 
    * - Stage

@@ -124,7 +124,7 @@ design review, and release 1.4 fails V7.M7.EN.1 on seeds 13, 15, 17 and 18
 
 Limits of the mended design:
 
-- With responses in any order every beat is taken for round trips of up to 256 - 4 x `ENTRIES` - 16 cycles (176 at 16 entries), and in the order of their ops up to 432. Beyond 176 a bank can run out of rows, and an order that keeps the walk on one bank then leaves beats waiting in C1, which no choice of banks avoids for every order (specification, section 6.3); the results still come one a cycle, and the bench's `return_beyond` case takes 3,753 beats in 4,000.
+- With responses in any order every beat is taken for round trips of up to 256 - 4 x `ENTRIES` - 16 cycles (176 at 16 entries), and in the order of their ops up to 432. Beyond 176 a bank can run out of rows, and an order that keeps the walk on one bank then leaves beats waiting in C1, which no choice of banks avoids for every order (specification, section 6.3); the results still come one a cycle, and the bench's `return_beyond` case takes 3,753 beats in 4,000. Answered one op id parity at a time in phases of 144 cycles at round trips of 288 to 432, the block takes 6,801 to 6,929 beats in 8,000 cycles, against 7,278 to 7,303 with the bank choice by load of commit 11dd563, which refuses beats in op order (probe runs outside the project's bench, `runs/34_release.rst`, Table 3).
 - The in-order bound of 432 cycles needs the two record banks to fill alike. Taking the banks in turn, with the spread of eight, keeps them close, and the rows that open entries leave unused take up the difference, but that is shown by workloads, not proved for every traffic (specification, section 6.3). The bench's `return_rows` and `return_turns` cases each catch an earlier bank choice at one round trip only (432, and 429 or 423 cycles); a neighbouring round trip did not show those faults.
 - The proofs of the count of rows in use assume that the walk releases only rows in use, which is not proved. They show the bank rule as built, not a bound on the difference between the banks.
 - A response that the RAU drops for an unknown or repeated id still holds its bank in E0, so the walk can wait a cycle behind it (specification, section 4.1); `make check-formal` shows a counterexample of seven cycles.
