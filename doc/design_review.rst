@@ -569,7 +569,7 @@ marked planned. Table 1 lists the findings.
        result, 10,000 and 5,000 beats), return_bound (no cycle without a
        result, 4,000 beats) and return_beyond (no cycle without a result,
        3,753 beats in 4,000); ``make check-formal``; run 34 (release 1.7):
-       sign-off's bench and gatesim (planned)
+       sign-off's bench and gatesim pass with them
    * - S18
      - Record banks with responses in op order. Even beats on fresh
        sectors and odd beats on one hot sector, every op answered 432
@@ -584,7 +584,7 @@ marked planned. Table 1 lists the findings.
        section 4.1), and row S19 gives the rule that uses the count.
      - ``+test=table,...``: return_rows (26,000 beats in 26,000 cycles,
        none refused); ``make check-formal`` (the count of rows in use); run
-       34 (release 1.7): sign-off's bench and gatesim (planned)
+       34 (release 1.7): sign-off's bench and gatesim pass with them
    * - S19
      - Record banks, first fix of row S18. Every pass took the bank with
        fewer rows in use. Four-beat warps on 13 sectors in turn, age limit
@@ -604,7 +604,7 @@ marked planned. Table 1 lists the findings.
      - ``+test=table,...``: return_turns (12 sectors in turn at 429
        cycles: 28,000 beats in 28,000 cycles, none refused); ``make
        check-formal`` (the rule); run 34 (release 1.7): sign-off's bench
-       and gatesim (planned)
+       and gatesim pass with them
    * - E1
      - Change order 1, bit set, one single-sector beat a cycle on one word.
        Had the bit only entered the fourth-pass and age close terms, an

@@ -14,16 +14,18 @@ on the north edge. It is built on ASAP7 for 900 MHz and holds 14 SRAM macros.
 Its ports and protocols are given in the RAU interface specification, and its
 design in the remote atomic combining unit specification.
 
-The block is signed off. Release 1.6, run 29 (commit e4ecbca), is
-``make signoff`` of that commit from a clean clone, which ended SIGNOFF PASS
-with a compliance report of 0 violations of each manufacturability rule.
-Every figure of this datasheet is run 29's unless another run is named.
-Release 1.6 mends the return path's rate with ops of several passes and the
-register port's behaviour around resets (specification, section 12); its
-ports, pins, outline, supply straps and register map are release 1.5's.
-Release 1.5 (run 27, commit 60c7596) has those faults, and release 1.4 fails
-V7.M7.EN.1 on other DRC draws: neither should be integrated. Change order 1 (``combine_off``, section
-13 of the specification) is not signed off and is not part of this hand-off.
+The block is signed off. Release 1.7, run 34 (commit 8aa20d0), is
+``make signoff`` from a clean clone, which ended SIGNOFF PASS with a
+compliance report of 0 violations of each manufacturability rule. Every
+figure of this datasheet is run 34's unless another run is named. Release
+1.7 mends the return path's loss of result cycles with responses in orders
+that the interface allows (specification, section 12); its ports, pins,
+outline, supply straps and register map are release 1.6's. Release 1.6 (run
+29, commit e4ecbca) has that fault, release 1.5 (run 27, commit 60c7596)
+has the faults that release 1.6 mended, and release 1.4 fails V7.M7.EN.1 on
+other DRC draws: none of them should be integrated. Change order 1
+(``combine_off``, section 13 of the specification) is not signed off and is
+not part of this hand-off.
 With it, CONTROL gains bit 8, ``combine_off``, which reads 0 after the
 register-domain reset (interface, section 8, Table 9).
 
@@ -67,14 +69,14 @@ only, in ps and fF. Their port delays count from a reference pin, the
 register nearest each clock's mean arrival over both corners, and the header
 of each file gives that mean at SS and FF.
 
-The views were written from run 29's routed database and read back there
+The views were written from run 34's routed database and read back there
 (``make views`` and ``make views-check`` within ``make signoff``): every
 read-back passed, and the largest difference between a model's port timing
-and the block's own, with every derate at 1, is -2.3 ps (latest arrival of
-``reg_rdata[25]``, functional mode at SS), against a limit of 5 ps. A model
+and the block's own, with every derate at 1, is -2.0 ps (latest arrival of
+``reg_rdata[24]``, functional mode at SS), against a limit of 5 ps. A model
 has one clock-to-output arc for an output's earliest and latest arrival
 alike, so its earliest arrival can be later than the block's, by up to
-28.8 ps (``rop_id[7]``, SS); a top that checks hold on the block's
+26.5 ps (``rop_id[0]``, SS); a top that checks hold on the block's
 outputs should take the block's own figure or its SPEF. What the read-back
 leaves out is listed at the end of its report.
 
@@ -102,7 +104,7 @@ y from the origin of the chip's tracks and rows.
 Pins are grouped by interface and ordered by lane, lane 0 southmost. Each
 pin is a shape on the outline's edge. Table 2 gives the pins by edge.
 
-.. table:: Table 2. Pins by edge (run 29)
+.. table:: Table 2. Pins by edge (run 34)
 
    =====  ========================================  =====  ========
    Edge   Interfaces                                Pins   Layers
@@ -151,7 +153,7 @@ connects. M8 runs horizontally and M9 vertically. Each strap is 1.6 um wide
 and a VSS and VDD pair repeats every 10 um (runs 12 on; 20 um in run 11). The
 lower edges of the VSS straps lie at 5.36 + 10k um and those of the VDD
 straps at 8.56 + 10k um from the origin, in y on M8 (27 straps of each) and
-in x on M9 (21 VSS and 20 VDD straps), as the read-back of run 29's
+in x on M9 (21 VSS and 20 VDD straps), as the read-back of run 34's
 abstract counts them. The straps end about 2 um inside the outline. Below
 them the block's M5 and M7 supply wires run 11 nm past their last cuts
 (release 1.5 on), so that every grid cut keeps the deck's enclosure at a wire
@@ -164,26 +166,26 @@ the chip's grid and the block's grid add. The specification (section 8.4)
 gives the block 2.5% from its M9 pins, which leaves the chip 0.5% from its
 bumps to those pins. Table 4 gives the block's figures.
 
-.. table:: Table 4. IR drop and power (run 29, sign-off's figures)
+.. table:: Table 4. IR drop and power (run 34, sign-off's figures)
 
    ===================================  =====================================
    Figure                               Value
    ===================================  =====================================
-   Static IR drop, VDD                  2.83%, 19.8 mV (block share 2.5%)
+   Static IR drop, VDD                  2.82%, 19.8 mV (block share 2.5%)
    Static IR drop, VSS                  2.20%, 15.4 mV (block share 2.5%)
-   Power at TT, bench workload          126.6 mW
-   of which internal                    77.1 mW
+   Power at TT, bench workload          126.2 mW
+   of which internal                    76.7 mW
    of which switching                   26.0 mW
    of which leakage                     1.9 mW
    of which sequential                  22.3 mW
-   of which combinational               25.3 mW
-   of which clock                       11.4 mW
-   Twelve copies at TT                  1,520 mW
+   of which combinational               25.0 mW
+   of which clock                       11.2 mW
+   Twelve copies at TT                  1,514 mW
    ===================================  =====================================
 
 Both drops lie within the 3% limit, which sign-off judges from ideal supplies
-on the M9 pins. The VDD drop, at the operand store SRAM of bank 1, is 0.33
-points over the block's own share of 2.5%, so with it the chip keeps 0.17%
+on the M9 pins. The VDD drop, at the operand store SRAM of bank 1, is 0.32
+points over the block's own share of 2.5%, so with it the chip keeps 0.18%
 from its bumps to the block's pins on VDD rather than 0.5%. The VSS drop, at
 the operand store SRAM of bank 0, is within the share. The power is that of
 the testbench's sustained workload, one single-sector beat a cycle.
@@ -204,7 +206,7 @@ router would otherwise hold the 0.072 um spacing of wide metal from them and
 find the tracks blocked. The read-back checks that every opening is free, that
 every M7 shape of the block lies inside the strips, and that no shape wider
 than a wire lies closer to a reserved wire than its spacing. The compliance
-report of run 29 found 0 of 21,332 M7 shapes on a reserved track, and the
+report of run 34 found 0 of 20,772 M7 shapes on a reserved track, and the
 read-back of its abstract found all 815 openings free.
 
 7 Clocks
@@ -227,21 +229,21 @@ must therefore be clocked at the arrival at the block's clock pin plus the
 block's insertion delay, and the chip's tree balances them against that sum.
 Table 6 gives the insertion delay of ``clk``.
 
-.. table:: Table 6. Insertion delay (run 29, routed, sign-off's figures)
+.. table:: Table 6. Insertion delay (run 34, routed, sign-off's figures)
 
    ======================================  ==========  ==========  ==========
    Figure                                  SS          TT          FF
    ======================================  ==========  ==========  ==========
-   Mean arrival of ``clk``                 339.9 ps    256.1 ps    208.6 ps
-   Port register farthest from the mean    34.7 ps     28.0 ps     25.2 ps
-   Mean arrival of ``reg_clk``             81.4 ps     59.2 ps     46.3 ps
+   Mean arrival of ``clk``                 339.7 ps    256.4 ps    209.1 ps
+   Port register farthest from the mean    34.2 ps     26.3 ps     22.4 ps
+   Mean arrival of ``reg_clk``             80.2 ps     58.4 ps     45.7 ps
    ======================================  ==========  ==========  ==========
 
-On run 29 all 1,568 ``clk`` port registers and all 48 ``reg_clk`` port
+On run 34 all 1,569 ``clk`` port registers and all 48 ``reg_clk`` port
 registers lie within the bound of 55.55 ps at each corner. The farthest is
-the register of ``rop_data[10]``, 34.7 ps after the mean at SS. The skew
-over all ``clk`` registers is 93.7 ps at SS. The worst clock pin slew is
-44.0 ps at TT against 60 ps.
+the register of ``rop_data[23]``, 34.2 ps after the mean at SS. The skew
+over all ``clk`` registers is 79.3 ps at SS. The worst clock pin slew is
+56.7 ps at TT against 60 ps.
 After the clock tree and
 before routing the flow measured the flops from 385.8 to 406.1 ps (10th to
 90th percentile) at SS (run 14, commit b65d1c7). Each Liberty model gives both clocks'
@@ -286,17 +288,17 @@ section 5, gives the full rules.
 ======
 
 Full scan uses 32 chains from ``scan_in[i]`` to ``scan_out[i]``, and
-``scan_en`` high shifts every chain and opens every clock gate. In run 29,
+``scan_en`` high shifts every chain and opens every clock gate. In run 34,
 chains 0 to 30 run on ``clk`` and chain 31 runs on ``reg_clk`` with 68
 flops, the whole register domain. Both clocks shift at 100 MHz (10 ns), and
 the scan ports, ``scan_en`` among them, have half that period outside the
 block. ``scan_en`` drives a tree of five buffer levels inside the block. On
-run 29's routed database it reaches the 18,923 test enables 256.4 to 409.1
-ps after the pin at SS and 172.7 to 304.9 ps at FF (the flow's final timing), and the block's shift mode meets
+run 34's routed database it reaches the 18,951 test enables 258.2 to 406.8
+ps after the pin at SS and 169.3 to 297.5 ps at FF (the flow's final timing), and the block's shift mode meets
 setup and hold on it with a minimum input delay of 0 from the mean clock
 arrival. The chip may change ``scan_en`` only with that budget, between
-shift and capture cycles. On run 29 every test enable is within the 320 ps
-slew limit (147.7 ps worst at SS).
+shift and capture cycles. On run 34 every test enable is within the 320 ps
+slew limit (134.8 ps worst at SS).
 The scan flops have an inverted output only, so whether a chain's output
 repeats its input or its inverse depends on the chain. The scan shift
 simulation of each release run reports the length and polarity of every
@@ -343,20 +345,20 @@ Table 4 is the macros' stated figure.
 12 Open items
 =============
 
-Release 1.6 (run 29) passes sign-off with an empty pending list. Table 8
+Release 1.7 (run 34) passes sign-off with an empty pending list. Table 8
 lists the narrow margins that concern integration.
 
-.. table:: Table 8. Open items that concern integration (run 29)
+.. table:: Table 8. Open items that concern integration (run 34)
 
    ===============================  ==============================================
    Item                             Figure
    ===============================  ==============================================
-   Setup margin                     +9.4 ps at SS in the functional mode, on a
-                                    path into a record store SRAM's address,
-                                    whose timing view is typical only
-                                    (section 11)
-   Hold margin                      +1.1 ps at FF; flat timing at the top can
+   Setup margin                     +12.7 ps at SS in the functional mode, on a
+                                    path from ``req_valid`` into the ingress
+                                    clock gate's enable
+   Hold margin                      +2.1 ps at FF; flat timing at the top can
                                     read a block's hold a few ps worse
-   Static IR drop, VDD              2.83%, within the 3% limit and 0.33 points
+   Clock pin slew                   56.7 ps at TT against the limit of 60 ps
+   Static IR drop, VDD              2.82%, within the 3% limit and 0.32 points
                                     over the block's 2.5% share
    ===============================  ==============================================

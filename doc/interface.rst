@@ -448,8 +448,8 @@ result by one cycle.
 ===============================
 
 Change order 1 lets software turn combining off. It is specified as a change
-to release 1.5 with a sign-off of its own, and release 1.6 does not include
-it. Everything above holds for it,
+to release 1.5 with a sign-off of its own, and releases 1.6 and 1.7 do not
+include it. Everything above holds for it,
 except that CONTROL gains bit 8 as given in Table 9.
 
 .. table:: Table 9. CONTROL with change order 1

@@ -1241,6 +1241,7 @@ The RTL was changed a fourth time at commits 8fca10a and 4a2ee16, for failing
 tests of the beat rate with responses in the order of their ops (design
 review, rows S18 and S19): passes take the record banks in turn unless their
 rows in use differ by eight (section 4.1). The outline stays as frozen.
+Synthesis gives 106,746 cells (run 34, release 1.7).
 
 13 Change order 1: combining off
 ================================

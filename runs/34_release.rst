@@ -7,11 +7,14 @@ beside the locked limits, on a build folder that started empty, 8 threads,
 with the pending list empty. The RTL is that of commit 4a2ee16, which changes
 the record bank choice, so every stage runs from synthesis on. Run 33 laid out
 the same commit and was stopped in detailed routing (``33_layout.rst``). The
-flow stages ran in a clone of commit 71a143c, whose changes after 4a2ee16
+flow stages ran as ``make final`` in the clone at commit 71a143c, whose changes after 4a2ee16
 touch only the bench, the proofs and the documents, none of them an input of
 a flow stage. The clone was then brought to the release commit, and
 ``make signoff`` there found every flow stage up to date by its content key.
-The run started at 00:19.
+The run started at 00:19, its flow stages ended at 03:19, and ``make
+signoff`` at commit 8aa20d0 ended at 04:27 with ``signoff: 0 failed`` and
+SIGNOFF PASS, 28 checks passed, sign-off's ``lock`` check among them. No hand
+step came between stages. Release 1.7 is signed off.
 
 1 Cause and fix
 ===============
@@ -107,7 +110,7 @@ trips of 400 to 432 cycles and age limits of 4 to 255.
 Turns alone failed on random pools of 10 to 18 sectors, whose ops gather
 records written far apart, and the spread of eight takes that up. The fewest
 free rows under 4a2ee16, 4, came in workloads whose requester also ran out of
-tags, which Table 8's condition excludes; with a free tag in every cycle the
+tags, which the condition of the interface's Table 8 excludes; with a free tag in every cycle the
 fewest was 7, in random pools of 12 to 16 sectors at 432 cycles. The search is not a proof, and its
 workloads are not in the project's bench, whose cases are those of Table 1.
 
@@ -166,7 +169,183 @@ Times are from the stage stamps of the build folder.
      - 106,746 cells
      - 2.8 min
      - 106,746 cells, 3.6 min
-   * - floorplan and later stages
-     - running when recorded
-     - 
-     - ``33_layout.rst``, Table 1
+   * - floorplan
+     - 208.656 x 272.160 um, as frozen
+     - 2.5 min
+     - the same, 2.7 min
+   * - placement
+     - setup +10.6 ps at ideal clocks; hold -10.3 ps before the tree
+     - 27.6 min
+     - the same, 36.8 min
+   * - clock
+     - setup +8.0 ps, hold -0.9 ps (repaired at global route); 0 port
+       registers outside the bound at either corner (1,512 ``clk``
+       registers against 55.6 ps)
+     - 14.9 min
+     - the same, 19.0 min
+   * - global route
+     - no overflow; setup +1.2 ps, hold +5.0 ps; clock pin slew 56.0 ps
+       at TT, none over 60
+     - 13.6 min
+     - the same, 18.8 min
+   * - trunk
+     - 847 trunk nets, 839 held in the first round and 8 in the second, 0
+       left to detailed routing
+     - 27.2 min
+     - the same, 47.7 min
+   * - detailed route
+     - 0 violations after 6 passes (39,762, 7,326, 5,961, 240, 11, 0),
+       43.5 GB at most
+     - 71.0 min
+     - stopped
+   * - change orders
+     - setup -12.2 ps before, +12.1 ps after 129 SLVT swaps; hold +1.5
+       ps, no hold buffer; one clock driver to SLVT, clock pin slew 58.6
+       to 56.7 ps at TT
+     - 5.4 min
+     - not run
+   * - final
+     - fill, GDS, picture (``34_final_small.png``); setup +12.7 ps at SS,
+       hold +2.1 ps at FF
+     - 15.8 min
+     - not run
+
+Every stage that run 33 ended gave the same figures here, on another
+machine with the same thread count.
+
+3 Sign-off
+==========
+
+The views took 17.4 min and their read-back 14.3 min, beside the sign-off
+run, which took 66.9 min. ``34_signoff_excerpt.txt`` holds the verdict lines
+of the sign-off run, and ``signoff.csv`` the 28 figures that it recorded
+(``--record``). The flow's timing equals sign-off's to 0.1 ps in every mode
+and corner (``34_timing_table.txt``). Table 5 gives the figures beside run
+29's.
+
+.. list-table:: Table 5. Run 34 at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Run 34
+     - Run 29
+   * - Setup, functional mode
+     - +12.7 ps at SS (12.715), +93.7 at TT, +138.9 at FF
+     - +9.4 (9.435), +108.7, +155.4
+   * - Setup, shift mode
+     - +690.5 ps at SS, +811.2 at TT, +866.3 at FF
+     - +550.6, +714.6, +801.8
+   * - Hold, both modes
+     - +16.1 ps at SS, +7.2 at TT, +2.1 at FF
+     - +13.8, +8.4, +1.1
+   * - Mean ``clk`` arrival, port registers
+     - 339.7 ps at SS; 0 of 1,569 over 55.55 ps, ``rop_data[23]`` farthest
+       at 34.2 ps at SS, 26.3 at TT, 22.4 at FF
+     - 339.9 ps; 0 of 1,568, ``rop_data[10]`` at 34.7, 28.0, 25.2
+   * - Clock pin slew
+     - 56.7 ps worst at TT, 0 of 18,605 pins over 60 ps
+     - 44.0 ps, 0 of 18,594
+   * - Data slew, capacitance
+     - 0 over; worst 290.7 ps at SS, 17.9 fF at FF
+     - 0 over; 288.5 ps, 16.9 fF
+   * - Static IR drop
+     - VDD 2.82% (19.8 mV), VSS 2.20% (15.4 mV)
+     - VDD 2.83% (19.8 mV), VSS 2.20% (15.4 mV)
+   * - Power at TT, bench workload
+     - 126.2 mW
+     - 126.6 mW
+   * - DRC, LVS
+     - 0 violations (258 rules, 118 of 588 windows); clean
+     - the same
+   * - Routing
+     - 0 violations, 0 shorts, 0 opens; 1,111,704 um of wire, 1,291,819
+       vias
+     - 1,103,727 um, 1,286,513 vias
+   * - Timed endpoints, cell area
+     - 98,955; 15,940.2 um2
+     - 98,849; 16,030.7 um2
+
+The worst setup path at SS runs from the input ``req_valid`` to the enable
+of the ingress clock gate (``u_ingress.u_pin_gate.u_cell``), where run 29's
+ended at a record store SRAM's address. After detailed routing the worst
+setup slack was -12.2 ps, and the change orders' 129 SLVT swaps brought it
+to +12.1 ps. The worst hold path at FF runs from ``pass_lane_prefix[202]``
+to ``u_combine.skid_pass[466]``. The clock pin slew rose from 44.0 ps on run
+29 to 56.7 ps, at ``u_combine.c2[577]``, after the change orders swapped the
+worst pins' leaf driver to its SLVT twin (58.6 ps before); it is within the
+limit of 60 ps with 3.3 ps to spare. The skew over all ``clk`` registers is
+79.3 ps at SS (93.7 on run 29).
+
+4 Other DRC draws
+=================
+
+Sign-off's ``drc`` alone, each run with its own ``--out``, ran on run 34's
+GDS with seeds 11 to 14, the command of ``make drc-draws`` with 3 cores each,
+four side by side from 03:53 beside the end of the sign-off run, each taking
+about 40 minutes. ``make drc-windows`` with those seeds then read the window
+files of those draws and of the sign-off run's default draw. Table 6 is its
+report (``34_drc_windows.txt``), cut to its per-draw lines.
+
+.. table:: Table 6. DRC draws of run 34
+
+   =========  =====  =======  ===  =====  ==========================
+   Draw       drc    Windows  New  Union  Rules beyond the stock ones
+   =========  =====  =======  ===  =====  ==========================
+   default    pass       118  118    118  -
+   11         pass       118   80    198  -
+   12         pass       118   55    253  -
+   13         pass       118   35    288  -
+   14         pass       118   29    317  -
+   =========  =====  =======  ===  =====  ==========================
+
+The four draws and the default one judged 317 of the die's 588 windows
+(53.9%), and all pass: no marker outside the stock rules. Release 1.6's 20
+draws reached 437 windows; the other seeds were not run on run 34.
+
+5 Compliance and own scripts
+============================
+
+``34_compliance.txt``: rule 1 0 of 847 trunk nets, rule 2 0 of 33,072
+cells, rule 3 0 of 20,772 M7 shapes, COMPLIANCE PASS. The planted fault of
+each rule failed, as it must. Scan shift through every chain (31 chains of
+597 or 598 flops on ``clk``, one of 68 on ``reg_clk``), four-state reset,
+floorplan, the Vt mix (130 SLVT of 113,391 standard cells, 0.11%) and the
+views with their read-back pass, and their planted faults fail.
+
+6 Instances
+===========
+
+``34_final_instances.txt``: the final database holds 122,027 instances, fill
+aside: logic 86,721, flops 18,605, clock gates 350, clock buffers 2,505,
+hold buffers 2,036, other repair buffers 275, port buffers 1,631, scan
+buffers 1,034, ties 234, taps 8,622 and macros 14, with no cell without a
+load. Table 7 compares the classes that changed most with run 29.
+
+.. list-table:: Table 7. Instances that changed most, run 34 against run 29
+   :header-rows: 1
+
+   * - Class
+     - Run 34
+     - Run 29
+   * - logic
+     - 86,721
+     - 87,235
+   * - clock buffers
+     - 2,505
+     - 2,596
+   * - repair buffers other than hold
+     - 275
+     - 394
+   * - SLVT cells
+     - 130
+     - 406
+
+7 Not run or not checked
+========================
+
+The DRC draws of section 4 cover only part of the die, as every draw does.
+The in-order search and the probe runs of Table 3 used a probe bench outside
+the project. Sign-off's notes in the excerpt list what its checks leave
+out, among them the antenna check, which the kit's lack of antenna rules
+makes not applicable, and the equivalence checks, which compare with
+``scan_en`` at 0 only.

@@ -537,17 +537,20 @@ session of its own), where hold is the worst of all corners.
      - 106,746 synthesized
      - not read
    * - 34
-     - 4a2ee16's RTL (release 1.7)
-     - make signoff from a clean clone beside the locked limits, empty
-       build folder, 8 threads; run 33 again from synthesis; running when
-       recorded (``34_release.rst``)
-     - not yet read
-     - not yet read
-     - not yet read
-     - not yet read
-     - not yet run
-     - 106,746 synthesized
-     - not read
+     - 8aa20d0 (release 1.7)
+     - make final at 71a143c and make signoff at 8aa20d0 in one clean
+       clone beside the locked limits, empty build folder, 8 threads; RTL
+       of 4a2ee16, the record banks taken in turn with a spread of eight;
+       every stage that run 33 ended gave its figures again; SIGNOFF PASS,
+       28 checks passed, ``lock`` among them (``34_release.rst``)
+     - 12.7
+     - 0
+     - 2.1
+     - 0
+     - 0 DRC violations in the default draw; LVS clean; 0 router
+       violations
+     - 122,027 placed, fill aside (8,622 taps)
+     - 15,940 without macros
 
 Releases are named by commit, since the repository holds no tag. A release
 is one make signoff of the release commit itself, from a clean clone on an
@@ -652,3 +655,17 @@ report's violations of each rule.
        Release 1.5 with the faults of rows S13 to S16 mended; the default draw
        and 20 other DRC draws (seeds 11 to 30) pass, 437 of 588 windows
        together.
+   * - 1.7
+     - 8aa20d0
+     - 34
+     - SIGNOFF PASS, 28 checks passed, ``lock`` among them
+     - 0 of 847 trunk nets
+     - 0 of 33,072 cells
+     - 0 of 20,772 M7 shapes
+     - The flow stages ran as make final at commit 71a143c in the clean
+       clone, which was then brought to the release commit 8aa20d0, whose
+       changes after 71a143c are documents only; make signoff there found
+       every flow stage up to date by its content keys and ran the views,
+       own scripts and sign-off. Pending list empty. Release 1.6 with the
+       return path of rows S17 to S19 mended. The default draw and 4 other DRC draws
+       (seeds 11 to 14) pass, 317 of 588 windows together.

@@ -14,16 +14,16 @@ rau,bench_repeat_pattern_beats_per_kcycle,1000
 rau,bench_responses_per_kcycle,1000
 rau,bench_warp24_beats_per_kcycle,1000
 rau,bench_warp8_beats_per_kcycle,1000
-rau,cell_area_um2,16030.7
+rau,cell_area_um2,15940.2
 rau,core_area_um2,54729.4
 rau,die_area_um2,56787.8
 rau,excepted_endpoints,532
 rau,exceptions,8
-rau,hold_slack_ns,0.001099
+rau,hold_slack_ns,0.002096
 rau,max_delays_ns,11.111
 rau,period_ns,1.111
-rau,power_mw,126.644
-rau,setup_slack_ns,0.009435
-rau,synth_cells,106638
-rau,timed_endpoints,98849
-rau,wire_length_um,1.10373e+06
+rau,power_mw,126.204
+rau,setup_slack_ns,0.012715
+rau,synth_cells,106732
+rau,timed_endpoints,98955
+rau,wire_length_um,1.1117e+06

@@ -10,50 +10,42 @@ have seen had the lanes run one at a time. The block is flat (level `rau`),
 built on ASAP7 for 900 MHz with 14 kit SRAM macros, and is carried twelve
 times on the chip.
 
-![routed rau, run 29](runs/29_final_small.png)
+![routed rau, run 34](runs/34_final_small.png)
 
-The block is **signed off**. Release 1.6 is commit e4ecbca, run 29
-(`runs/29_release.rst`): `make signoff` of that commit from a clean clone
-placed beside the locked limits, on an empty build folder, with the pending
-list empty. The end of a working session stopped its first start in the
-sign-off run, after 26 checks had passed; started again in the same clone,
-it found every flow stage and the views up to date by their content keys,
-ran the own scripts and a whole sign-off run again, and ended with SIGNOFF
-PASS, 28 checks passed, sign-off's `lock` check among them, and every own
-script passing. The flow stages took 5 h 4 min, the views and their
-read-back 40 min, and the second start 1 h 30 min. The compliance report
-shows 0 violations of each manufacturability rule, with all 872 trunk nets
-on M6 and M7. Setup and hold are met in both modes at SS, TT and FF (setup
-+9.4 ps at SS, hold +1.1 ps at FF), and every port register lies within the
-bound of the mean clock arrival (34.7 ps against 55.55 ps at SS).
+The block is **signed off**. Release 1.7 is commit 8aa20d0, run 34
+(`runs/34_release.rst`): `make signoff` from a clean clone placed beside the
+locked limits, on an empty build folder, with the pending list empty. Its RTL
+is that of commit 4a2ee16; the flow stages ran at commit 71a143c, whose later
+commits change only documents, and `make signoff` at 8aa20d0 found them up
+to date by their content keys. It ended with SIGNOFF PASS, 28 checks passed,
+sign-off's `lock` check among them, and every own script passing. The flow
+stages took 3 h 1 min on 8 threads, and the views, the own scripts and the
+sign-off run 1 h 7 min beside each other. The compliance report shows 0
+violations of each manufacturability rule, with all 847 trunk nets on M6 and
+M7. Setup and hold are met in both modes at SS, TT and FF (setup +12.7 ps at
+SS, hold +2.1 ps at FF), and every port register lies within the bound of
+the mean clock arrival (34.2 ps against 55.55 ps at SS).
 
-Release 1.6 mends four faults of release 1.5 (design review, rows S13 to
-S16; specification, section 12): single-sector beats whose ops carry two to
-four passes were not all taken, the first reads after a register reset
-returned 0, STATUS read 0x1 before the transfer after a core reset, and a
-counter read raced by a short core reset could capture a changing snapshot.
-Release 1.5 (60c7596, run 27) passed sign-off but has those faults and
-should not be integrated.
-
-Release 1.6 loses result cycles, and beats once the requester's tags all wait
-for results, with responses in some orders that the interface allows (design
-review, row S17). Commits 554dd5c, 11dd563, 8fca10a and 4a2ee16 mend the
-return path: the response buffer reads two slots in a cycle when no response
+Release 1.7 mends the return path of release 1.6 (design review, rows S17
+to S19): the response buffer reads two slots in a cycle when no response
 arrives, passes take the record banks in turn unless their rows in use differ
 by eight, and a pass that would load a bank past seven writes waits in C1
-instead of the walk (design review, rows S17 to S19). Results now come one a
-cycle for any order of responses, every beat is taken in any order for round
-trips of up to 176 cycles at 16 entries and in op order up to 432 (interface,
-Table 8), and the bank rules are proved (specification, section 11.3). At
-commit 7a17ddb sign-off's lock, design, bench, coverage and mutant checks
-pass (all 50 mutants caught). Run 34 lays out the RTL of commit 4a2ee16 for
-release 1.7, which is not signed off until its record lands
-(`runs/34_release.rst`). Until then the last signed-off layout is release 1.6,
-with the fault of row S17. Run 33 laid out the same commit and was stopped
-in detailed routing by the end of a working session (`runs/33_layout.rst`).
-Runs 31 and 32 laid out commits 11dd563 and 8fca10a and were stopped before
-a verdict when the bank choice changed (`runs/31_layout.rst`,
-`runs/32_layout.rst`).
+instead of the walk. Results now come one a cycle for any order of responses,
+every beat is taken in any order for round trips of up to 176 cycles at 16
+entries and in op order up to 432 (interface, Table 8), and the bank rules
+are proved (specification, section 11.3). Release 1.6 (e4ecbca, run 29)
+passed sign-off but loses result cycles, and beats once the requester's tags
+all wait for results, with responses in some orders that the interface
+allows: it should not be integrated. Release 1.6 mended four faults of
+release 1.5 (rows S13 to S16; specification, section 12): single-sector
+beats whose ops carry two to four passes were not all taken, the first reads
+after a register reset returned 0, STATUS read 0x1 before the transfer after
+a core reset, and a counter read raced by a short core reset could capture a
+changing snapshot. Release 1.5 (60c7596, run 27) has those faults. Runs 31
+to 33 laid out commits 11dd563, 8fca10a and 4a2ee16 and were stopped before
+a verdict, the first two when the bank choice changed and the third by the
+end of a working session (`runs/31_layout.rst`, `runs/32_layout.rst`,
+`runs/33_layout.rst`).
 Earlier releases are listed by commit in
 `runs/runs.rst`: 1.4 (6811291, run 25) passed sign-off but fails V7.M7.EN.1
 on other DRC draws (run 26); 1.3 (69e1716, run 23) failed sign-off on the
@@ -61,11 +53,11 @@ port-register bound alone; 1.2 (5efe2ec, run 21) on data slew and routing;
 1.1 (a1da99f, run 18) passed but failed rule 1 on 124 of 816 trunk nets.
 The RTL was frozen at commit a811784 with the outline 208.656 x 272.160 um
 (56,787.8 um2), derived in the specification, section 8.1, and changed after
-freeze for the RTL-to-netlist report and, at commit e4ecbca, for the four
-mends.
+freeze for the RTL-to-netlist report, at commit e4ecbca for the four mends
+of release 1.6, and at commits 554dd5c to 4a2ee16 for the return path.
 
 Change order 1 (CONTROL bit 8, `combine_off`; specification, section 13,
-and interface, section 8) is **not signed off** and not part of release 1.6.
+and interface, section 8) is **not signed off** and not part of release 1.7.
 Its RTL and testbench patches, its sign-off configuration
 `signoff/rau_co1.toml` and its ECO stage (`eco/co1.mk`, `flow/rau/co1.tcl`,
 `flow/lib/change*`) run at commit cb69f8a, on release 1.5's RTL and routed
@@ -77,34 +69,34 @@ applies to the new testbench.
 ## Targets and results
 
 Each figure names the run that gave it. Runs are described in `runs/`; the
-routed figures are from the sign-off run of run 29, release 1.6, commit
-e4ecbca, unless another run is named.
+routed figures are from the sign-off run of run 34, release 1.7, commit
+8aa20d0, unless another run is named.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| Beat rate, single-sector workload | 1,000 per 1,000 cycles | 1,000 (both phases); 3,000 beats in 3,000 cycles in each multi-pass case of the `rates` run, and one result a cycle from queued responses | sign-off bench, run 29, e4ecbca |
-| Remote ops and responses | 1,000 per 1,000 cycles | 1,000 and 1,000 | sign-off bench, run 29, e4ecbca |
-| Response to first lane result | at most 7 cycles | 5 | sign-off bench, run 29, e4ecbca |
-| Testbench coverage | 90% of lines and of branches | 100.0% of lines, 99.7% of branches | sign-off `coverage`, run 29, e4ecbca |
-| Mutants caught | all | 100% of the draw, 100% of control mutants | sign-off `mutants`, run 29, e4ecbca |
-| Testbench on the netlists | every run passes | synthesized and final netlist: all runs pass (`gatesim`, 24 items) | run 29, e4ecbca |
-| Core clock, setup at SS with 5% OCV | 1,111 ps, slack at least 0 | functional mode +9.4 ps at SS, +108.7 ps at TT, +155.4 ps at FF; shift mode +550.6, +714.6 and +801.8 ps | run 29, e4ecbca |
-| Hold, every corner | slack at least 0 | +13.8 ps at SS, +8.4 at TT, +1.1 at FF, both modes, no endpoint failing | run 29, e4ecbca |
-| Scan enable in shift mode | within the shift period, hold met | timed from the pin with the scan inputs' budget; routed arrival at the 18,923 test enables 256.4 to 409.1 ps after the pin at SS, 172.7 to 304.9 ps at FF, slew 147.7 ps worst at SS | flow final timing, run 29, e4ecbca |
-| Port registers against the mean clock arrival | within 55 ps at both corners | 0 of 1,568 over; farthest `rop_data[10]` at 34.7 ps at SS against 55.55, 28.0 at TT, 25.2 at FF | run 29, e4ecbca |
-| Clock | insertion and slew | mean `clk` arrival 339.9 ps at SS, 256.1 at TT, 208.6 at FF, skew 93.7 ps at SS; clock pin slew 44.0 ps worst at TT (limit 60), 0 of 18,594 over | run 29, e4ecbca |
-| Data slew and capacitance | within the limits | 0 over; worst slew 288.5 ps at FF (limit 320), capacitance 16.9 fF at FF (limit 23.04) | run 29, e4ecbca |
-| Flow timing against sign-off | flow within sign-off's figures | setup and hold of both modes at SS, TT and FF equal to 0.1 ps (`runs/29_timing_table.txt`) | run 29, e4ecbca |
-| Routing | no overflow, no router violation | global 0 overflow; detailed 0 violations after 6 passes; sign-off `routing`: 0 violations, 1,103,727 um of wire, 1,286,513 vias | run 29, e4ecbca |
-| DRC, LVS | no violation | DRC: 0 violations (258 rules, 118 of 588 windows in the default draw; 20 other draws, seeds 11 to 30, 437 of 588 windows together, all pass); LVS: clean | run 29, e4ecbca |
-| Static IR drop | at most 3% per rail | VDD 2.83% (19.8 mV), VSS 2.20% (15.4 mV), at the operand store SRAMs | run 29, e4ecbca |
-| Power | reported | 126.6 mW at TT over the bench's workload: internal 77.1, switching 26.0, leakage 1.9 | run 29, e4ecbca |
-| Placed instances | about 50,000 | 122,742 placed, fill aside, in the final database (logic 87,235, flops 18,594, clock gates 333, clock buffers 2,596, hold buffers 2,066, other repair buffers 394, port buffers 1,631, scan buffers 1,023, ties 234, taps 8,622, macros 14; 0 cells without a load) | run 29, e4ecbca |
-| SRAM macros | 14 | 14 | run 29, e4ecbca |
-| Outline | height 1.3 x width, 50% utilization | 208.656 x 272.160 um (56,788 um2, within the goal of 56,700 to 56,880) | run 29, e4ecbca |
-| SLVT share | at most 35% of instances | 0.36% (406 of 114,106 standard cells) | run 29, e4ecbca |
-| Scan | 32 chains, clock gating throughout | 32 chains (31 of 597 or 598 flops on `clk`, one of 68 flops on `reg_clk`; 18,590 scan flops), 174 clock gates from synthesis (333 after cloning); scan shift simulation of the final netlist passes through every chain | run 29, e4ecbca |
-| Manufacturability rules | zero violations in the routed database | rule 1 (clock trunks on M6-M7): 0 of 872 trunk nets; rule 2 (padding): 0 of 32,736 cells; rule 3 (reserved M7 tracks): 0 of 21,332 shapes | run 29, e4ecbca |
+| Beat rate, single-sector workload | 1,000 per 1,000 cycles | 1,000 (both phases); 3,000 beats in 3,000 cycles in each multi-pass case of the `rates` run, and one result a cycle from queued responses | sign-off bench, run 34, 8aa20d0 |
+| Remote ops and responses | 1,000 per 1,000 cycles | 1,000 and 1,000 | sign-off bench, run 34, 8aa20d0 |
+| Response to first lane result | at most 7 cycles | 5 | sign-off bench, run 34, 8aa20d0 |
+| Testbench coverage | 90% of lines and of branches | 100.0% of lines, 99.7% of branches | sign-off `coverage`, run 34, 8aa20d0 |
+| Mutants caught | all | 100% of the draw, 100% of control mutants | sign-off `mutants`, run 34, 8aa20d0 |
+| Testbench on the netlists | every run passes | synthesized and final netlist: all runs pass (`gatesim`, 24 items) | run 34, 8aa20d0 |
+| Core clock, setup at SS with 5% OCV | 1,111 ps, slack at least 0 | functional mode +12.7 ps at SS, +93.7 ps at TT, +138.9 ps at FF; shift mode +690.5, +811.2 and +866.3 ps | run 34, 8aa20d0 |
+| Hold, every corner | slack at least 0 | +16.1 ps at SS, +7.2 at TT, +2.1 at FF, both modes, no endpoint failing | run 34, 8aa20d0 |
+| Scan enable in shift mode | within the shift period, hold met | timed from the pin with the scan inputs' budget; routed arrival at the 18,951 test enables 258.2 to 406.8 ps after the pin at SS, 169.3 to 297.5 ps at FF, slew 134.8 ps worst at SS | flow final timing, run 34, 8aa20d0 |
+| Port registers against the mean clock arrival | within 55 ps at both corners | 0 of 1,569 over; farthest `rop_data[23]` at 34.2 ps at SS against 55.55, 26.3 at TT, 22.4 at FF | run 34, 8aa20d0 |
+| Clock | insertion and slew | mean `clk` arrival 339.7 ps at SS, 256.4 at TT, 209.1 at FF, skew 79.3 ps at SS; clock pin slew 56.7 ps worst at TT (limit 60), 0 of 18,605 over | run 34, 8aa20d0 |
+| Data slew and capacitance | within the limits | 0 over; worst slew 290.7 ps at SS (limit 320), capacitance 17.9 fF at FF (limit 23.04) | run 34, 8aa20d0 |
+| Flow timing against sign-off | flow within sign-off's figures | setup and hold of both modes at SS, TT and FF equal to 0.1 ps (`runs/34_timing_table.txt`) | run 34, 8aa20d0 |
+| Routing | no overflow, no router violation | global 0 overflow; detailed 0 violations after 6 passes; sign-off `routing`: 0 violations, 1,111,704 um of wire, 1,291,819 vias | run 34, 8aa20d0 |
+| DRC, LVS | no violation | DRC: 0 violations (258 rules, 118 of 588 windows in the default draw; 4 other draws, seeds 11 to 14, 317 of 588 windows together, all pass); LVS: clean | run 34, 8aa20d0 |
+| Static IR drop | at most 3% per rail | VDD 2.82% (19.8 mV), VSS 2.20% (15.4 mV), at the operand store SRAMs | run 34, 8aa20d0 |
+| Power | reported | 126.2 mW at TT over the bench's workload: internal 76.7, switching 26.0, leakage 1.9 | run 34, 8aa20d0 |
+| Placed instances | about 50,000 | 122,027 placed, fill aside, in the final database (logic 86,721, flops 18,605, clock gates 350, clock buffers 2,505, hold buffers 2,036, other repair buffers 275, port buffers 1,631, scan buffers 1,034, ties 234, taps 8,622, macros 14; 0 cells without a load) | run 34, 8aa20d0 |
+| SRAM macros | 14 | 14 | run 34, 8aa20d0 |
+| Outline | height 1.3 x width, 50% utilization | 208.656 x 272.160 um (56,788 um2, within the goal of 56,700 to 56,880) | run 34, 8aa20d0 |
+| SLVT share | at most 35% of instances | 0.11% (130 of 113,391 standard cells) | run 34, 8aa20d0 |
+| Scan | 32 chains, clock gating throughout | 32 chains (31 of 597 or 598 flops on `clk`, one of 68 flops on `reg_clk`; 18,601 scan flops), 174 clock gates from synthesis (350 after cloning); scan shift simulation of the final netlist passes through every chain | run 34, 8aa20d0 |
+| Manufacturability rules | zero violations in the routed database | rule 1 (clock trunks on M6-M7): 0 of 847 trunk nets; rule 2 (padding): 0 of 33,072 cells; rule 3 (reserved M7 tracks): 0 of 20,772 shapes | run 34, 8aa20d0 |
 
 `ENTRIES` is 16, the smallest accepted value, because even there the
 synthesized netlist holds 101,756 cells (run 07). The excess over the estimate
@@ -113,14 +105,22 @@ reach it.
 
 ## What is open
 
-Release 1.6 (run 29, `runs/29_release.rst`) passes sign-off with an empty
+Release 1.7 (run 34, `runs/34_release.rst`) passes sign-off with an empty
 pending list. Sign-off's DRC judges 118 of the die's 588 windows in each
-draw; on release 1.6 the default draw and 20 others (seeds 11 to 30) judged
-437 of them together (74.3%), with no marker outside the stock rules, and
-the windows never drawn were not judged. Release 1.5
-(run 27) passed the same draws but has the faults of rows S13 to S16 of the
+draw. On release 1.7 the default draw and 4 others (seeds 11 to 14)
+judged 317 of them together (53.9%), with no marker outside the stock
+rules. The windows never drawn were not judged. On
+release 1.6 the default draw and 20 others (seeds 11 to 30) judged 437
+windows together. Release 1.6 has the fault of row S17, release 1.5 (run
+27) passed the same draws but has the faults of rows S13 to S16 of the
 design review, and release 1.4 fails V7.M7.EN.1 on seeds 13, 15, 17 and 18
-(run 26): neither should be used.
+(run 26): none of them should be used.
+
+The bank choice of release 1.7 takes fewer beats than the choice by load
+of commit 11dd563 when responses come back one op id parity at a time
+beyond the any-order bound (first item below). A bank choice that keeps the
+first row of the interface's Table 8 and brings that rate back is not in
+the RTL; it would need a layout of its own.
 
 Limits of the mended design:
 
@@ -130,21 +130,22 @@ Limits of the mended design:
 - A response that the RAU drops for an unknown or repeated id still holds its bank in E0, so the walk can wait a cycle behind it (specification, section 4.1); `make check-formal` shows a counterexample of seven cycles.
 - The response buffer's read-ahead relies on the macros holding their read data over writes, which the kit's macros are taken to do (specification, section 4); a macro with write-through read data would need the head's data in flops.
 - The raced counter reads of the `resets` run return a permitted value on release 1.5 as well, because the hazard is a capture of changing data that zero-delay simulation does not show; the assertion in `rau_regs` is what fails on release 1.5.
-- Coverage leaves one branch unreached (349 of 350, sign-off's `coverage` at commit 7a17ddb): the zero of a counter read ended by a core reset before its acknowledge (`rau_regs.sv:277`).
+- Coverage leaves one branch unreached (349 of 350, sign-off's `coverage`, run 34): the zero of a counter read ended by a core reset before its acknowledge (`rau_regs.sv:277`).
 
-Change order 1 is open: `rau_co1` has not been through sign-off, run 28's final netlist failed the scan shift simulation on gate names (the ECO file is fixed at cb69f8a but not run again), it has no hand-off views target, no DRC draws and no picture with the new cells marked, and the patched bench's extra mutant draws (seeds 2 and 3) left eight survivors in base logic without a better test. It is built on release 1.5, not on release 1.6.
+Change order 1 is open: `rau_co1` has not been through sign-off, run 28's final netlist failed the scan shift simulation on gate names (the ECO file is fixed at cb69f8a but not run again), it has no hand-off views target, no DRC draws and no picture with the new cells marked, and the patched bench's extra mutant draws (seeds 2 and 3) left eight survivors in base logic without a better test. It is built on release 1.5, not on release 1.6 or 1.7.
 
 Narrow margins and known limits:
 
-- Hold at FF is +1.1 ps (+2.0 on run 27). Flat timing of a block inside a chip has been seen to read hold a few picoseconds worse than the block alone, so the chip should time the block's boundary flat or keep that margin.
-- Manufacturability rule 1 is closed: 0 of 872 trunk nets on run 29, and 0 of 816 on runs 21, 23, 25 and 27 (124 on release 1.1). The cause, measured on run 18 (`runs/18_trunk_pins.txt`), was pin windows narrowed by the M5 supply straps and by neighbouring trunk pins; the fix places every trunk cell clear of both (specification, section 8.6).
-- Setup at SS is +9.4 ps on run 29 (+9.9 on run 27), after 406 SLVT swaps in the change orders, on a path from the response buffer's read pointer into a record store SRAM's address, whose timing view is typical only.
-- Static IR drop on VDD is 2.83%, within the 3% limit and 0.33 points over the block's 2.5% share.
+- Hold at FF is +2.1 ps (+1.1 on run 29). Flat timing of a block inside a chip has been seen to read hold a few picoseconds worse than the block alone, so the chip should time the block's boundary flat or keep that margin.
+- Manufacturability rule 1 is closed: 0 of 847 trunk nets on run 34, 0 of 872 on run 29, and 0 of 816 on runs 21, 23, 25 and 27 (124 on release 1.1). The cause, measured on run 18 (`runs/18_trunk_pins.txt`), was pin windows narrowed by the M5 supply straps and by neighbouring trunk pins; the fix places every trunk cell clear of both (specification, section 8.6).
+- Setup at SS is +12.7 ps on run 34 (+9.4 on run 29), after 129 SLVT swaps in the change orders, on a path from `req_valid` into the enable of the ingress clock gate (`u_ingress.u_pin_gate.u_cell`).
+- Clock pin slew is 56.7 ps at TT against the limit of 60 (run 34; 44.0 on run 29), at `u_combine.c2[577]`, after the change orders swapped the driver of the worst pins to SLVT (58.6 ps before).
+- Static IR drop on VDD is 2.82%, within the 3% limit and 0.32 points over the block's 2.5% share.
 - The `reg_clk` scan chain holds the whole register domain and cannot be
   within 20% of the `clk` chains (specification, section 9).
 - The block holds more than twice the estimated 50,000 instances at the
   smallest `ENTRIES`.
-- Run time: the flow stages of run 29 took 5 h 4 min on 8 threads, detailed routing 2 h 4 min of it at about 42.9 GB of 48 GB, the views and their read-back 40 min, and the own scripts and a sign-off run 1 h 30 min at the second start; `make signoff` took 3 h 41 min on run 27, whose design had 5,349 fewer synthesized cells.
+- Run time: the flow stages of run 34 took 3 h 1 min on 8 threads, detailed routing 1 h 11 min of it at up to 43.5 GB of 48 GB, and the views, the own scripts and the sign-off run 1 h 7 min beside each other. Run 33 took 36.8 min for the same placement on an earlier machine against 27.6 here, and run 29's flow stages took 5 h 4 min.
 
 ## Layout of the repository
 
