@@ -280,11 +280,12 @@ limit of 60 ps with 3.3 ps to spare. The skew over all ``clk`` registers is
 =================
 
 Sign-off's ``drc`` alone, each run with its own ``--out``, ran on run 34's
-GDS with seeds 11 to 14, the command of ``make drc-draws`` with 3 cores each,
-four side by side from 03:53 beside the end of the sign-off run, each taking
-about 40 minutes. ``make drc-windows`` with those seeds then read the window
-files of those draws and of the sign-off run's default draw. Table 6 is its
-report (``34_drc_windows.txt``), cut to its per-draw lines.
+GDS with seeds 11 to 22, the command of ``make drc-draws`` with 3 cores each,
+four side by side in three rounds from 03:53 to 05:39, the first beside the
+end of the sign-off run. Each took 30 to 33 minutes. ``make drc-windows``
+with those seeds then read the window files of those draws and of the
+sign-off run's default draw. Table 6 is its report
+(``34_drc_windows.txt``), cut to its per-draw lines.
 
 .. table:: Table 6. DRC draws of run 34
 
@@ -296,11 +297,19 @@ report (``34_drc_windows.txt``), cut to its per-draw lines.
    12         pass       118   55    253  -
    13         pass       118   35    288  -
    14         pass       118   29    317  -
+   15         pass       118   19    336  -
+   16         pass       118   19    355  -
+   17         pass       118   19    374  -
+   18         pass       118   14    388  -
+   19         pass       118    7    395  -
+   20         pass       118    6    401  -
+   21         pass       118    7    408  -
+   22         pass       118    5    413  -
    =========  =====  =======  ===  =====  ==========================
 
-The four draws and the default one judged 317 of the die's 588 windows
-(53.9%), and all pass: no marker outside the stock rules. Release 1.6's 20
-draws reached 437 windows; the other seeds were not run on run 34.
+The 12 draws and the default one judged 413 of the die's 588 windows
+(70.2%), and all pass: no marker outside the stock rules. Release 1.6's 20
+draws reached 437 windows; seeds 23 to 30 were not run on run 34.
 
 5 Compliance and own scripts
 ============================
@@ -343,7 +352,8 @@ load. Table 7 compares the classes that changed most with run 29.
 7 Not run or not checked
 ========================
 
-The DRC draws of section 4 cover only part of the die, as every draw does.
+The default draw and the 12 draws of section 4 judged 413 of the 588
+windows; the other 175 were not judged.
 The in-order search and the probe runs of Table 3 used a probe bench outside
 the project. Sign-off's notes in the excerpt list what its checks leave
 out, among them the antenna check, which the kit's lack of antenna rules

@@ -547,8 +547,8 @@ session of its own), where hold is the worst of all corners.
      - 0
      - 2.1
      - 0
-     - 0 DRC violations in the default draw; LVS clean; 0 router
-       violations
+     - 0 DRC violations in the default draw and in 12 other draws (413
+       of 588 windows together); LVS clean; 0 router violations
      - 122,027 placed, fill aside (8,622 taps)
      - 15,940 without macros
 
@@ -667,5 +667,5 @@ report's violations of each rule.
        changes after 71a143c are documents only; make signoff there found
        every flow stage up to date by its content keys and ran the views,
        own scripts and sign-off. Pending list empty. Release 1.6 with the
-       return path of rows S17 to S19 mended. The default draw and 4 other DRC draws
-       (seeds 11 to 14) pass, 317 of 588 windows together.
+       return path of rows S17 to S19 mended. The default draw and 12 other DRC draws
+       (seeds 11 to 22) pass, 413 of 588 windows together.

@@ -88,7 +88,7 @@ routed figures are from the sign-off run of run 34, release 1.7, commit
 | Data slew and capacitance | within the limits | 0 over; worst slew 290.7 ps at SS (limit 320), capacitance 17.9 fF at FF (limit 23.04) | run 34, 8aa20d0 |
 | Flow timing against sign-off | flow within sign-off's figures | setup and hold of both modes at SS, TT and FF equal to 0.1 ps (`runs/34_timing_table.txt`) | run 34, 8aa20d0 |
 | Routing | no overflow, no router violation | global 0 overflow; detailed 0 violations after 6 passes; sign-off `routing`: 0 violations, 1,111,704 um of wire, 1,291,819 vias | run 34, 8aa20d0 |
-| DRC, LVS | no violation | DRC: 0 violations (258 rules, 118 of 588 windows in the default draw; 4 other draws, seeds 11 to 14, 317 of 588 windows together, all pass); LVS: clean | run 34, 8aa20d0 |
+| DRC, LVS | no violation | DRC: 0 violations (258 rules, 118 of 588 windows in the default draw; 12 other draws, seeds 11 to 22, 413 of 588 windows together, all pass); LVS: clean | run 34, 8aa20d0 |
 | Static IR drop | at most 3% per rail | VDD 2.82% (19.8 mV), VSS 2.20% (15.4 mV), at the operand store SRAMs | run 34, 8aa20d0 |
 | Power | reported | 126.2 mW at TT over the bench's workload: internal 76.7, switching 26.0, leakage 1.9 | run 34, 8aa20d0 |
 | Placed instances | about 50,000 | 122,027 placed, fill aside, in the final database (logic 86,721, flops 18,605, clock gates 350, clock buffers 2,505, hold buffers 2,036, other repair buffers 275, port buffers 1,631, scan buffers 1,034, ties 234, taps 8,622, macros 14; 0 cells without a load) | run 34, 8aa20d0 |
@@ -107,8 +107,8 @@ reach it.
 
 Release 1.7 (run 34, `runs/34_release.rst`) passes sign-off with an empty
 pending list. Sign-off's DRC judges 118 of the die's 588 windows in each
-draw. On release 1.7 the default draw and 4 others (seeds 11 to 14)
-judged 317 of them together (53.9%), with no marker outside the stock
+draw. On release 1.7 the default draw and 12 others (seeds 11 to 22)
+judged 413 of them together (70.2%), with no marker outside the stock
 rules. The windows never drawn were not judged. On
 release 1.6 the default draw and 20 others (seeds 11 to 30) judged 437
 windows together. Release 1.6 has the fault of row S17, release 1.5 (run
